@@ -1,0 +1,275 @@
+Bream-FTC design review
+=======================
+
+We made this table by reading the plan against the requirements and working
+concrete cases through it: area and pin counts against the floorplan, timing
+budgets across clock boundaries and corners, the clock and power plans, and
+the design's own hazards. Every row is a fault shown by a failing case. The
+fix is in the specification unless the row says otherwise. A test or run stays
+planned until it passes, and a later change to the architecture is reviewed in
+the same way.
+
+Severity is high where the fault loses or corrupts data, stops a port or
+misses a sign-off target, medium where it costs throughput or gives a wrong
+event, and low where it is a stated limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 34 7 27 19 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - DR-01
+     - The flow record had no room for an RTT sample, SACK state or a learned
+       flag, since the three sequence values take 96 of its 128 bits. After
+       the record clear, a flow first seen at sequence 0xC500_0000 is before
+       the expected value 0, so every packet reads as a spurious retransmit,
+       and a gap cannot be told from a hole that SACK has reported.
+     - high
+     - A learned flag and a 2-bit duplicate-ACK count per direction, a 2-bit
+       state per hole slot (free, gap, reported, RTT sample), and the RTT
+       sample kept in a free hole slot. The specification gives the layout
+       under Connection entry.
+     - ``test=learned`` (flows started mid-connection after a core reset, 1
+       ms round trip, event by event against the reference model),
+       ``test=reset_core`` (random sequence numbers, no loss or retransmit
+       event on a first header)
+     - planned
+   * - DR-02
+     - Tap B's head is at timestamp 0xFFFF_FFFF_FF80 and tap A's next header
+       at 0x10 after the wrap. A plain compare always finds A earlier, so B
+       never issues, its FIFO fills in about 0.2 us and ``tap_b_ready`` stays
+       low. A tap that stops sending heartbeats stops the other tap in the
+       same way.
+     - high
+     - Timestamps are compared modulo 2^48 with the taps kept within 2^47,
+       time marks carry a valid flag that reset clears, and a head that has
+       waited ``WAIT_LIMIT`` cycles issues with an ordering error.
+     - ``test=wrap`` (timestamps from 10,000 counts before the wrap, both
+       taps busy, then one tap with heartbeats only), ``test=silent`` (the
+       live tap's ready is never low longer than the limit allows)
+     - planned
+   * - DR-03
+     - A retransmitted segment whose ACK completes an RTT sample gives a
+       retransmit event and an RTT event. One 128-bit event cannot carry
+       both, and an 8-entry formatter that reserves one entry per operation
+       loses one of them. Reserving two in 8 entries would cut throughput to
+       about 0.55 operation per cycle.
+     - high
+     - The formatter takes two events per cycle into 16 entries, and the
+       merge reserves two entries per operation in flight. The specification
+       states that the event port limits the block when every operation gives
+       two events.
+     - ``test=directed`` (this header), ``test=workload`` (ops_per_cycle)
+     - planned
+   * - DR-04
+     - A SYN at sequence 1000 with no payload left the expected sequence at
+       1000, so the first data byte at 1001 opened a false hole on every new
+       connection, and a retransmitted SYN was never flagged.
+     - medium
+     - The data range is [seq, seq + length + SYN + FIN), and a SYN reloads
+       its direction's record (rule D1).
+     - ``test=directed`` (handshake, retransmitted SYN, data, FIN close in
+       both directions, reuse of the flow index)
+     - planned
+   * - DR-05
+     - With tap A's time mark at 1000 from a heartbeat, tap B's header at
+       1000 could issue ahead of A's header at 1000 or behind it, depending
+       on the crossing phase, against the tie rule.
+     - medium
+     - A head goes on the other tap's time mark only when the mark is
+       strictly later. The interface document states the outcome.
+     - ``test=directed`` (heartbeat and header at one timestamp on A, header
+       at that timestamp on B, swept over the crossing phases), the merge
+       Murphi model
+     - planned
+   * - DR-06
+     - A glitch-free clock mux clears its scan-side enable with ``scan_clk``,
+       which is tied low in the system. An enable that powers up set is never
+       cleared and no flop gets a clock. In capture with ``scan_clk`` held
+       low the same flop blocks the two pulses, and a ``scan_clk`` pulse for
+       the ``clk_cfg`` capture would reach the fast domains as an extra slow
+       capture.
+     - high
+     - A plain mux on the static ``test_mode`` selects the functional or the
+       test clock, and the test clock is ``scan_clk`` gated by ``scan_en``
+       ORed with the controller's pulses. No clock gate is in the functional
+       path.
+     - The clock controller testbench with ``scan_clk`` held low through
+       capture, the four-state reset simulation with ``scan_clk`` tied low
+       (edges counted at one flop of each tree)
+     - planned
+   * - DR-07
+     - After a core reset between tap A's header and its SACK beats, a SACK
+       beat becomes A's head with no packet open, and its sequence bits are
+       read as a timestamp hours ahead. A's FIFO fills and its beats are
+       lost. A header with last = 0 followed by heartbeats holds the merge on
+       A.
+     - high
+     - Only a header or heartbeat at a free head is compared. An orphan SACK
+       or reserved beat leaves at once as a descriptor error, and a header or
+       heartbeat closes an open packet with an error (Merge, steps 2 and 3).
+     - ``test=reset_core`` (core reset between a header and its SACK beats,
+       random SACK values, tap A resumes within a few cycles),
+       ``test=errors``
+     - planned
+   * - DR-08
+     - Emptying both FIFOs on a core reset takes 3 to 4 tap cycles to reach
+       tap ready, and the beats accepted meanwhile are discarded.
+     - high
+     - The FIFO pointers are cleared only when the core domain is in reset as
+       it sees the tap domain's request. A core reset alone keeps the FIFOs
+       and resumes at the read pointer, and a tap reset alone holds tap ready
+       low and keeps the pointers.
+     - ``test=reset_core`` and ``test=reset_tap`` (each reset alone at
+       minimum length in each cycle of a pointer crossing, both taps at line
+       rate, every beat accepted after the reset reaches the merge)
+     - planned
+   * - DR-09
+     - A clock gate and two mux cells ahead of the tree cost about 100 ps at
+       SS, and a tree over 227 um adds about 300 ps. With an insertion of 360
+       to 400 ps instead of the 250 ps first assumed, the event outputs miss
+       by about 60 ps through an 8:1 read mux, and tap input hold needs about
+       300 ps of delay on 288 pins.
+     - high
+     - The functional clock passes one mux cell, the trees are designed for
+       about 300 ps (lowered by DR-18), output budgets take 350 ps,
+       ``evt_data`` comes straight from a register beside the pins, and the
+       tap inputs are padded with delay cells.
+     - The clock tree run on the first placed netlist (insertion at SS for
+       all four clocks before the outline is frozen), the skew and insertion
+       scripts on the routed database
+     - planned
+   * - DR-10
+     - The macro's 50 ps hold applies at FF too, while a clock lead made at
+       SS shrinks by about 1.7 times at FF. A 40 ps lead at SS is 23 ps at
+       FF, and about 950 SRAM inputs miss hold by 1 to 6 ps. A larger lead
+       uses most of the 80 ps skew target.
+     - high
+     - Each SRAM clock pin leads the flops that drive it by 0 to 30 ps, one
+       or two hold cells are budgeted on each SRAM input (about 1,500 cells),
+       and each facing pair shares a 10 um channel for them.
+     - The FF hold report on every macro input with the derate applied, the
+       skew script with the macro clock pins included
+     - planned
+   * - DR-11
+     - A head slot freed by the merge takes four cycles to refill (pointer,
+       SRAM read, data register, early compare). With three entries, a header
+       with three SACK beats followed by another header loses a cycle, and
+       one tap reaches only 0.8 operation per cycle.
+     - medium
+     - Four head entries per tap.
+     - ``test=workload`` with four-beat packets on both taps (ops_per_cycle)
+     - planned
+   * - DR-12
+     - Both pointers of a FIFO are at 40 (empty), and ``tap_rst_n`` rises
+       after a legal reset as ``core_rst_n`` falls. Each domain sees the
+       other's reset flag about two cycles late. The core domain, in reset
+       while it still sees the old tap flag, clears the read pointer. The tap
+       domain sees the core flag only after its own reset has ended and keeps
+       the write pointer at 40, so 40 stale beats are replayed. With a write
+       pointer of 100 the occupancy would exceed 64.
+     - high
+     - The core domain alone decides the clear and holds its answer until the
+       tap domain withdraws its request. Tap ready stays low and FIFO reads
+       stop until both pointers agree (Resets).
+     - ``test=reset_both`` (back-to-back orders, swept over the phases), the
+       merge Murphi model
+     - planned
+   * - DR-13
+     - A header with last = 0 is followed by another header instead of its
+       SACK beat. Closing the open packet is a descriptor error, the second
+       header's sequence opens a hole (loss) and its ACK completes an RTT
+       sample, which is three events against two reserved. A head released by
+       the wait limit together with its ordering error fails in the same way.
+     - high
+     - Each descriptor or ordering error is a merge operation of its own,
+       with its own reservation, issued ahead of the beat that exposed it
+       (Merge).
+     - ``test=errors``, ``test=silent``
+     - planned
+   * - DR-14
+     - The flow-read command is in S1 when ``core_rst_n`` alone is asserted.
+       The ``clk_cfg`` side is not reset and waits for the result forever.
+     - medium
+     - A core reset completes an outstanding flow read with ``DONE`` and
+       ``ERROR`` set (Resets, and Registers in the interface document).
+     - ``test=axi``
+     - planned
+   * - DR-15
+     - Tap A delivers one beat per ``clk_tap`` cycle (0.92 per core cycle)
+       while tap B is idle and sends a heartbeat every 500 core cycles, which
+       the order bound allows at the default ``WAIT_LIMIT`` of 1024. A's
+       beats wait for B's next heartbeat, so A's 64-entry FIFO is full about
+       70 cycles after each heartbeat and ``tap_a_ready`` is low for most of
+       the interval.
+     - medium
+     - A second bound of 48 core cycles on the heartbeat interval, derived
+       from the FIFO depth (Heartbeat interval, and Sizes, budgets and
+       margins). The integration notes give it to the front end.
+     - ``test=silent`` (one tap at line rate, heartbeats every 48 cycles on
+       the other, ready never low), ``test=workload``
+     - planned
+   * - DR-16
+     - Both taps at 200GbE line rate carry pure ACKs with one SACK block each
+       (70-byte frames, two operations). They ask for 1,111 M operations/s
+       against 850 M/s, so both FIFOs fill and the ready outputs fall after
+       about 0.5 us.
+     - low
+     - None in the design. One operation per cycle is the required rate, set
+       against minimum-size packets, and the SACK rate of one direction
+       follows the data rate of the other, which is far lower. The
+       specification states the limit, and the front end holds its beats
+       while ready is low.
+     - ``test=random`` (back-pressure on the taps, no beat lost)
+     - planned
+   * - DR-17
+     - Both pointers of tap A's FIFO are at 40 when both resets are asserted,
+       so both are cleared. The write pointer's Gray code falls from 0111100
+       to 0000000, four bits at once. If the tap domain withdraws its request
+       on the same edge, the core domain can see the withdrawal while two of
+       those bits are still old. It reads 0001100, which is binary 8, and
+       replays 8 stale beats.
+     - high
+     - The tap domain withdraws its request two ``clk_tap`` cycles after it
+       has cleared its write pointers, so the core domain's synchronized copy
+       has settled when the withdrawal arrives (Resets).
+     - ``test=reset_both`` (bench assertion that the write pointer is stable
+       for two ``clk_tap`` cycles before the withdrawal), the clock-domain
+       crossing check of sign-off
+     - planned
+   * - DR-18
+     - In capture the fast clocks pass the controller's clock gate and the
+       test-clock OR as well as the mux. From the kit's tables these two
+       cells add about 100 ps at SS with RVT cells and 70 ps with SLVT. With
+       trees designed for a functional insertion of 300 ps, the capture
+       insertion is 370 to 400 ps, over the 350 ps that includes the
+       controller. The tap input hold padding, sized from 300 ps, then misses
+       in capture by 70 ps or more on 288 pins.
+     - high
+     - SLVT cells from each clock pin to the tree root, the tree below the
+       mux designed for 245 ps at SS (functional insertion about 280 ps,
+       capture within 350 ps), and the tap input hold padding sized from 350
+       ps, which is 327 ps (Clocks, and Sizes, budgets and margins).
+     - The clock tree run on the first placement and the skew and insertion
+       scripts on the routed database, in func and capture, tap input hold in
+       capture at sign-off
+     - planned
+   * - DR-19
+     - With ``HOLES`` = 3 at 50,000 cells, 52% utilization gives about 332 x
+       66.5 um. The north row of ten macros is 150 um wide and spans x = 91
+       to 241 um, while tap A's FIFO pair centred at a quarter spans 70 to 97
+       um. Over 5 um of x a 33.6 um and a 28 um macro with their 2 um halos
+       stand one above the other and leave 0.9 um, so the strip is closed
+       there.
+     - high
+     - Each FIFO pair is moved outward where needed so that it clears the
+       north row by at least 8 um in x (Floorplan). At ``HOLES`` = 2 the
+       pairs stay at a quarter and three quarters with 8.4 um to spare.
+     - The floorplan check in CI (keep-outs and macro placement) at the
+       chosen ``HOLES``
+     - planned

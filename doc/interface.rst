@@ -1,0 +1,139 @@
+Bream-FTC interface
+===================
+
+Ports
+-----
+
+===============  ===  =====  ========  ============================================
+Port             Dir  Width  Clock     Use
+===============  ===  =====  ========  ============================================
+``clk_core``     in   1                core clock, 850 MHz
+``clk_tap``      in   1                tap clock, 781.25 MHz
+``clk_cfg``      in   1                register clock, clk_core / 2
+``scan_clk``     in   1                test clock, 100 MHz
+``core_rst_n``   in   1      async     core domain reset
+``tap_rst_n``    in   1      async     tap domain reset
+``cfg_rst_n``    in   1      async     register domain reset
+``tap_a_data``   in   128    clk_tap   tap A descriptor beat
+``tap_a_type``   in   15     clk_tap   tap A beat type
+``tap_a_valid``  in   1      clk_tap   tap A beat valid
+``tap_a_ready``  out  1      clk_tap   tap A ready
+``tap_b_*``                  clk_tap   tap B, as tap A
+``evt_data``     out  128    clk_core  event word
+``evt_valid``    out  1      clk_core  event valid
+``evt_ready``    in   1      clk_core  event ready
+``axi_*``                    clk_cfg   AXI4-Lite slave, 12-bit address, 32-bit data
+``test_mode``    in   1      static    test mode
+``scan_en``      in   1      scan_clk  scan enable
+``scan_in``      in   16     scan_clk  scan chain inputs
+``scan_out``     out  16     scan_clk  scan chain outputs, 0 when test_mode is 0
+===============  ===  =====  ========  ============================================
+
+The AXI ports are ``axi_awaddr[11:0]``, ``axi_awvalid``, ``axi_awready``,
+``axi_wdata[31:0]``, ``axi_wstrb[3:0]``, ``axi_wvalid``, ``axi_wready``,
+``axi_bresp[1:0]``, ``axi_bvalid``, ``axi_bready``, ``axi_araddr[11:0]``,
+``axi_arvalid``, ``axi_arready``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``,
+``axi_rvalid`` and ``axi_rready``. ``axi_awprot`` and ``axi_arprot`` are not
+used.
+
+Taps
+----
+
+A beat transfers on a rising ``clk_tap`` edge with ``valid`` and ``ready``
+both high. ``ready`` comes from a register and may fall while ``valid`` is
+high. The tap may raise ``valid`` without waiting for ``ready``. Both ready
+outputs are low while ``tap_rst_n`` is low and until the reset handshake with
+the core domain has completed.
+
+Events
+------
+
+``evt_data`` and ``evt_valid`` come straight from the formatter's output
+register. An event transfers on a rising ``clk_core`` edge with ``evt_valid``
+and ``evt_ready`` high. ``evt_data`` is held while ``evt_valid`` is high and
+``evt_ready`` is low. ``evt_valid`` is low while the core domain is in reset.
+
+AXI4-Lite
+---------
+
+The slave takes one write and one read at a time. A write is accepted when
+``axi_awvalid`` and ``axi_wvalid`` are both high: ``axi_awready`` and
+``axi_wready`` rise together for one cycle, and ``axi_bvalid`` follows in the
+next cycle and is held until ``axi_bready``. A read is accepted with
+``axi_arready`` for one cycle, and ``axi_rvalid`` follows in the next cycle and
+is held until ``axi_rready``. A new request is not accepted while its response
+is held. Addresses are byte addresses of 32-bit registers, and bits 1:0 are
+ignored. ``axi_wstrb`` selects the bytes written. An address not in the map
+returns ``SLVERR`` (2), reads as 0 and is not written. Every other response is
+``OKAY`` (0). All ready outputs are low while ``cfg_rst_n`` is low.
+
+Registers
+---------
+
+==========  ===============  ====  ==========  ================================================================================================================
+Address     Name             Type  Reset       Fields
+==========  ===============  ====  ==========  ================================================================================================================
+0x000       ``ID``           RO    0x46544301  block identifier
+0x004       ``CTRL``         RW    0x00000001  [0] ``ENABLE``: the merge issues operations
+0x008       ``WAIT_LIMIT``   RW    0x00000400  [15:0] merge wait limit in clk_core cycles, 0 disables it
+0x00C       ``STATUS``       RO                [0] core domain in reset or record clear, [1] tap domain in reset or handshake
+0x020       ``FLOW_CMD``     RW    0x00000000  [6:0] connection, a write starts a flow read
+0x024       ``FLOW_STATUS``  RO    0x00000000  [0] ``BUSY``, [1] ``DONE``, [2] ``ERROR``
+0x040 + 4n  ``FLOW_DATAn``   RO    0x00000000  n = 0 to 3: record 0 bits 32n+31:32n, n = 4 to 7: record 1
+0x080       ``SNAPSHOT``     RW    0x00000000  write [0] 1: copy every counter, [1] with [0]: clear the counters after the copy, read [0]: snapshot in progress
+0x100 + 4n  ``COUNTn``       RO    0x00000000  n = 0 to 15: counter n as of the last snapshot
+==========  ===============  ====  ==========  ================================================================================================================
+
+Commands act only on bytes that ``axi_wstrb`` enables, so ``FLOW_CMD`` and
+``SNAPSHOT`` need ``axi_wstrb[0]``. A write to a read-only register returns
+``OKAY`` and changes nothing. The snapshot copies, ``FLOW_STATUS`` and
+``FLOW_DATAn`` are reset by ``cfg_rst_n``. A core reset clears the live
+counters and keeps the last snapshot.
+
+Counters count in ``clk_core`` and wrap at 2^32:
+
+==  =================================
+n   Counts
+==  =================================
+0   HEADER and SACK operations issued
+1   headers issued
+2   SACK operations issued
+3   heartbeats consumed
+4   events sent on the event port
+5   retransmit events
+6   spurious retransmit events
+7   loss events
+8   reorder events
+9   duplicate-ACK events
+10  RTT events
+11  hole-table overflow events
+12  ordering errors
+13  descriptor errors
+14  beats of tap A leaving the FIFO
+15  beats of tap B leaving the FIFO
+==  =================================
+
+A flow read: software writes ``FLOW_CMD`` with the connection, ``BUSY`` is set
+and ``DONE`` and ``ERROR`` clear. The merge issues the read ahead of tap
+traffic. When it completes, ``FLOW_DATA0`` to ``FLOW_DATA7`` hold both records
+and ``DONE`` is set. A write to ``FLOW_CMD`` while ``BUSY`` is set is ignored. A
+core reset while ``BUSY`` is set completes the read with ``DONE`` and
+``ERROR`` set, and the data registers are then 0.
+
+Where requests meet
+-------------------
+
+================================================================================================  ==========================================================================================
+Case                                                                                              Outcome
+================================================================================================  ==========================================================================================
+AXI read and write of one register accepted in one cycle                                          the read returns the value before the write
+AXI read of ``FLOW_DATAn`` while ``BUSY``                                                         the previous result
+Snapshot with clear and a counter increment in one clk_core cycle                                 the copy holds the count before the clear, and the increment is kept (the counter reads 1)
+Write to ``SNAPSHOT`` while one is in progress                                                    ignored
+Flow read and traffic on the same connection                                                      the read sees every operation issued before it and none after it
+Back-to-back operations on one connection                                                         each sees the entry as left by the one before it
+Both taps' heads at one timestamp                                                                 tap A first
+Heartbeat and header at one timestamp on A, header at that timestamp on B                         A's header, then B's header
+Core reset while a flow read is outstanding                                                       the read completes with ``DONE`` and ``ERROR``, data 0
+``FLOW_CMD`` written after a ``cfg_rst_n`` reset while the dropped read is still in the pipeline  ``BUSY`` is set and the new read waits until the dropped one has left
+================================================================================================  ==========================================================================================

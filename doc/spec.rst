@@ -1,0 +1,755 @@
+Bream-FTC specification
+=======================
+
+Bream-FTC correlates the two directions of an FCIP tunnel on a SAN extension
+analyzer. Each tap of the analyzer's capture front end delivers TCP packet
+descriptors on ``clk_tap``. We cross each tap into ``clk_core`` through its own
+SRAM FIFO, merge the two streams in timestamp order, and pass every header and
+SACK block through a scoreboard pipeline that reads and rewrites per-connection
+state in SRAM. Events leave on a valid/ready port, and software reads
+configuration, status and statistics over AXI4-Lite. The block is one flat
+level, ``bream_ftc``, in ASAP7, at about 50,000 cells and 12 two-port SRAMs.
+The analyzer carries four copies, one per tapped link.
+
+Ports and registers are specified in the Bream-FTC interface document. This
+document gives the behaviour behind them, and the floorplan, clocking and
+budgets of the implementation.
+
+Units
+-----
+
+================  ==========================  ==============================================
+Unit              Clock                       Job
+================  ==========================  ==============================================
+``ingress`` (x2)  ``clk_tap`` in,             input register, 64-entry FIFO (data in two
+                  ``clk_core`` out            ``fakeregfile_64x64``, type in flops), Gray
+                                              pointers, four-entry head buffer
+``merge``         ``clk_core``                timestamp ordering, packet framing, error
+                                              operations, one operation per cycle
+``scoreboard``    ``clk_core``                connection entry read, check, update and
+                                              write back, at most two events per operation
+``formatter``     ``clk_core``                16-entry event FIFO, output register
+``regs``          ``clk_cfg`` (counters in    AXI4-Lite slave, control, status, counters,
+                  ``clk_core``)               flow read
+``clocking``      each domain                 clock controllers, clock muxes, reset
+                                              synchronizers
+================  ==========================  ==============================================
+
+The sizing parameter ``HOLES`` (1 to 3) sets the number of hole slots per
+direction. The block holds four flow SRAMs and ``2 * HOLES`` hole SRAMs, all
+``fakeregfile_128x64``, plus the four ingress SRAMs.
+
+Memories
+--------
+
+=============  ======================  =========  ========  ========  =======  ===============================
+Group          Macro                   Count      Write     Read      Address  Content
+=============  ======================  =========  ========  ========  =======  ===============================
+Tap A FIFO     ``fakeregfile_64x64``   2          clk_tap   clk_core  pointer  beat data, bits 63:0 and 127:64
+Tap B FIFO     ``fakeregfile_64x64``   2          clk_tap   clk_core  pointer  as tap A
+Flow records   ``fakeregfile_128x64``  4          clk_core  clk_core  ``c``    record ``d``, half ``h`` in
+                                                                               SRAM ``2d + h``
+Hole table     ``fakeregfile_128x64``  2 x HOLES  clk_core  clk_core  ``c``    slot ``k`` of direction ``d`` in
+                                                                               SRAM ``d * HOLES + k``
+=============  ======================  =========  ========  ========  =======  ===============================
+
+Each macro has separate write and read clocks and ports. Write masks are tied
+high, since every write is a whole word. The kit's Verilog models of these
+macros have the wrong ports, so we simulate them with our own models. The
+kit gives typical Liberty views only and no layout, so every figure below that
+rests on the macros (read delay, setup, hold, power, area) is an estimate.
+We take a 10% derate on the read delay.
+
+======================  ==============  ====================================
+Property                Value           Note
+======================  ==============  ====================================
+``fakeregfile_64x64``   8.36 x 28.0 um  210 pins on M4 along one long side
+``fakeregfile_128x64``  8.36 x 33.6 um  210 pins on M4 along one long side
+read delay              218 ps          240 ps with the derate
+setup, hold             50 ps, 50 ps    every input, taken at every corner
+blocked layers          M1 to M4        M5 to M7 route over the macros
+power                   2.0 mW each     abstract model
+======================  ==============  ====================================
+
+Descriptors
+-----------
+
+A descriptor beat is ``data[127:0]`` with ``type[14:0]``, transferred when
+``valid`` and ``ready`` are both high on a rising edge of ``clk_tap``.
+
+===================  ======================================  ==============================
+Bits                 Header (kind 1)                         SACK block (kind 2)
+===================  ======================================  ==============================
+``type[1:0]``        kind (0 heartbeat, 1 header, 2 SACK     kind
+                     block, 3 reserved)
+``type[2]``          last, 1 if no SACK beat follows         1 on the packet's last beat
+``type[10:3]``       flow index ``{d, c[6:0]}``              ignored
+``type[11]``         SYN                                     ignored
+``type[12]``         FIN                                     ignored
+``type[13]``         RST                                     ignored
+``type[14]``         ACK                                     ignored
+``data[47:0]``       timestamp                               ``[31:0]`` left edge,
+                                                             ``[63:32]`` right edge,
+                                                             rest zero
+``data[79:48]``      sequence number
+``data[111:80]``     acknowledgment number
+``data[127:112]``    TCP payload length in bytes
+===================  ======================================  ==============================
+
+A heartbeat (kind 0) carries a timestamp in ``data[47:0]`` and no other field.
+Its last bit is ignored. Flow index bits 6:0 are the connection ``c`` and bit 7
+is the direction ``d``. The two directions of one TCP connection must carry the
+same ``c`` and opposite ``d``. This is a rule for the front end's classifier.
+
+A packet is a header with ``last = 1``, or a header with ``last = 0`` followed
+by one to three SACK beats of which the last has ``last = 1``. A packet with
+more than three SACK beats is accepted, and every SACK beat is processed.
+
+Arithmetic
+----------
+
+Timestamps are 48-bit counts and wrap. For timestamps ``a`` and ``b``, ``a`` is
+*earlier* than ``b`` when ``(b - a) mod 2^48`` lies in ``[1, 2^47 - 1]``. The
+front end must keep the two taps within ``2^47`` counts of each other.
+
+Sequence and acknowledgment numbers are 32-bit. ``a`` is *before* ``b``
+(written ``a < b`` below) when ``(b - a) mod 2^32`` lies in ``[1, 2^31 - 1]``,
+and ``a <= b`` means ``a == b`` or ``a < b``. ``a > b`` means ``b < a``. All sums
+are taken modulo ``2^32``. Two numbers exactly ``2^31`` apart are neither before
+nor after each other, so a rule that needs one of the two does not apply. Two
+timestamps exactly ``2^47`` apart are likewise unordered, and only the wait
+limit releases such a head.
+
+Merge
+-----
+
+The merge issues at most one operation per ``clk_core`` cycle into the
+scoreboard. Operations are:
+
+==============  =================================================================
+Operation       Source
+==============  =================================================================
+``HEADER``      a header at a tap's head
+``SACK``        a SACK beat of an open packet
+``FLOW_READ``   the flow-read command of ``regs``
+``ERROR``       a descriptor or ordering error, one event, no state change
+==============  =================================================================
+
+Each tap ``X`` has a packet-open flag with the open header's flow index and
+timestamp, a time mark (48 bits and a valid flag), and a timed-out flag. Core
+reset clears all three flags. Each cycle the merge takes the first action below
+that applies. Nothing is issued during the record clear, while ``CTRL.ENABLE``
+is 0, or while the formatter has fewer than two unreserved entries.
+
+1. A pending flow read is issued as ``FLOW_READ``.
+2. If tap ``X`` has a packet open, only ``X`` may advance. A SACK beat at its
+   head is issued as ``SACK`` with the open header's flow index and timestamp,
+   and closes the packet when its last bit is 1. A reserved beat is removed
+   and issued as ``ERROR`` (descriptor error, reason 2), and the packet stays
+   open. A header or heartbeat is *not* removed: an ``ERROR`` (descriptor
+   error, reason 3) is issued and the packet is closed, so the beat is
+   compared in a later cycle as a free head. With no head, the merge waits.
+3. With no packet open, a SACK beat or reserved beat at tap A's head is
+   removed and issued as ``ERROR`` (descriptor error, reason 1 or 2). Then the
+   same for tap B.
+4. Otherwise each head holds a header or heartbeat, or is empty. Tap ``X``
+   with head timestamp ``t`` may go when, for the other tap ``Y``, any of the
+   following holds:
+
+   - ``Y``'s head holds a header or heartbeat whose timestamp is later than
+     ``t``, or equal to ``t`` when ``X`` is tap A;
+   - ``Y``'s time mark is valid and strictly later than ``t``;
+   - ``Y``'s timed-out flag is set and ``Y``'s head is empty.
+
+   Tap A is tried first. A header that goes is issued as ``HEADER`` and opens
+   a packet when its last bit is 0. A heartbeat that goes is removed and no
+   operation is issued. Either one sets ``X``'s time mark to ``t``.
+5. If some tap has a head and nothing went, the wait counter counts the cycle.
+   When it reaches ``WAIT_LIMIT`` (0 disables the limit), an ``ERROR``
+   (ordering error) is issued for that head and the timed-out flag of the tap
+   with the empty head is set, so the head goes in the next cycle.
+
+The wait counter clears in every cycle in which step 2, 3 or 4 acts. A tap's
+timed-out flag clears when its head fills. With time marks strictly later,
+a heartbeat and a header at one timestamp on tap A and a header at that
+timestamp on tap B always give A's header first, whatever the crossing phase.
+
+Because the beats of each tap are in timestamp order, the order issued is the
+timestamp order of the two streams with tap A first on a tie, packets kept
+whole, except where the wait limit released a head. An error operation comes
+ahead of the beat that exposed it, and takes its own formatter reservation.
+
+Heartbeat interval
+~~~~~~~~~~~~~~~~~~
+
+An idle tap stops the other tap's headers until its time mark or its next head
+passes them. The front end must therefore send a heartbeat on an idle tap at
+least every ``WAIT_LIMIT / 2`` ``clk_core`` cycles, in timestamp counts, less
+the crossing latency of 12 ``clk_core`` cycles. The default ``WAIT_LIMIT`` is
+1024 cycles (about 870 ns).
+
+That bound keeps the order. To keep a busy tap at full rate, the interval must
+also be at most 48 ``clk_core`` cycles (about 56 ns). A longer interval is
+legal, but the busy tap's beats then wait in its FIFO for the idle tap's next
+heartbeat, so the FIFO can fill and the busy tap's ready falls. The bound is
+derived under "Sizes, budgets and margins".
+
+Connection entry
+----------------
+
+Every operation reads the whole entry of connection ``c`` from every
+scoreboard SRAM at address ``c``. The entry is two direction records and
+``2 * HOLES`` hole slots.
+
+Direction record (128 bits, one per direction ``d``; bits 63:0 in flow SRAM
+``2d``, bits 127:64 in flow SRAM ``2d + 1``):
+
+=============  =================  ========================================================
+Bits           Field              Meaning
+=============  =================  ========================================================
+``[31:0]``     ``nxt``            expected sequence, one past the highest byte seen
+``[63:32]``    ``sack_high``      highest SACK right edge reported for this data
+``[95:64]``    ``cum_ack``        cumulative ACK received for this data
+``[96]``       ``learned``        record holds a connection
+``[98:97]``    ``dup_count``      duplicate ACKs, saturating at 3
+``[104:99]``   ``slot_state``     two bits per hole slot, slot ``k`` at ``[100+2k:99+2k]``
+``[112:105]``  ``retx_count``     retransmits and spurious retransmits, saturating
+``[120:113]``  ``loss_count``     losses and overflows, saturating
+``[127:121]``  ``reorder_count``  reorders, saturating
+=============  =================  ========================================================
+
+Slot states are 0 free, 1 gap (seen missing at the tap), 2 reported (a SACK
+block shows the receiver missing it) and 3 RTT sample. State bits of slots at
+or above ``HOLES`` read as 0 and are written as 0.
+
+Hole slot (64 bits, slot ``k`` of direction ``d`` in hole SRAM
+``d * HOLES + k``): a gap or reported hole holds its start in ``[31:0]`` and
+its end in ``[63:32]`` (the missing range is ``[start, end)``). An RTT sample
+holds the timed segment's end sequence in ``[31:0]`` and the low 32 bits of its
+timestamp in ``[63:32]``.
+
+After a core reset every entry is cleared to zero, so no record is learned.
+
+Scoreboard rules
+----------------
+
+A header of flow ``{d, c}`` has ``end = seq + length + SYN + FIN``. ``R`` is
+record ``d`` with its slots and ``O`` is record ``!d`` with its slots. The
+header's data part applies to ``R`` and its ACK part to ``O``. Rules are
+listed in priority order and the first that applies is taken. "The lowest free
+slot" means the free slot with the lowest ``k``.
+
+RST. A header with RST clears ``learned`` in ``R`` and ``O`` and does nothing
+else.
+
+Data part:
+
+D1. ``SYN`` set, or ``R.learned`` clear: ``R`` is loaded with ``nxt = end``,
+    ``sack_high = end``, ``cum_ack = seq``, ``learned = 1``, and every other
+    field 0, so its slots become free. No event.
+
+D2. ``end == seq`` (no payload, SYN or FIN): no change.
+
+D3. ``seq == R.nxt``: ``R.nxt = end``. If no slot of ``R`` holds an RTT sample
+    and a slot is free, the lowest free slot takes the RTT sample
+    ``(end, timestamp[31:0])``. No event.
+
+D4. ``seq > R.nxt``: the range ``[R.nxt, seq)`` is missing. The lowest free
+    slot, or failing that the RTT slot, becomes a gap ``[R.nxt, seq)``, and a
+    loss event ``(a = R.nxt, b = seq)`` is sent. With no free or RTT slot, a
+    hole-table overflow event ``(a = R.nxt, b = seq)`` is sent instead. Either
+    counts in ``loss_count``. Then ``R.nxt = end``.
+
+D5. ``seq < R.nxt``: the segment is old data. The lowest slot in state gap or
+    reported with ``seq < hole.end`` and ``hole.start < end`` is the hit.
+
+    - With a hit in state gap, a reorder event is sent; in state reported, a
+      retransmit event. The hole is then freed if ``seq <= start`` and
+      ``end >= hole.end``, else its start becomes ``end`` if
+      ``seq <= start``, else its end becomes ``seq``.
+    - With no hit, a spurious retransmit event if ``end <= R.cum_ack``, else a
+      retransmit event.
+
+    Events carry ``(a = seq, b = end)``. If ``end > R.nxt``, ``R.nxt = end``.
+
+ACK part, only when the ACK flag is set and ``O.learned`` is 1:
+
+A1. ``ack > O.cum_ack``: ``O.cum_ack = ack`` and ``O.dup_count = 0``. Every gap
+    or reported slot of ``O`` with ``hole.end <= ack`` is freed. An RTT slot
+    of ``O`` with ``sample.end <= ack`` is freed and an RTT event is sent with
+    ``a = sample.end`` and ``b = timestamp[31:0] - sample.time``.
+
+A2. ``ack == O.cum_ack``, ``end == seq`` and ``length == 0``: ``dup_count``
+    counts up to 3. The step from 2 to 3 sends a duplicate-ACK event
+    ``(a = ack, b = 3)``.
+
+Otherwise the ACK part changes nothing. The ACK part reads ``O`` as it was
+before the data part of the same header, which changes only ``R``.
+
+A SACK operation of flow ``{d, c}`` with block ``[left, right)`` describes data
+of direction ``!d``. When ``O.learned`` is 1, ``O.sack_high = right`` if
+``right > O.sack_high``, and every gap slot of ``O`` with ``hole.end <= left``
+and ``hole.end > O.cum_ack`` becomes reported. A SACK operation sends no event.
+
+A ``FLOW_READ`` operation returns both records of connection ``c`` as the
+pipeline sees them and changes nothing. An ``ERROR`` operation changes nothing
+and sends its one event. Saturating counters stop at their largest value.
+
+Events
+------
+
+Each event is one 128-bit word on ``evt_data``.
+
+=============  =============  ==============================================
+Bits           Field          Meaning
+=============  =============  ==============================================
+``[3:0]``      ``code``       event code, below
+``[4]``        ``tap``        0 tap A, 1 tap B
+``[7:5]``      reserved       0
+``[15:8]``     ``flow``       flow index of the operation (0 for a heartbeat)
+``[63:16]``    ``timestamp``  the operation's timestamp
+``[95:64]``    ``a``          first value
+``[127:96]``   ``b``          second value
+=============  =============  ==============================================
+
+====  =======================  =========================================
+Code  Event                    ``a``, ``b``
+====  =======================  =========================================
+1     retransmit               ``seq``, ``end``
+2     spurious retransmit      ``seq``, ``end``
+3     loss (hole opened)       hole start, hole end
+4     reorder (gap filled)     ``seq``, ``end``
+5     duplicate-ACK threshold  ``ack``, 3
+6     RTT sample               sample end, round-trip time in counts
+7     hole-table overflow      missing start, missing end
+8     ordering error           0, 0
+9     descriptor error         reason (1 SACK with no packet open, 2
+                               reserved kind, 3 packet not closed), 0
+====  =======================  =========================================
+
+A SACK operation's timestamp is its header's. An error event carries
+``data[47:0]`` of the beat that caused it as its timestamp and that beat's
+``type[10:3]`` as its flow. A header that gives a data event and an ACK event
+sends the data event first. Events leave in operation order.
+
+Every operation in flight holds two formatter entries, so the pipeline never
+stalls once an operation has issued. When every operation gives two events,
+the event port (one event per cycle) limits the block to one operation every
+two cycles. Ordinary traffic gives far fewer events than operations.
+
+Pipeline
+--------
+
+==========  ==================================================================
+Stage       Work
+==========  ==================================================================
+MG          merge select, operation registered
+S0          SRAM read address ``c``, connection compared against S1, S2 and S3
+S1          SRAM read data registered
+S2          entry select (forwarded or read), rules, new entry, event codes
+S3          SRAM write of the new entry, events built
+S4          events into the formatter FIFO
+==========  ==================================================================
+
+The read of an operation in S0 is sampled on the same edge as the write of
+the operation three ahead, so the read data never includes it. S2 therefore
+takes the entry from the youngest matching source among S3 and two history
+registers (the entries written on the last two edges), else from the SRAMs.
+The SRAMs' own read-during-write result is never used. An operation's entry
+is written back four cycles after the merge issued it.
+
+After a core reset the scoreboard writes zero to all 128 addresses of every
+scoreboard SRAM (128 cycles) before the merge issues.
+
+Clocks
+------
+
+==========  =========  ===========  ==========================================
+Clock       Period     Source       Relation
+==========  =========  ===========  ==========================================
+clk_core    1.176 ns   PLL          main clock
+clk_tap     1.280 ns   front end    asynchronous to clk_core
+clk_cfg     2.352 ns   PLL          clk_core / 2, edge-aligned, timed to it
+scan_clk    10 ns      tester       test only, asynchronous
+==========  =========  ===========  ==========================================
+
+Setup uncertainty is 3% of each period (35.3, 38.4, 70.6 and 300 ps) and hold
+uncertainty is 10 ps.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+All four clocks enter at the middle of the south edge. Each functional clock
+passes its clock mux (and, for ``clk_core`` and ``clk_tap``, its clock
+controller) in a small cluster beside the pins, and one tree per domain is
+built from the mux output. ``scan_clk`` has no tree of its own. It reaches the
+flops through the three muxes.
+
+==========  ==================================================================
+Tree        Sinks
+==========  ==================================================================
+clk_core    merge, scoreboard, formatter, counters, read side of the ingress
+            FIFOs, ``rclk`` of the FIFO SRAMs, both clocks of the scoreboard
+            SRAMs
+clk_tap     tap input registers, FIFO write side and type arrays, ``wclk`` of
+            the FIFO SRAMs
+clk_cfg     AXI4-Lite slave and registers
+==========  ==================================================================
+
+In the functional mode the clock passes one mux cell ahead of its tree. In
+capture the fast clocks also pass the controller's clock gate and the OR that
+merges the test clock, which add about 70 ps at SS with SLVT cells (about
+100 ps with RVT). The cells from each clock pin to the tree root are SLVT for
+that reason, and the tree below the mux is designed for 245 ps at SS. The
+functional insertion L is then about 280 ps, and the capture insertion stays
+within 350 ps.
+
+The ``clk_core`` and ``clk_cfg`` trees are balanced to each other, because
+paths between them are timed in one core period in both directions. Every
+SRAM clock pin is kept between 0 and 30 ps ahead of the flops that drive the
+SRAM's inputs, which helps the macro's hold without using much of the skew
+target. Port registers sit within 60 ps (5% of the period) of their domain's
+mean clock arrival.
+
+==============================================================  ================
+Target                                                          Value
+==============================================================  ================
+insertion per clock, controller included, in func and capture   350 ps or less
+skew within each domain                                         80 ps or less
+skew between ``clk_core`` and ``clk_cfg``                       80 ps or less
+SRAM clock pin ahead of its drivers                             0 to 30 ps
+==============================================================  ================
+
+A scan chain that passes from one tree to another does so through a lockup
+latch, and no chain ends on the first flop of a synchronizer.
+
+Resets
+------
+
+Each domain has its own active-low reset port, asserted asynchronously and
+released into its domain through a two-flop synchronizer. Every flop has a
+synchronous reset or none.
+
+===============  =========================================================
+Reset            Effect when asserted alone
+===============  =========================================================
+``core_rst_n``   drops the head buffers, the merge state, the operations in
+                 flight, the formatter's events and the counters. The FIFOs
+                 and their contents are kept. After the record clear the
+                 merge resumes at the beat at each FIFO's read pointer, so a
+                 SACK beat there leaves as a descriptor error.
+``tap_rst_n``    holds both tap ready outputs low and drops a beat in the
+                 input register. The FIFO pointers and contents are kept.
+``cfg_rst_n``    returns the registers to their defaults and holds the AXI
+                 ready outputs low. A flow read in progress completes into
+                 the core domain and its result is discarded.
+===============  =========================================================
+
+The FIFO pointers are cleared by a handshake that the core domain decides.
+The tap domain raises a request when its reset is asserted and holds it, and
+both ready outputs low, until the core domain answers. If the core domain is
+in reset in a cycle where it sees the request, it clears its read pointers and
+answers "clear", else it answers "keep". The tap domain clears its write
+pointers on "clear". The core domain stops FIFO reads from its decision until
+the tap domain has withdrawn its request. So both pointers of a FIFO are
+always cleared together, also when one reset ends as the other begins.
+
+The FIFO pointers are cleared when ``core_rst_n`` is already low as
+``tap_rst_n`` falls and stays low for at least three more ``clk_core`` cycles.
+They are kept when ``core_rst_n`` has been high for at least three
+``clk_core`` cycles as ``tap_rst_n`` falls and stays high for five more.
+Between those cases either outcome is legal, and both pointers of a FIFO
+always agree.
+
+A cleared pointer changes several Gray bits at once, so its synchronized copy
+can show a mix of old and new bits for one cycle. The tap domain therefore
+withdraws its request two ``clk_tap`` cycles after it has cleared its write
+pointers, and the core domain resumes FIFO reads only when it sees the
+withdrawal. By then the synchronized write pointer has settled. A mixed read
+pointer on the tap side is harmless, because after a clear the FIFO is empty
+and any value read gives an occupancy at or above the true one.
+
+A core reset completes an outstanding flow read with ``FLOW_STATUS.DONE`` and
+``FLOW_STATUS.ERROR`` set, so the command never stays busy. A flow read
+written after a ``cfg_rst_n`` reset waits in the core domain until the read
+that the reset discarded has completed, so the merge never holds two.
+
+Minimum lengths, counted in cycles of the running clocks: ``core_rst_n`` 8
+``clk_core`` cycles, ``tap_rst_n`` 8 ``clk_tap`` cycles, ``cfg_rst_n`` 8
+``clk_cfg`` cycles. Resets asserted together need no longer overlap. The
+block is ready for traffic 140 ``clk_core`` cycles after ``core_rst_n``
+rises (synchronizer and record clear), and the taps are ready 12 ``clk_tap``
+cycles after ``tap_rst_n`` rises. The lengths are derived under "Sizes,
+budgets and margins".
+
+Test
+----
+
+In each fast domain a plain mux on the static ``test_mode`` selects the
+functional clock or the test clock. The test clock is ``scan_clk`` gated by
+``scan_en``, ORed with the domain's clock controller output. The controller
+is a clock gate on the free-running fast clock that opens for exactly two
+pulses after a synchronized fall of ``scan_en`` and stays closed otherwise.
+The tester changes ``scan_en`` only while ``scan_clk`` is low. ``clk_cfg``
+has the same mux with ``scan_clk`` as its test clock. The controllers' own
+flops run on their fast clock and are the only flops outside the chains.
+
+==========  ===========  ========  =======================================
+Mode        test_mode    scan_en   Clocks at the flops
+==========  ===========  ========  =======================================
+func        0            0         clk_core, clk_tap, clk_cfg
+shift       1            1         scan_clk on every flop
+capture     1            falls     two pulses of clk_core and of clk_tap,
+                                   scan_clk in the clk_cfg domain
+==========  ===========  ========  =======================================
+
+Sixteen scan chains are stitched by placement. Scan outputs are ANDed with
+``test_mode``.
+
+Floorplan
+---------
+
+The block is a strip between the capture front end, on its south edge, and
+the trace memory controller, on its north edge. The outline is 5:1 with the
+long edges north and south. It is set at RTL freeze from 52% utilization of
+cells and macros at the first placement, and fixed from then on. Our
+estimate is 21,000 um2, about 325 x 65 um (see "Sizes, budgets and margins").
+
+The floorplan follows the data flow. Beats enter on the south edge, cross in
+the FIFOs beside their pins, meet in the merge near the middle, and go north
+into the scoreboard below the SRAM row. Events leave on the north edge.
+
+* The flow and hole SRAMs form one row flush with the north edge and centred,
+  in facing pairs (``MY`` and ``R0``) so that the pin sides of a pair share a
+  10 um channel. The flow SRAMs are the two middle pairs and the hole SRAMs
+  lie outside them, so the S2 loop spans about 60 um.
+* The scoreboard logic is placed below the row and in the channels.
+* Each tap's two FIFO SRAMs are a facing pair flush with the south edge, tap A
+  centred at a quarter of the width and tap B at three quarters. A pair is
+  moved outward where needed so that it clears the north row by at least
+  8 um in x, because a north and a south macro stacked at one x (33.6 + 28 um
+  plus halos) would close the strip.
+* Every macro has a halo of 1 um on its pin side and 2 um elsewhere. The
+  channel of a facing pair holds the hold cells and tie cells of its SRAM
+  inputs.
+
+=====  ========================  ==================================================
+Edge   Place                     Pins
+=====  ========================  ==================================================
+south  beside tap A's FIFO pair  ``tap_a_*`` (145)
+south  beside tap B's FIFO pair  ``tap_b_*`` (145)
+south  middle                    ``clk_core``, ``clk_tap``, ``clk_cfg``,
+                                 ``scan_clk``, ``core_rst_n``, ``tap_rst_n``
+north  east of the SRAM row      ``evt_*`` (130)
+north  west of the SRAM row      ``axi_*`` (106), ``cfg_rst_n``
+west                             ``test_mode``, ``scan_en``, ``scan_in``,
+                                 ``scan_out`` (34)
+=====  ========================  ==================================================
+
+Pins on the long edges are on M5 and pins on the west edge on M4. A tap's 145
+pins at every fourth M5 track take about 28 um, the width of its FIFO pair.
+``scan_clk`` enters with the other clocks because it feeds the clock muxes of
+all three trees.
+
+Signals route on M1 to M7. The macros block M1 to M4, so nets cross the SRAM
+row on M5 to M7.
+
+Power grid
+~~~~~~~~~~
+
+===========  ==========  ===================================================
+Layer        Direction   Use
+===========  ==========  ===================================================
+M1, M2       horizontal  rails along the standard cell rows
+M5           vertical    straps over the core, and over each SRAM tied to
+                         its M4 supply pins
+M6           horizontal  straps over the core
+M7           none        via stacks only, so that M7 stays free for signals
+M8           horizontal  power straps only
+M9           vertical    power straps only, which are the block's supply pins
+===========  ==========  ===================================================
+
+Static IR drop must stay within 2% of 0.7 V (14 mV) on each rail, with each
+SRAM taken at 2.0 mW. The macro power is an estimate from an abstract model.
+
+Sizes, budgets and margins
+--------------------------
+
+These derivations use the kit's slow (SS) corner unless noted. Figures that
+rest on the SRAM views are estimates.
+
+Throughput
+~~~~~~~~~~
+
+A minimum 200GbE frame is 64 bytes, and with preamble and interframe gap it
+takes 84 bytes (672 bits) on the wire. One tap then carries at most 297.6 M
+packets/s, and both taps 595 M/s. Such a packet is one header, so the merge
+needs 595 M operations/s against its 850 M/s, which is 0.70 operation per
+core cycle. The workload run measures operations per core cycle while both
+taps have beats waiting, and must reach 0.99.
+
+Packets that carry SACK blocks can exceed the rate. A pure ACK with one SACK
+block is a 70-byte frame (90 bytes on the wire) and two operations, so both
+taps at line rate would ask for 1,111 M/s. The FIFOs then fill and the ready
+outputs fall until the burst ends. In TCP the SACK rate of one direction
+follows the data rate of the other, which is far lower (16 M segments/s at
+200 Gb/s and 1,500 bytes), so we accept this.
+
+Ingress FIFO and heartbeat interval
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A beat reaches the head of the merge about 12 ``clk_core`` cycles after it was
+accepted (input register, SRAM write, write pointer through two synchronizer
+flops, head refill). The read pointer takes about 4 ``clk_tap`` cycles back to
+the ready register. At one beat per ``clk_tap`` cycle (0.92 beat per core
+cycle) this round trip holds about 16 beats, so a shallower FIFO would drop
+ready even with the merge keeping up. We use 64 entries, the depth of the
+kit's 64-bit two-port macro, and the rest of the depth covers a wait for the
+other tap's time.
+
+When one tap is idle, a beat of the busy tap waits for the idle tap's next
+heartbeat, at most the interval ``H`` plus the crossing latency. The FIFO
+holds those beats when 0.92 (H + 12 + 4) is at most 64, which gives ``H`` up
+to 53 core cycles. We state 48 cycles (about 56 ns) for margin. Each heartbeat
+takes one merge cycle, so this costs about 2% of the merge. At the minimum-
+size packet rate alone (0.35 beat per core cycle) ``H`` could reach about 165
+cycles.
+
+The order bound is ``WAIT_LIMIT / 2`` less the crossing latency, so a head
+that arrives just after a heartbeat is still passed by the next heartbeat
+before the wait counter expires.
+
+Head buffer
+~~~~~~~~~~~
+
+A slot freed by the merge is refilled after four cycles (read pointer
+update, SRAM read, data register, early compare). One tap alone must issue
+every cycle, so it needs four entries. With three, a tap would lose one cycle
+in four.
+
+Formatter
+~~~~~~~~~
+
+Every operation in flight holds two entries. An operation is in flight from
+the MG register until it leaves S4, which is six operations at full rate, or
+12 entries. The operation being issued needs two more, and two are left for
+events waiting at the port while ``evt_ready`` is low, which gives 16. With 8
+entries the block would reach only about 0.55 operation per cycle.
+
+Record bits and HOLES
+~~~~~~~~~~~~~~~~~~~~~
+
+==================================================  ====
+Field                                               Bits
+==================================================  ====
+``nxt``, ``sack_high``, ``cum_ack``                 96
+``learned``                                         1
+``dup_count``                                       2
+``slot_state`` (two bits for each of three slots)   6
+``retx_count``, ``loss_count``, ``reorder_count``   23
+Total                                               128
+==================================================  ====
+
+The slot field is sized for the largest ``HOLES``. The block holds four
+flow SRAMs, ``2 * HOLES`` hole SRAMs and four FIFO SRAMs, which is 10, 12 or
+14 SRAMs for ``HOLES`` of 1, 2 or 3. Every operation reads all scoreboard
+SRAMs at once, so throughput is the same across that range. ``HOLES`` is set
+after the first synthesis to the value that comes nearest 50,000 cells.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays are relative to each clock at its pin, so the insertion L counts
+against outputs and helps input setup. We design for a functional L of about
+280 ps and take 350 ps, the capture insertion, in every output and hold
+budget. Clock arrivals carry the 5% OCV derate.
+
+============================  ====================================  ==============================
+Path                          Limit (ps)                            Room
+============================  ====================================  ==============================
+tap inputs to first flop      1280 - 510 - 38 + 0.95 L              about 1,000 ps at L = 280 ps
+tap input hold                delay of at least 1.05 L + 20 - 60    327 ps of padding on 288 pins
+tap ready out                 1.05 L + clock-to-Q + wire, at most   299 ps after the clock
+                              1280 - 575 - 38 = 667
+``evt_data``, ``evt_valid``   1.05 L + clock-to-Q + wire, at most   243 ps after the clock
+                              1176 - 530 - 35 = 611
+``evt_ready`` in              1176 - 470 - 35 + 0.95 L              about 940 ps
+AXI out                       1.05 L + clock-to-Q + wire, at most   738 ps after the clock
+                              2352 - 1175 - 71 = 1106
+AXI in                        2352 - 1175 - 71 + 0.95 L             about 1,370 ps
+``clk_core`` to ``clk_cfg``   1176 - 35 - skew, both ways           one core period
+============================  ====================================  ==============================
+
+A flop's clock-to-Q is about 100 ps at SS, so ``evt_data`` comes straight
+from the formatter's output register, placed beside the event pins. The tap
+input hold padding is about 1,500 delay cells. Both hold figures shrink at
+FF roughly as the clock does.
+
+SRAM timing
+~~~~~~~~~~~
+
+The read path from the macro to the S1 register has
+``1176 - 240 - 35 - setup``, about 875 ps, for its wire (an estimate from the
+typical read delay with the 10% derate). The lead of the SRAM clock adds to
+this.
+
+Each macro input needs 50 ps of hold at every corner, since the views are
+typical only, so the figures below are estimates. A clock lead made at SS
+shrinks by about 1.7 times at FF (the kit's buffers shrink by about 1.9 times,
+wires less). A lead of 30 ps at SS is then about 18 ps at FF, and a driver
+with a clock-to-Q of about 47 ps at FF leaves the input within a few
+picoseconds of its hold. A larger lead would use most of the 80 ps skew
+target, so we keep the lead within 30 ps and budget one or two hold cells on
+each of the 952 SRAM inputs (about 1,500 cells, in the pair channels).
+
+Reset lengths
+~~~~~~~~~~~~~
+
+A reset port asserts its domain's reset at once, so the logic is reset on the
+first clock edge while the port is low. The release passes two synchronizer
+flops, and up to one more cycle for the phase.
+
+The pointer-clear request is set on the first ``clk_tap`` edge of a tap
+reset. The core domain sees it within 1.28 + 3 x 1.176 = 4.8 ns (4.1 core
+cycles), answers one core cycle later, and the tap domain sees the answer
+within three ``clk_tap`` cycles. The round trip is at most 9.8 ns, or 7.7
+``clk_tap`` cycles, so eight cycles of ``tap_rst_n`` have the answer in hand
+when the reset ends. Ready then rises after the release synchronizer and the
+ready register, well within 12 cycles.
+
+Eight ``clk_core`` cycles of ``core_rst_n`` exceed the 4.1 cycles that a
+request takes to arrive, and the core reset lasts two to three cycles beyond
+its port. The clear and keep conditions of the handshake follow from these
+two figures. After the release the record clear takes 128 cycles, so the
+block is ready for traffic 140 cycles after ``core_rst_n`` rises.
+
+Eight ``clk_cfg`` cycles of ``cfg_rst_n`` are 16 core cycles, which is ample
+for the core side of the registers to see the reset on the timed path.
+
+Cell and area estimate
+~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis replaces these figures.
+
+========================  ======
+Unit (``HOLES`` = 2)      Cells
+========================  ======
+ingress (both taps)       9,000
+merge                     2,500
+scoreboard                19,000
+formatter                 5,000
+regs and counters         6,000
+clocking, resets, scan    1,000
+repair and hold cells     7,500
+Total                     50,000
+========================  ======
+
+The repair and hold cells are 1,500 delay cells on the tap inputs, 1,500 on
+the SRAM inputs, 2,000 for scan shift hold and 2,500 for timing repair.
+
+At an average of 0.155 um2 per cell the cells take about 7,750 um2. The
+twelve macros take 3,180 um2. At 52% utilization the core is about
+21,000 um2, or 325 x 65 um at 5:1. The north row is then 119 um wide, four
+pairs of 26.7 um with 4 um between pairs, and each FIFO pair clears it by
+8.4 um at a quarter and three quarters. The strip's height leaves 29 um below
+the row for the scoreboard logic.
