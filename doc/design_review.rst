@@ -235,12 +235,11 @@ event, and low where it is a stated limit.
        those bits are still old. It reads 0001100, which is binary 8, and
        replays 8 stale beats.
      - high
-     - The tap domain withdraws its request two ``clk_tap`` cycles after it
-       has cleared its write pointers, so the core domain's synchronized copy
-       has settled when the withdrawal arrives (Resets).
-     - ``test=reset_both`` (bench assertion that the write pointer is stable
-       for two ``clk_tap`` cycles before the withdrawal), the clock-domain
-       crossing check of sign-off
+     - The core domain resumes FIFO reads only three ``clk_core`` cycles
+       after it sees the withdrawal, so its synchronized copy of the write
+       pointer has settled by then (Resets).
+     - ``test=reset_both`` (no beat replayed after a clear), the
+       clock-domain crossing check of sign-off
      - planned
    * - DR-18
      - In capture the fast clocks pass the controller's clock gate and the

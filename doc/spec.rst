@@ -117,8 +117,8 @@ Sequence and acknowledgment numbers are 32-bit. ``a`` is *before* ``b``
 and ``a <= b`` means ``a == b`` or ``a < b``. ``a > b`` means ``b < a``. All sums
 are taken modulo ``2^32``. Two numbers exactly ``2^31`` apart are neither before
 nor after each other, so a rule that needs one of the two does not apply. Two
-timestamps exactly ``2^47`` apart are likewise unordered, and only the wait
-limit releases such a head.
+timestamps exactly ``2^47`` apart are likewise unordered: tap A's head then
+goes first, so the merge never stalls on them.
 
 Merge
 -----
@@ -167,10 +167,16 @@ is 0, or while the formatter has fewer than two unreserved entries.
 5. If some tap has a head and nothing went, the wait counter counts the cycle.
    When it reaches ``WAIT_LIMIT`` (0 disables the limit), an ``ERROR``
    (ordering error) is issued for that head and the timed-out flag of the tap
-   with the empty head is set, so the head goes in the next cycle.
+   with the empty head is set, so the head goes in the next cycle. If the
+   quiet tap has a packet open, the ordering error also closes that packet,
+   because step 2 would otherwise hold the waiting head for good.
 
-The wait counter clears in every cycle in which step 2, 3 or 4 acts. A tap's
-timed-out flag clears when its head fills. With time marks strictly later,
+The wait counter clears in every cycle in which step 2, 3 or 4 acts. It holds
+in cycles in which the merge could not act at all (``CTRL.ENABLE`` low, the
+record clear, no formatter room, or a flow read issued). A tap's timed-out
+flag clears when its head fills. A beat fresh from the SRAM takes one cycle
+for its compares before it can act, which in sustained traffic costs nothing.
+The flow field of an error event caused by a heartbeat is 0. With time marks strictly later,
 a heartbeat and a header at one timestamp on tap A and a header at that
 timestamp on tap B always give A's header first, whatever the crossing phase.
 
@@ -454,20 +460,24 @@ pointers on "clear". The core domain stops FIFO reads from its decision until
 the tap domain has withdrawn its request. So both pointers of a FIFO are
 always cleared together, also when one reset ends as the other begins.
 
-The FIFO pointers are cleared when ``core_rst_n`` is already low as
-``tap_rst_n`` falls and stays low for at least three more ``clk_core`` cycles.
-They are kept when ``core_rst_n`` has been high for at least three
-``clk_core`` cycles as ``tap_rst_n`` falls and stays high for five more.
-Between those cases either outcome is legal, and both pointers of a FIFO
-always agree.
+The core domain decides once per tap reset. It clears the pointers if it is
+in reset in any cycle from the one in which it first sees the request to the
+one in which it sees that the tap reset has ended, and keeps them otherwise.
+At the ports, the pointers are cleared when ``core_rst_n`` is low from the
+fall of ``tap_rst_n`` until three ``clk_core`` cycles after its rise, and kept
+when ``core_rst_n`` stays high from three ``clk_core`` cycles before the fall
+of ``tap_rst_n`` until eight after its rise. In between, either outcome is
+legal, and both pointers of a FIFO always agree.
 
 A cleared pointer changes several Gray bits at once, so its synchronized copy
-can show a mix of old and new bits for one cycle. The tap domain therefore
-withdraws its request two ``clk_tap`` cycles after it has cleared its write
-pointers, and the core domain resumes FIFO reads only when it sees the
+can show a mix of old and new bits for a cycle. The tap domain clears its
+write pointer on the edge on which it withdraws its request, and the core
+domain resumes FIFO reads three ``clk_core`` cycles after it sees the
 withdrawal. By then the synchronized write pointer has settled. A mixed read
 pointer on the tap side is harmless, because after a clear the FIFO is empty
-and any value read gives an occupancy at or above the true one.
+and any value read gives an occupancy at or above the true one. The request
+itself steps through a two-bit Gray sequence, so the core domain never sees
+a mixed request.
 
 A core reset completes an outstanding flow read with ``FLOW_STATUS.DONE`` and
 ``FLOW_STATUS.ERROR`` set, so the command never stays busy. A flow read
