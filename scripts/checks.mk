@@ -1,0 +1,108 @@
+# PROJECT CHECKS
+# Every check reads the database through its DEF, so that any stage can be checked with
+# CHECK_DEF=PATH, for example $(FLOW_RESULTS_DIR)/4_cts.odb.def.
+CHECKS_DIR := $(BUILD_DIR)/checks
+CHECK_DEF ?= $(FLOW_RESULTS_DIR)/6_final.def
+CHECK_SPEF ?= $(wildcard $(basename $(CHECK_DEF)).spef)
+CHECK_CHAINS ?= $(dir $(CHECK_DEF))bream_ftc.scan_chains
+CHECK_MODES ?= func capture
+OPENROAD ?= openroad
+
+CHECK_PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CHECK_LEFS := $(CHECK_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,$(CHECK_PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(CHECK_PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+    $(CHECK_PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+CELL_MODEL_DIR := $(CHECK_PLATFORM_DIR)/verilog/stdcell
+
+# LIMITS
+CLOCK_INSERTION_LIMIT ?= 350
+CLOCK_SKEW_LIMIT ?= 80
+VT_SLVT_LIMIT ?= 35
+# Die width and height in um, set when the outline is frozen
+OUTLINE_DIE ?=
+
+CHECK_ENV = CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF="$(CHECK_DEF)"
+CHECK_TIMEOUT = timeout 1800
+
+.PHONY: clock-report vt-share outline scan-shift xcheck project-checks check-def-exists
+
+# A stage's database is written out as DEF by the tool that wrote it.
+$(FLOW_RESULTS_DIR)/%.odb.def: $(FLOW_RESULTS_DIR)/%.odb
+	$(FLOW_MAKE) $*.odb.def
+
+check-def-exists: $(filter %.odb.def,$(CHECK_DEF))
+	@test -f "$(CHECK_DEF)" || { echo "FAIL: no database DEF at $(CHECK_DEF)"; exit 1; }
+
+# CLOCK TREES
+clock-report: check-def-exists
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	for mode in $(CHECK_MODES); do \
+	    $(CHECK_ENV) CHECK_LIBS="$(ASAP7_SLOW_LIBS) $(MACRO_LIBS)" CHECK_SPEF="$(CHECK_SPEF)" \
+	    CHECK_RC_TCL=$(CHECK_PLATFORM_DIR)/setRC.tcl CHECK_SDC=$(PROJECT_ROOT)/constraints/$$mode.sdc \
+	    CHECK_MODE=$$mode CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	        $(CHECK_TIMEOUT) $(OPENROAD) -no_init -exit $(PROJECT_ROOT)/scripts/clock_report.tcl \
+	        > $(CHECKS_DIR)/clock_$$mode.log 2>&1; \
+	    result=$$?; \
+	    sed -n '/^Clock insertion/,$$p' $(CHECKS_DIR)/clock_$$mode.log | tee $(CHECKS_DIR)/clock_$$mode.rpt; \
+	    if [ $$result -ne 0 ]; then \
+	        grep -q '^FAIL' $(CHECKS_DIR)/clock_$$mode.rpt || { tail -5 $(CHECKS_DIR)/clock_$$mode.log; echo "FAIL clock report ($$mode): exit $$result"; }; \
+	        status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+# THRESHOLD VOLTAGE MIX
+vt-share: check-def-exists
+	@mkdir -p $(CHECKS_DIR)
+	@$(CHECK_ENV) VT_SLVT_LIMIT=$(VT_SLVT_LIMIT) \
+	    $(CHECK_TIMEOUT) $(OPENROAD) -no_init -exit $(PROJECT_ROOT)/scripts/vt_share.tcl > $(CHECKS_DIR)/vt_share.log 2>&1; \
+	result=$$?; \
+	sed -n '/^Threshold/,$$p' $(CHECKS_DIR)/vt_share.log | tee $(CHECKS_DIR)/vt_share.rpt; \
+	[ $$result -eq 0 ] || { grep -q '^FAIL' $(CHECKS_DIR)/vt_share.rpt || { tail -5 $(CHECKS_DIR)/vt_share.log; echo "FAIL vt share: exit $$result"; }; exit 1; }
+
+# OUTLINE
+outline: check-def-exists
+	@mkdir -p $(CHECKS_DIR)
+	@$(CHECK_ENV) OUTLINE_DIE="$(OUTLINE_DIE)" \
+	    $(CHECK_TIMEOUT) $(OPENROAD) -no_init -exit $(PROJECT_ROOT)/scripts/outline.tcl > $(CHECKS_DIR)/outline.log 2>&1; \
+	result=$$?; \
+	sed -n '/^Outline/,$$p' $(CHECKS_DIR)/outline.log | tee $(CHECKS_DIR)/outline.rpt; \
+	[ $$result -eq 0 ] || { grep -q '^FAIL' $(CHECKS_DIR)/outline.rpt || { tail -5 $(CHECKS_DIR)/outline.log; echo "FAIL outline: exit $$result"; }; exit 1; }
+
+# SCAN SHIFT
+# The flow's netlist of the same stage is simulated where there is one, and otherwise a netlist
+# is written from the DEF. Either way it matches the chain definition of its run.
+CHECK_NETLIST ?= $(wildcard $(basename $(CHECK_DEF)).v)
+SCAN_NETLIST = $(or $(CHECK_NETLIST),$(CHECKS_DIR)/scan_shift/netlist.v)
+
+scan-shift: check-def-exists
+	@mkdir -p $(CHECKS_DIR)/scan_shift
+	@if [ -z "$(CHECK_NETLIST)" ]; then \
+	    $(CHECK_ENV) CHECK_NETLIST=$(SCAN_NETLIST) $(CHECK_TIMEOUT) $(OPENROAD) -no_init -exit \
+	        $(PROJECT_ROOT)/scripts/def_netlist.tcl > $(CHECKS_DIR)/scan_shift/netlist.log 2>&1 \
+	    || { tail -5 $(CHECKS_DIR)/scan_shift/netlist.log; echo "FAIL scan shift: no netlist written from $(CHECK_DEF)"; exit 1; }; \
+	fi
+	@SIM_RUN="$(SIM_RUN)" SIM_NETLIST_ARGS="$(SIM_NETLIST_ARGS)" CELL_MODEL_DIR=$(CELL_MODEL_DIR) \
+	    $(CHECK_TIMEOUT) $(PROJECT_ROOT)/scripts/scan_shift.sh $(SCAN_NETLIST) "$(CHECK_CHAINS)" $(CHECKS_DIR)/scan_shift \
+	    | tee $(CHECKS_DIR)/scan_shift.rpt; \
+	grep -q '^PASS scan shift' $(CHECKS_DIR)/scan_shift.rpt
+
+# FOUR-STATE RESET
+xcheck:
+	@mkdir -p $(CHECKS_DIR)/xcheck
+	@SIM_RUN="$(SIM_RUN)" CELL_MODEL_DIR=$(CELL_MODEL_DIR) \
+	    $(CHECK_TIMEOUT) $(PROJECT_ROOT)/scripts/xcheck.sh $(CHECKS_DIR)/xcheck | tee $(CHECKS_DIR)/xcheck.rpt; \
+	grep -q '^PASS four-state check' $(CHECKS_DIR)/xcheck.rpt
+
+# ALL CHECKS
+# Every check runs even when an earlier one fails, and the summary names those that failed.
+project-checks:
+	@failed=""; \
+	for target in clock-report vt-share outline scan-shift xcheck; do \
+	    echo "== $$target"; \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL project checks:$$failed"; exit 1; fi; \
+	echo "PASS project checks"

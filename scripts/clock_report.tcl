@@ -1,0 +1,199 @@
+source [file join [file dirname [info script]] .. flow scan_util.tcl]
+
+# DESIGN
+foreach lef $::env(CHECK_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(CHECK_LIBS) {
+  read_liberty $lib
+}
+read_def $::env(CHECK_DEF)
+
+# CONSTRAINTS
+# The mode's own constraints run with propagated clocks and without their on-chip variation
+# derates, because the targets apply to the nominal slow-corner tree.
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+unset_timing_derate
+
+# PARASITICS
+if { [info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne "" } {
+  read_spef $::env(CHECK_SPEF)
+  set parasitics "extracted"
+} else {
+  source $::env(CHECK_RC_TCL)
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+
+set insertion_limit $::env(CLOCK_INSERTION_LIMIT)
+set skew_limit $::env(CLOCK_SKEW_LIMIT)
+set mode $::env(CHECK_MODE)
+
+# SINKS BY CLOCK
+# A sink is a register or latch clock pin, or a register file clock pin, and its arrival is the
+# late one at the rising edge. Flops clocked straight from the clock port belong to a clock
+# controller and are listed apart, because they only feed the clock gate's enable and stay
+# outside every tree.
+set sink_pins [all_registers -clock_pins]
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      if { [get_property $pin is_clock] } {
+        lappend sink_pins $pin
+      }
+    }
+  }
+}
+
+set sink_pins [lsort -unique $sink_pins]
+
+set clock_names {}
+foreach name {clk_core clk_tap clk_cfg scan_clk} {
+  if { [llength [get_clocks -quiet $name]] } {
+    lappend clock_names $name
+    set arrival_of($name) {}
+    set controllers($name) {}
+    set macros($name) 0
+    set untreed($name) 0
+  }
+}
+
+# Roots are looked up once per clock net, because an unbuffered net has thousands of pins.
+foreach pin $sink_pins {
+  set clocks [get_full_name [get_property $pin clocks]]
+  if { ![llength $clocks] } {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set master [[$iterm getInst] getMaster]
+  if { [string match "ICG*" [$master getName]] } {
+    continue
+  }
+  set net [$iterm getNet]
+  if { ![info exists root_of($net)] } {
+    set root_of($net) [clock_root $iterm]
+    set direct_of($net) 0
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] && "cell [[$candidate getInst] getName]" eq $root_of($net) } {
+        set direct_of($net) 1
+      }
+    }
+  }
+
+  set arrival [get_property $pin arrival_max_rise]
+  foreach clock $clocks {
+    if { ![info exists arrival_of($clock)] } {
+      continue
+    }
+    if { [string match "port *" $root_of($net)] } {
+      lappend controllers($clock) $arrival
+      continue
+    }
+    lappend arrival_of($clock) $arrival
+    incr macros($clock) [$master isBlock]
+
+    # A sink driven by its root cell itself has no tree above it.
+    incr untreed($clock) $direct_of($net)
+  }
+}
+foreach clock $clock_names {
+  set sinks($clock) [llength $arrival_of($clock)]
+}
+
+# REPORT
+proc summary { values } {
+  set count [llength $values]
+  if { $count == 0 } {
+    return {- - - -}
+  }
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  return [list $low [expr {$total / $count}] $high [expr {$high - $low}]]
+}
+
+proc row { name count macro_count values tree } {
+  lassign [summary $values] low mean high skew
+  if { $low eq "-" } {
+    puts [format "%-18s %6d %6d %8s %8s %8s %8s  %s" $name $count $macro_count - - - - $tree]
+  } else {
+    puts [format "%-18s %6d %6d %8.1f %8.1f %8.1f %8.1f  %s" $name $count $macro_count $low $mean $high $skew $tree]
+  }
+}
+
+proc tree_state { clock } {
+  return [expr {$::untreed($clock) == $::sinks($clock) ? "none" : "built"}]
+}
+
+puts ""
+puts "Clock insertion and skew, mode $mode, slow corner, parasitics from $parasitics (ps)"
+puts [format "%-18s %6s %6s %8s %8s %8s %8s  %s" Domain Sinks SRAM Min Mean Max Skew Tree]
+foreach clock $clock_names {
+  row $clock $sinks($clock) $macros($clock) $arrival_of($clock) [tree_state $clock]
+}
+
+# Paths between clk_core and clk_cfg are timed in one core period, so the two trees are
+# held to one skew target together.
+set pair {clk_core clk_cfg}
+set pair_arrivals {}
+set pair_present 1
+foreach clock $pair {
+  if { [lsearch -exact $clock_names $clock] < 0 } {
+    set pair_present 0
+  } else {
+    set pair_arrivals [concat $pair_arrivals $arrival_of($clock)]
+  }
+}
+if { $pair_present } {
+  row [join $pair +] [expr {$sinks(clk_core) + $sinks(clk_cfg)}] \
+    [expr {$macros(clk_core) + $macros(clk_cfg)}] $pair_arrivals ""
+}
+
+puts ""
+puts "Clock controller flops, off the trees"
+foreach clock $clock_names {
+  if { [llength $controllers($clock)] } {
+    row $clock [llength $controllers($clock)] 0 $controllers($clock) ""
+  }
+}
+
+# LIMITS
+puts ""
+set failures {}
+foreach clock $clock_names {
+  if { $sinks($clock) == 0 } {
+    lappend failures "$clock reaches no sink"
+    continue
+  }
+  if { [tree_state $clock] eq "none" } {
+    lappend failures "$clock has no clock tree yet, so the figures are those of a placed database"
+  }
+  lassign [summary $arrival_of($clock)] low mean high skew
+  if { $high > $insertion_limit } {
+    lappend failures [format "%s insertion %.1f ps over %s ps" $clock $high $insertion_limit]
+  }
+  if { $skew > $skew_limit } {
+    lappend failures [format "%s skew %.1f ps over %s ps" $clock $skew $skew_limit]
+  }
+}
+if { $pair_present } {
+  lassign [summary $pair_arrivals] low mean high skew
+  if { $skew > $skew_limit } {
+    lappend failures [format "%s skew %.1f ps over %s ps" [join $pair +] $skew $skew_limit]
+  }
+}
+
+foreach failure $failures {
+  puts "  $failure"
+}
+if { [llength $failures] } {
+  puts "FAIL clock report ($mode): [llength $failures] limits missed"
+  exit 1
+}
+puts "PASS clock report ($mode): insertion within $insertion_limit ps, skew within $skew_limit ps"
+exit 0
