@@ -155,7 +155,7 @@ module ftc_ingress (
   assign room_two = !fill[6] && (fill[5:0] != 6'd63);
 
   always_ff @(posedge clk_tap) begin
-    if (request_next) begin
+    if (request_next || clear_write) begin
       tap_ready <= 1'b0;
     end else if (tap_valid && tap_ready) begin
       tap_ready <= room_two;
