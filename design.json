@@ -35,7 +35,7 @@
   ],
   "bench": {
     "top": "bream_ftc_tb",
-    "files": ["tb/ftc_ref_pkg.sv", "tb/bream_ftc_tb.sv"],
+    "files": ["tb/ftc_ref_pkg.sv", "tb/ftc_stim_pkg.sv", "tb/bream_ftc_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,

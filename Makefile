@@ -1,0 +1,36 @@
+# Bream-FTC build: tests, synthesis, layout, sign-off and hand-off views.
+# Tool command lines live in tools/tools.mk; the layout flow's settings in flow/.
+
+THREADS ?= 4
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/bream_ftc.toml
+
+.PHONY: all ci bench early model clock-ctrl-bench
+
+all: ci
+
+include tools/tools.mk
+include flow/flow.mk
+-include model/model.mk
+-include tb/clock_ctrl.mk
+-include scripts/checks.mk
+
+# TESTS AND SPECIFICATION CHECKS
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/bench
+
+# CONSTRAINTS ON THE PLACED LAYOUT
+early: $(PLACED_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out build/signoff/early
+
+# CONTINUOUS INTEGRATION
+# Each step stops the run on failure: the bench, synthesis and its equivalence proof, placement with
+# its own checks, the floorplan and scan check, and the early constraint check on the placed layout.
+ci:
+	$(MAKE) bench
+	$(MAKE) synth
+	$(MAKE) equiv
+	$(MAKE) place
+	$(MAKE) placed-def
+	$(MAKE) check-floorplan
+	$(MAKE) early

@@ -1,0 +1,2040 @@
+`timescale 1ns/1ps
+
+module bream_ftc_tb;
+  import ftc_ref_pkg::*;
+  import ftc_stim_pkg::*;
+
+  localparam int HOLES = 2;
+
+  // REGISTER MAP
+  localparam logic [11:0] ADDR_ID          = 12'h000;
+  localparam logic [11:0] ADDR_CTRL        = 12'h004;
+  localparam logic [11:0] ADDR_WAIT_LIMIT  = 12'h008;
+  localparam logic [11:0] ADDR_STATUS      = 12'h00C;
+  localparam logic [11:0] ADDR_FLOW_CMD    = 12'h020;
+  localparam logic [11:0] ADDR_FLOW_STATUS = 12'h024;
+  localparam logic [11:0] ADDR_FLOW_DATA   = 12'h040;
+  localparam logic [11:0] ADDR_SNAPSHOT    = 12'h080;
+  localparam logic [11:0] ADDR_COUNT       = 12'h100;
+  localparam logic [31:0] ID_VALUE         = 32'h4654_4301;
+  localparam logic [1:0]  RESP_OKAY        = 2'd0;
+  localparam logic [1:0]  RESP_SLVERR      = 2'd2;
+
+  // CHECK MODES
+  localparam int CHECK_NONE  = 0;
+  localparam int CHECK_MODEL = 1;
+  localparam int CHECK_IDS   = 2;
+
+  // Beats that a core reset alone may drop per tap: the head buffer, the read in progress,
+  // the operations in flight and the formatter's entries.
+  localparam int CORE_DROP_LIMIT = 28;
+
+  localparam real SETTLE_NS = 0.05;
+
+  // CLOCKS AND RESETS
+  real  core_period;
+  real  tap_period;
+  logic clocks_on;
+  logic clk_core;
+  logic clk_tap;
+  logic clk_cfg;
+  logic scan_clk;
+  logic core_rst_n;
+  logic tap_rst_n;
+  logic cfg_rst_n;
+
+  // TAPS
+  logic [127:0] tap_data [2];
+  logic [14:0]  tap_type [2];
+  logic [1:0]   tap_valid;
+  logic [1:0]   tap_ready;
+
+  // EVENTS
+  logic [127:0] evt_data;
+  logic         evt_valid;
+  logic         evt_ready;
+
+  // AXI4-LITE
+  logic [11:0] axi_awaddr;
+  logic        axi_awvalid;
+  logic        axi_awready;
+  logic [31:0] axi_wdata;
+  logic [3:0]  axi_wstrb;
+  logic        axi_wvalid;
+  logic        axi_wready;
+  logic [1:0]  axi_bresp;
+  logic        axi_bvalid;
+  logic        axi_bready;
+  logic [11:0] axi_araddr;
+  logic        axi_arvalid;
+  logic        axi_arready;
+  logic [31:0] axi_rdata;
+  logic [1:0]  axi_rresp;
+  logic        axi_rvalid;
+  logic        axi_rready;
+
+  // TEST PORTS
+  logic        test_mode;
+  logic        scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  bream_ftc dut (
+    .clk_core    (clk_core),
+    .clk_tap     (clk_tap),
+    .clk_cfg     (clk_cfg),
+    .scan_clk    (scan_clk),
+    .core_rst_n  (core_rst_n),
+    .tap_rst_n   (tap_rst_n),
+    .cfg_rst_n   (cfg_rst_n),
+    .tap_a_data  (tap_data[0]),
+    .tap_a_type  (tap_type[0]),
+    .tap_a_valid (tap_valid[0]),
+    .tap_a_ready (tap_ready[0]),
+    .tap_b_data  (tap_data[1]),
+    .tap_b_type  (tap_type[1]),
+    .tap_b_valid (tap_valid[1]),
+    .tap_b_ready (tap_ready[1]),
+    .evt_data    (evt_data),
+    .evt_valid   (evt_valid),
+    .evt_ready   (evt_ready),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_bresp   (axi_bresp),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_araddr  (axi_araddr),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // BENCH STATE
+  string        test_name;
+  int           seed;
+  logic         trace;              // prints every beat and event
+  int           failures;
+  logic         judge;              // outputs are judged once the first resets have acted
+  int           check_mode;
+  ftc_ref_model model;
+  ftc_stim      stim;
+  longint       core_cycles;
+
+  // tap side
+  tap_item_t    current [2];
+  logic         loaded [2];
+  logic         presenting [2];
+  int           idle_left [2];
+  logic         id_source [2];
+  int           accepted [2];
+  int           ready_low_run [2];
+  int           ready_low_max [2];
+  logic         ready_seen_low [2];
+  int           tap_low_edges;
+  int           tap_reset_request;
+  int           tap_reset_left;
+  event         beat_accepted;
+  event         tap_reset_released;
+
+  // core side
+  int           evt_ready_percent;
+  int           events_seen;
+  int           events_from_tap [2];
+  logic         held_valid;
+  logic [127:0] held_data;
+  int           core_low_edges;
+  int           core_reset_request;
+  int           core_reset_left;
+  event         event_taken;
+  event         core_reset_released;
+
+  // register side
+  int           cfg_low_edges;
+  logic         write_taken;
+  logic         read_taken;
+  logic         write_open;         // a write was accepted and its response has not left
+  logic         read_open;
+  realtime      last_write_time;
+  logic [31:0]  counter_base [16];
+
+  // id checks
+  typedef struct {
+    int tap;
+    int first;
+    int last;      // exclusive
+    int limit;     // beats that may be missing in the window, -1 for any number
+  } window_t;
+
+  beat_t        id_beats [2][$];
+  logic         id_seen [2][$];
+  int           last_id [2];
+  window_t      windows [$];
+
+  // REPORTING
+  function automatic void finish_run();
+    $display("%0d events checked, %0d and %0d beats accepted", events_seen, accepted[0], accepted[1]);
+    $display("FIGURE cycles %0d", core_cycles);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d failures", failures);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= 20) begin
+      $display("FAIL at %0.3f ns: %s", $realtime, message);
+    end
+    if (failures == 20) begin
+      finish_run();
+    end
+  endfunction
+
+  // CLOCKS
+  initial begin
+    clk_core = 1'b0;
+    clk_cfg = 1'b0;
+    wait (clocks_on === 1'b1);
+    forever begin
+      #(core_period / 2.0);
+      clk_core = 1'b1;
+      clk_cfg = ~clk_cfg;
+      #(core_period / 2.0);
+      clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    clk_tap = 1'b0;
+    wait (clocks_on === 1'b1);
+    #0.3;
+    forever begin
+      #(tap_period / 2.0);
+      clk_tap = ~clk_tap;
+    end
+  end
+
+  // TAP DRIVERS
+  function automatic void accept_beat(int tap, beat_t beat);
+    if (trace) begin
+      $display("%0.3f ns: tap %0d beat %0d %s", $realtime, tap, accepted[tap], describe_beat(beat));
+    end
+    accepted[tap]++;
+    if (check_mode == CHECK_MODEL) begin
+      model.push(tap, beat);
+    end else if (check_mode == CHECK_IDS) begin
+      if (int'(beat.data[39:0]) != id_beats[tap].size()) begin
+        fail($sformatf("bench: tap %0d id %0d accepted as beat %0d", tap, beat.data[39:0],
+                       id_beats[tap].size()));
+      end
+      id_beats[tap].push_back(beat);
+      id_seen[tap].push_back(1'b0);
+    end
+  endfunction
+
+  always @(posedge clk_tap) begin
+    if (tap_rst_n !== 1'b1) begin
+      tap_low_edges++;
+    end else begin
+      tap_low_edges = 0;
+    end
+
+    // ACCEPTANCE AND READY
+    for (int t = 0; t < 2; t++) begin
+      if (judge && tap_valid[t] && tap_ready[t] === 1'b1) begin
+        accept_beat(t, current[t].beat);
+        presenting[t] = 1'b0;
+        -> beat_accepted;
+      end
+      if (judge && tap_low_edges >= 2 && tap_ready[t] !== 1'b0) begin
+        fail($sformatf("tap %0d ready is %b while tap_rst_n is low", t, tap_ready[t]));
+      end
+      if (judge && tap_valid[t] && tap_ready[t] !== 1'b1) begin
+        ready_low_run[t]++;
+        ready_seen_low[t] = 1'b1;
+        if (ready_low_run[t] > ready_low_max[t]) begin
+          ready_low_max[t] = ready_low_run[t];
+        end
+      end else begin
+        ready_low_run[t] = 0;
+      end
+    end
+
+    // TAP RESET
+    if (tap_reset_left > 0) begin
+      tap_reset_left--;
+      if (tap_reset_left == 0) begin
+        tap_rst_n <= 1'b1;
+        -> tap_reset_released;
+      end
+    end else if (tap_reset_request > 0) begin
+      tap_rst_n <= 1'b0;
+      tap_reset_left = tap_reset_request;
+      tap_reset_request = 0;
+      if (check_mode == CHECK_IDS) begin
+        for (int t = 0; t < 2; t++) begin
+          windows.push_back('{tap: t, first: accepted[t] - 2, last: accepted[t], limit: 1});
+        end
+      end
+    end
+
+    // NEXT BEAT
+    for (int t = 0; t < 2; t++) begin
+      if (!presenting[t] && !loaded[t]) begin
+        if (stim.items[t].size() == 0 && id_source[t]) begin
+          stim.add(t, stim.id_beat(t));
+        end
+        if (stim.items[t].size() != 0) begin
+          current[t] = stim.items[t].pop_front();
+          idle_left[t] = int'(current[t].gap);
+          loaded[t] = 1'b1;
+        end
+      end
+      if (loaded[t] && !presenting[t]) begin
+        if (idle_left[t] == 0) begin
+          presenting[t] = 1'b1;
+          loaded[t] = 1'b0;
+        end else begin
+          idle_left[t]--;
+        end
+      end
+      tap_valid[t] <= presenting[t] && tap_reset_left == 0;
+      tap_data[t] <= current[t].beat.data;
+      tap_type[t] <= current[t].beat.beat_type;
+    end
+  end
+
+  // EVENT PORT
+  function automatic void check_id_event(logic [127:0] word);
+    int           tap;
+    int           id;
+    beat_t        beat;
+    logic [127:0] expected;
+    logic [31:0]  reason;
+    tap = int'(word[4]);
+    id = int'(word[55:16]);
+    if (word[63:56] != 8'(8'hA0 + tap) || id >= id_beats[tap].size()) begin
+      fail($sformatf("event for no accepted beat: observed %s", describe_event(word)));
+      return;
+    end
+    beat = id_beats[tap][id];
+    reason = (beat_kind(beat) == KIND_SACK) ? REASON_ORPHAN_SACK : REASON_RESERVED;
+    expected = event_word(EV_DESCRIPTOR, tap[0], beat_flow(beat), beat_ts(beat), reason, 32'd0);
+    if (word !== expected) begin
+      fail($sformatf("event mismatch: expected %s observed %s", describe_event(expected),
+                     describe_event(word)));
+    end
+    if (id <= last_id[tap]) begin
+      fail($sformatf("tap %0d beat %0d repeated or out of order after beat %0d: observed %s",
+                     tap, id, last_id[tap], describe_event(word)));
+      return;
+    end
+    last_id[tap] = id;
+    id_seen[tap][id] = 1'b1;
+  endfunction
+
+  function automatic void take_event(logic [127:0] word);
+    string message;
+    if (trace) begin
+      $display("%0.3f ns: event %0d %s", $realtime, events_seen, describe_event(word));
+    end
+    events_seen++;
+    events_from_tap[word[4]]++;
+    if (check_mode == CHECK_MODEL) begin
+      if (!model.check_event(word, message)) begin
+        fail(message);
+      end
+    end else if (check_mode == CHECK_IDS) begin
+      check_id_event(word);
+    end else begin
+      fail($sformatf("unexpected event: observed %s", describe_event(word)));
+    end
+  endfunction
+
+  always @(posedge clk_core) begin
+    core_cycles++;
+    if (core_rst_n !== 1'b1) begin
+      core_low_edges++;
+    end else begin
+      core_low_edges = 0;
+    end
+
+    // OUTPUT CHECKS
+    if (judge) begin
+      if (core_low_edges >= 2 && evt_valid !== 1'b0) begin
+        fail($sformatf("evt_valid is %b while core_rst_n is low", evt_valid));
+      end
+      if (held_valid && core_low_edges == 0 && (evt_valid !== 1'b1 || evt_data !== held_data)) begin
+        fail($sformatf("event changed while held: was %s now valid=%b %s",
+                       describe_event(held_data), evt_valid, describe_event(evt_data)));
+      end
+      if (evt_valid === 1'b1 && evt_ready && core_low_edges < 2) begin
+        take_event(evt_data);
+        -> event_taken;
+      end
+    end
+    held_valid = judge && evt_valid === 1'b1 && !evt_ready && core_low_edges == 0;
+    held_data = evt_data;
+
+    // CORE RESET
+    if (core_reset_left > 0) begin
+      core_reset_left--;
+      if (core_reset_left == 0) begin
+        core_rst_n <= 1'b1;
+        -> core_reset_released;
+      end
+    end else if (core_reset_request > 0) begin
+      core_rst_n <= 1'b0;
+      core_reset_left = core_reset_request;
+      core_reset_request = 0;
+      if (check_mode == CHECK_IDS) begin
+        for (int t = 0; t < 2; t++) begin
+          windows.push_back('{tap: t, first: last_id[t] + 1, last: accepted[t],
+                              limit: CORE_DROP_LIMIT});
+        end
+      end
+    end
+
+    if (judge && scan_out !== 16'd0) begin
+      fail($sformatf("scan_out is 0x%04h with test_mode low", scan_out));
+    end
+
+    // EVENT READY
+    evt_ready <= evt_ready_percent >= 100 || $urandom_range(99) < evt_ready_percent;
+  end
+
+  // REGISTER PORT CHECKS
+  always @(posedge clk_cfg) begin
+    if (cfg_rst_n !== 1'b1) begin
+      cfg_low_edges++;
+    end else begin
+      cfg_low_edges = 0;
+    end
+    if (judge) begin
+      if (cfg_low_edges >= 2 && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)) begin
+        fail($sformatf("AXI ready high while cfg_rst_n is low: aw=%b w=%b ar=%b",
+                       axi_awready, axi_wready, axi_arready));
+      end
+      if (cfg_low_edges == 0 && axi_awready !== axi_wready) begin
+        fail($sformatf("axi_awready=%b and axi_wready=%b differ", axi_awready, axi_wready));
+      end
+      if (cfg_low_edges == 0 && write_taken && axi_bvalid !== 1'b1) begin
+        fail("axi_bvalid did not follow the write in the next cycle");
+      end
+      if (cfg_low_edges == 0 && read_taken && axi_rvalid !== 1'b1) begin
+        fail("axi_rvalid did not follow the read in the next cycle");
+      end
+      if (cfg_low_edges == 0 && write_taken && axi_awready === 1'b1) begin
+        fail("axi_awready high in the cycle after a write was accepted");
+      end
+      if (cfg_low_edges == 0 && read_taken && axi_arready === 1'b1) begin
+        fail("axi_arready high in the cycle after a read was accepted");
+      end
+    end
+    write_taken = judge && cfg_low_edges == 0 && axi_awvalid && axi_wvalid && axi_awready === 1'b1;
+    read_taken = judge && cfg_low_edges == 0 && axi_arvalid && axi_arready === 1'b1;
+
+    // RESPONSES WITHOUT A REQUEST
+    if (judge && cfg_low_edges == 0) begin
+      if (axi_bvalid === 1'b1 && !write_open) begin
+        fail("axi_bvalid high with no write accepted");
+      end
+      if (axi_rvalid === 1'b1 && !read_open) begin
+        fail("axi_rvalid high with no read accepted");
+      end
+    end
+    if (cfg_low_edges != 0) begin
+      write_open = 1'b0;
+      read_open = 1'b0;
+    end else begin
+      if (axi_bvalid === 1'b1 && axi_bready) begin
+        write_open = 1'b0;
+      end
+      if (axi_rvalid === 1'b1 && axi_rready) begin
+        read_open = 1'b0;
+      end
+      if (write_taken) begin
+        write_open = 1'b1;
+      end
+      if (read_taken) begin
+        read_open = 1'b1;
+      end
+    end
+  end
+
+  // AXI ACCESSES
+  // Bench tasks drive and sample a little after a clock edge, so that every simulator orders
+  // them the same way against the design's flops. A value sampled there holds until the next
+  // edge, where a handshake seen in it takes place.
+  task automatic cfg_step();
+    @(posedge clk_cfg);
+    #(SETTLE_NS);
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data,
+                           input logic [3:0] strobe, output logic [1:0] response);
+    int waited;
+    cfg_step();
+    axi_awaddr = address;
+    axi_wdata = data;
+    axi_wstrb = strobe;
+    axi_awvalid = 1'b1;
+    axi_wvalid = 1'b1;
+    response = 2'b11;
+    waited = 0;
+    #(SETTLE_NS);
+    while (!(axi_awready === 1'b1 && axi_wready === 1'b1) && waited < 100) begin
+      cfg_step();
+      #(SETTLE_NS);
+      waited++;
+    end
+    cfg_step();
+    last_write_time = $realtime;
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    if (waited >= 100) begin
+      fail($sformatf("write to 0x%03h not accepted", address));
+      return;
+    end
+    waited = 0;
+    #(SETTLE_NS);
+    while (axi_bvalid !== 1'b1 && waited < 100) begin
+      cfg_step();
+      #(SETTLE_NS);
+      waited++;
+    end
+    if (waited >= 100) begin
+      fail($sformatf("no write response from 0x%03h", address));
+      return;
+    end
+    response = axi_bresp;
+    cfg_step();
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data,
+                          output logic [1:0] response);
+    int waited;
+    cfg_step();
+    axi_araddr = address;
+    axi_arvalid = 1'b1;
+    data = '0;
+    response = 2'b11;
+    waited = 0;
+    #(SETTLE_NS);
+    while (axi_arready !== 1'b1 && waited < 100) begin
+      cfg_step();
+      #(SETTLE_NS);
+      waited++;
+    end
+    cfg_step();
+    axi_arvalid = 1'b0;
+    if (waited >= 100) begin
+      fail($sformatf("read of 0x%03h not accepted", address));
+      return;
+    end
+    waited = 0;
+    #(SETTLE_NS);
+    while (axi_rvalid !== 1'b1 && waited < 100) begin
+      cfg_step();
+      #(SETTLE_NS);
+      waited++;
+    end
+    if (waited >= 100) begin
+      fail($sformatf("no read response from 0x%03h", address));
+      return;
+    end
+    data = axi_rdata;
+    response = axi_rresp;
+    cfg_step();
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    axi_write(address, data, 4'hF, response);
+    if (response !== RESP_OKAY) begin
+      fail($sformatf("write to 0x%03h: response %0d, expected OKAY", address, response));
+    end
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response !== RESP_OKAY) begin
+      fail($sformatf("read of 0x%03h: response %0d, expected OKAY", address, response));
+    end
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] mask,
+                                 input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: register 0x%03h expected 0x%08h observed 0x%08h (mask 0x%08h)",
+                     what, address, expected, data, mask));
+    end
+  endtask
+
+  // COUNTERS
+  task automatic snapshot(input logic clear);
+    logic [31:0] status;
+    int          polls;
+    write_register(ADDR_SNAPSHOT, {30'd0, clear, 1'b1});
+    polls = 0;
+    do begin
+      read_register(ADDR_SNAPSHOT, status);
+      polls++;
+    end while (status[0] === 1'b1 && polls < 50);
+    if (polls >= 50) begin
+      fail("snapshot stays in progress");
+    end
+  endtask
+
+  task automatic read_counters(output logic [31:0] counts [16]);
+    for (int n = 0; n < 16; n++) begin
+      read_register(ADDR_COUNT + 12'(4 * n), counts[n]);
+    end
+  endtask
+
+  // Compares the counters, plus the counts read before a clear, with the model. Counters 14
+  // and 15 may include the beats already in a head buffer.
+  function automatic string counter_mismatch(logic [31:0] counts [16], logic [31:0] cleared [16]);
+    logic [31:0] expected;
+    logic [31:0] extra;
+    for (int n = 0; n < 16; n++) begin
+      expected = model.count[n] - counter_base[n];
+      extra = model.slack[n];
+      if (n >= COUNT_TAP_A) begin
+        extra += 32'((model.pending(n - COUNT_TAP_A) > 4) ? 4 : model.pending(n - COUNT_TAP_A));
+      end
+      if (cleared[n] + counts[n] - expected > extra) begin
+        return $sformatf("COUNT%0d expected %0d%s observed %0d%s", n, expected,
+                         (extra != 0) ? $sformatf(" to %0d", expected + extra) : "",
+                         counts[n], (cleared[n] != 0) ? $sformatf(" after %0d", cleared[n]) : "");
+      end
+    end
+    return "";
+  endfunction
+
+  // The last beats may give no event, so the design can still be taking them when the events
+  // have drained, and the check is repeated for a while before it fails.
+  task automatic check_counters(input string when, input logic [31:0] cleared [16] = '{default: 0});
+    logic [31:0] counts [16];
+    string       message;
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      snapshot(1'b0);
+      read_counters(counts);
+      message = counter_mismatch(counts, cleared);
+      if (message == "") begin
+        return;
+      end
+      wait_core(100);
+    end
+    fail($sformatf("%s: %s", when, message));
+  endtask
+
+  // FLOW READS
+  task automatic flow_read(input int connection, output logic [255:0] result,
+                           output logic [31:0] status);
+    int polls;
+    write_register(ADDR_FLOW_CMD, 32'(connection));
+    polls = 0;
+    do begin
+      read_register(ADDR_FLOW_STATUS, status);
+      polls++;
+    end while (status[1] !== 1'b1 && polls < 60);
+    if (polls >= 60) begin
+      fail($sformatf("flow read of connection %0d never done, FLOW_STATUS 0x%0h", connection, status));
+    end
+    for (int n = 0; n < 8; n++) begin
+      read_register(ADDR_FLOW_DATA + 12'(4 * n), result[32*n +: 32]);
+    end
+  endtask
+
+  // The last beats of a test may still be in the design when the events have drained, and a
+  // flow read goes ahead of them, so a read that does not match yet is repeated for a while.
+  task automatic check_flow(input int connection, input string when);
+    logic [255:0] result;
+    logic [31:0]  status;
+    logic [255:0] expected;
+    expected = model.scoreboard.flow_read(connection);
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      flow_read(connection, result, status);
+      if (status[2:0] !== 3'b010) begin
+        fail($sformatf("%s: flow read of %0d ends with FLOW_STATUS 0x%0h, expected DONE only",
+                       when, connection, status));
+        return;
+      end
+      if (result === expected) begin
+        return;
+      end
+      wait_core(100);
+    end
+    fail($sformatf("%s: flow read of %0d expected 0x%064h observed 0x%064h", when, connection,
+                   expected, result));
+  endtask
+
+  // WAITS
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  function automatic logic taps_idle();
+    return stim.pending() == 0 && !presenting[0] && !presenting[1] && !loaded[0] && !loaded[1];
+  endfunction
+
+  // Waits until every beat has been sent and every expected event has left.
+  task automatic drain(input int limit, input string when);
+    int cycles;
+    cycles = 0;
+    while (!(taps_idle() && model.expected_left() == 0) && cycles < limit) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    if (cycles >= limit) begin
+      fail($sformatf("%s: not drained after %0d cycles, %0d beats to send, %0d events expected, next A %s, next B %s",
+                     when, limit, stim.pending(), model.expected_left(),
+                     describe_event(model.next_expected(0)), describe_event(model.next_expected(1))));
+      finish_run();
+    end
+    wait_core(24);
+  endtask
+
+  // Waits until the taps have sent everything and no event has come for a while.
+  task automatic drain_ids(input int limit, input string when);
+    int cycles;
+    int quiet;
+    int seen;
+    cycles = 0;
+    quiet = 0;
+    seen = events_seen;
+    while (quiet < 200 && cycles < limit) begin
+      @(posedge clk_core);
+      cycles++;
+      if (events_seen != seen || !taps_idle()) begin
+        quiet = 0;
+        seen = events_seen;
+      end else begin
+        quiet++;
+      end
+    end
+    if (cycles >= limit) begin
+      fail($sformatf("%s: events still flowing after %0d cycles", when, limit));
+    end
+  endtask
+
+  // Every beat accepted must have given its event, unless a reset window allows it to be lost.
+  function automatic void check_ids(string when);
+    int lost_in [$];
+    int allowed;
+    int lost;
+    for (int w = 0; w < windows.size(); w++) begin
+      lost_in.push_back(0);
+    end
+    for (int t = 0; t < 2; t++) begin
+      for (int id = 0; id < id_seen[t].size(); id++) begin
+        if (!id_seen[t][id]) begin
+          allowed = -1;
+          for (int w = 0; w < windows.size(); w++) begin
+            if (windows[w].tap == t && id >= windows[w].first && id < windows[w].last) begin
+              if (windows[w].limit < 0) begin
+                allowed = w;
+                break;
+              end
+              if (allowed < 0) begin
+                allowed = w;
+              end
+            end
+          end
+          if (allowed < 0) begin
+            fail($sformatf("%s: tap %0d beat %0d was accepted and never gave its event: %s", when,
+                           t, id, describe_beat(id_beats[t][id])));
+          end else begin
+            lost_in[allowed]++;
+          end
+        end
+      end
+    end
+    lost = 0;
+    foreach (lost_in[w]) begin
+      lost += lost_in[w];
+    end
+    $display("%s: %0d beats lost inside %0d reset windows", when, lost, windows.size());
+    for (int w = 0; w < windows.size(); w++) begin
+      if (windows[w].limit >= 0 && lost_in[w] > windows[w].limit) begin
+        fail($sformatf("%s: tap %0d lost %0d beats of %0d to %0d in one reset, at most %0d allowed",
+                       when, windows[w].tap, lost_in[w], windows[w].first, windows[w].last - 1,
+                       windows[w].limit));
+      end
+    end
+  endfunction
+
+  // RESETS
+  task automatic reset_all();
+    core_rst_n = 1'b0;
+    tap_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    repeat (6) @(posedge clk_cfg);
+    judge = 1'b1;
+    repeat (6) @(posedge clk_cfg);
+    @(posedge clk_tap);
+    #(SETTLE_NS);
+    tap_rst_n = 1'b1;
+    cfg_step();
+    cfg_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    wait_core(150);
+    expect_register(ADDR_STATUS, 32'h3, 32'h0, "after reset");
+    for (int t = 0; t < 2; t++) begin
+      if (tap_ready[t] !== 1'b1) begin
+        fail($sformatf("tap %0d not ready after reset", t));
+      end
+    end
+  endtask
+
+  task automatic core_reset_model();
+    int left;
+    left = model.core_reset();
+    if (left != 0) begin
+      fail($sformatf("bench: core reset with %0d events still expected", left));
+    end
+    for (int n = 0; n < 16; n++) begin
+      counter_base[n] = '0;
+    end
+  endtask
+
+  task automatic pulse_core_reset();
+    core_reset_request = 8;
+    @(core_reset_released);
+  endtask
+
+  task automatic final_heartbeats();
+    stim.heartbeat(0);
+    stim.heartbeat(1);
+  endtask
+
+  // AXI ACCESS PATTERNS
+  // A read and a write presented together. Responses are taken as they come, because either
+  // request may be accepted first.
+  task automatic read_write_together(input logic [11:0] address, input logic [31:0] value,
+                                     output logic [31:0] read_value, output int write_at,
+                                     output int read_at);
+    logic write_done;
+    logic read_done;
+    logic write_response;
+    logic read_response;
+    logic write_now;
+    logic read_now;
+    int   cycle;
+    cfg_step();
+    axi_awaddr = address;
+    axi_wdata = value;
+    axi_wstrb = 4'hF;
+    axi_awvalid = 1'b1;
+    axi_wvalid = 1'b1;
+    axi_araddr = address;
+    axi_arvalid = 1'b1;
+    write_done = 1'b0;
+    read_done = 1'b0;
+    write_response = 1'b0;
+    read_response = 1'b0;
+    write_at = -1;
+    read_at = -1;
+    read_value = '0;
+    cycle = 0;
+    while (!(write_response && read_response) && cycle < 100) begin
+      #(SETTLE_NS);
+      if (write_done && axi_bvalid === 1'b1) begin
+        write_response = 1'b1;
+      end
+      if (read_done && axi_rvalid === 1'b1 && !read_response) begin
+        read_response = 1'b1;
+        read_value = axi_rdata;
+      end
+      write_now = !write_done && axi_awready === 1'b1 && axi_wready === 1'b1;
+      read_now = !read_done && axi_arready === 1'b1;
+      cfg_step();
+      cycle++;
+      if (write_now) begin
+        write_done = 1'b1;
+        write_at = cycle;
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+      end
+      if (read_now) begin
+        read_done = 1'b1;
+        read_at = cycle;
+        axi_arvalid = 1'b0;
+      end
+    end
+    if (cycle >= 100) begin
+      fail("read and write together did not complete");
+    end
+  endtask
+
+  // A second write must wait while the first one's response is held.
+  task automatic response_hold_check();
+    int waited;
+    cfg_step();
+    axi_bready = 1'b0;
+    axi_awaddr = ADDR_WAIT_LIMIT;
+    axi_wdata = 32'h0000_0111;
+    axi_wstrb = 4'hF;
+    axi_awvalid = 1'b1;
+    axi_wvalid = 1'b1;
+    waited = 0;
+    #(SETTLE_NS);
+    while (axi_awready !== 1'b1 && waited < 100) begin
+      cfg_step();
+      #(SETTLE_NS);
+      waited++;
+    end
+    cfg_step();
+    axi_wdata = 32'h0000_0222;
+    repeat (6) begin
+      cfg_step();
+      if (axi_awready === 1'b1 || axi_bvalid !== 1'b1) begin
+        fail($sformatf("response not held or second write accepted: bvalid=%b awready=%b",
+                       axi_bvalid, axi_awready));
+      end
+    end
+    axi_bready = 1'b1;
+    waited = 0;
+    #(SETTLE_NS);
+    while (axi_awready !== 1'b1 && waited < 100) begin
+      cfg_step();
+      #(SETTLE_NS);
+      waited++;
+    end
+    cfg_step();
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    if (waited >= 100) begin
+      fail("second write never accepted after the response was taken");
+    end
+    wait_core(8);
+    expect_register(ADDR_WAIT_LIMIT, 32'hFFFF, 32'h0222, "second write after a held response");
+  endtask
+
+  // A read response is held with its data until axi_rready, and no read is accepted meanwhile.
+  task automatic read_hold_check();
+    int          waited;
+    logic [31:0] held;
+    cfg_step();
+    axi_rready = 1'b0;
+    axi_araddr = ADDR_ID;
+    axi_arvalid = 1'b1;
+    waited = 0;
+    #(SETTLE_NS);
+    while (axi_arready !== 1'b1 && waited < 100) begin
+      cfg_step();
+      #(SETTLE_NS);
+      waited++;
+    end
+    cfg_step();
+    axi_araddr = ADDR_WAIT_LIMIT;
+    cfg_step();
+    held = axi_rdata;
+    repeat (6) begin
+      cfg_step();
+      if (axi_rvalid !== 1'b1 || axi_rdata !== held || axi_arready === 1'b1) begin
+        fail($sformatf("read response not held or second read accepted: rvalid=%b rdata=0x%08h arready=%b",
+                       axi_rvalid, axi_rdata, axi_arready));
+      end
+    end
+    if (held !== ID_VALUE) begin
+      fail($sformatf("held read of ID returned 0x%08h", held));
+    end
+    axi_rready = 1'b1;
+    waited = 0;
+    #(SETTLE_NS);
+    while (axi_arready !== 1'b1 && waited < 100) begin
+      cfg_step();
+      #(SETTLE_NS);
+      waited++;
+    end
+    cfg_step();
+    axi_arvalid = 1'b0;
+    #(SETTLE_NS);
+    while (axi_rvalid !== 1'b1 && waited < 200) begin
+      cfg_step();
+      #(SETTLE_NS);
+      waited++;
+    end
+    if (axi_rdata[15:0] !== 16'h0333) begin
+      fail($sformatf("read after a held response returned 0x%08h", axi_rdata));
+    end
+    cfg_step();
+  endtask
+
+  // An address without its data, or data without an address, is not a write.
+  task automatic half_write_check();
+    int waited;
+    cfg_step();
+    axi_awaddr = ADDR_WAIT_LIMIT;
+    axi_wdata = 32'h0000_0333;
+    axi_wstrb = 4'hF;
+    axi_awvalid = 1'b1;
+    repeat (4) begin
+      cfg_step();
+      if (axi_awready === 1'b1 || axi_wready === 1'b1) begin
+        fail("write accepted with axi_wvalid low");
+      end
+    end
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b1;
+    repeat (4) begin
+      cfg_step();
+      if (axi_awready === 1'b1 || axi_wready === 1'b1) begin
+        fail("write accepted with axi_awvalid low");
+      end
+    end
+    axi_awvalid = 1'b1;
+    waited = 0;
+    #(SETTLE_NS);
+    while (axi_awready !== 1'b1 && waited < 100) begin
+      cfg_step();
+      #(SETTLE_NS);
+      waited++;
+    end
+    cfg_step();
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    wait_core(8);
+    expect_register(ADDR_WAIT_LIMIT, 32'hFFFF, 32'h0333, "write with address and data apart");
+  endtask
+
+  // TRAFFIC HELPERS
+  task automatic send_data(input int connection, input int direction, input int length);
+    stim.update_ack(connection, direction, 1'b1);
+    stim.header(connection, direction, stim.snd_nxt[connection][direction],
+                stim.acked[connection][1-direction], 16'(length),
+                stim.ack_flag(connection, direction), 0);
+    stim.snd_nxt[connection][direction] += 32'(length);
+  endtask
+
+  task automatic random_traffic(input int first, input int connections, input int packets);
+    int connection;
+    int direction;
+    int pick;
+    for (int n = 0; n < packets; n++) begin
+      connection = first + $urandom_range(connections - 1);
+      direction = $urandom_range(1);
+      pick = $urandom_range(99);
+      if (pick < 4) begin
+        stim.heartbeat($urandom_range(1));
+      end else if (pick < 5) begin
+        stim.rst(connection, direction);
+      end else if (pick < 7) begin
+        stim.syn(connection, direction, $urandom);
+      end else if (pick < 9) begin
+        stim.fin(connection, direction);
+      end else if (pick < 12) begin
+        stim.dup_acks(connection, direction, $urandom_range(4, 2));
+      end else begin
+        stim.packet(connection, direction);
+      end
+    end
+  endtask
+
+  task automatic wait_events_from(input int tap, input int count_before, input int limit,
+                                  input string what);
+    int cycles;
+    cycles = 0;
+    while (events_from_tap[tap] == count_before && cycles < limit) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    if (cycles >= limit) begin
+      fail($sformatf("%s: no event from tap %0d within %0d cycles", what, tap, limit));
+    end
+  endtask
+
+  // Flow reads while traffic on the connection is in flight. The read sees the operations
+  // issued before it, so its result must be one of the entry's states since the last read.
+  // The model runs ahead of the design, so the states are recorded from before the traffic.
+  task automatic watch_flow(input int connection);
+    model.watch_conn = connection;
+    model.history.delete();
+    model.history.push_back(model.scoreboard.flow_read(connection));
+  endtask
+
+  task automatic watched_flow_reads(input int connection, input int reads, input int spacing);
+    logic [255:0] result;
+    logic [31:0]  status;
+    int           position;
+    int           found;
+    position = 0;
+    for (int r = 0; r < reads; r++) begin
+      wait_core(spacing);
+      flow_read(connection, result, status);
+      found = -1;
+      for (int i = position; i < model.history.size(); i++) begin
+        if (model.history[i] === result) begin
+          found = i;
+          break;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("flow read of %0d during traffic matches no state since the last read: 0x%064h",
+                       connection, result));
+      end else begin
+        position = found;
+      end
+    end
+    model.watch_conn = -1;
+  endtask
+
+  // WORKLOAD
+  task automatic run_workload();
+    logic [31:0] ops_start;
+    logic [31:0] ops_end;
+    realtime     start_time;
+    realtime     end_time;
+    int          cycles;
+    int          waited;
+    real         ratio;
+
+    check_mode = CHECK_MODEL;
+    evt_ready_percent = 100;
+    stim.step_min = 1;
+    stim.step_max = 15;
+    for (int n = 0; n < 1800; n++) begin
+      stim.packet($urandom_range(127), $urandom_range(1));
+    end
+
+    // SATURATION
+    waited = 0;
+    while (!(ready_seen_low[0] && ready_seen_low[1]) && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= 2000) begin
+      fail("workload: the taps were never back-pressured");
+    end
+
+    // MEASUREMENT WINDOW
+    // Both snapshots take the same time to reach the counters, so the window is the time
+    // between the two accepted writes.
+    snapshot(1'b0);
+    start_time = last_write_time;
+    read_register(ADDR_COUNT + 12'(4 * COUNT_OPERATIONS), ops_start);
+    while (stim.items[0].size() != 0 && stim.items[1].size() != 0) begin
+      @(posedge clk_core);
+    end
+    snapshot(1'b0);
+    end_time = last_write_time;
+    read_register(ADDR_COUNT + 12'(4 * COUNT_OPERATIONS), ops_end);
+    cycles = int'((end_time - start_time) / core_period);
+    ratio = real'(ops_end - ops_start) / real'(cycles);
+    $display("FIGURE ops_per_cycle %0.3f", ratio);
+    $display("FIGURE window_cycles %0d", cycles);
+    $display("FIGURE window_start_ns %0.1f", start_time);
+    $display("FIGURE window_end_ns %0.1f", end_time);
+    if (ratio < 0.99) begin
+      fail($sformatf("workload: %0d operations in %0d cycles, below 0.99 per cycle",
+                     ops_end - ops_start, cycles));
+    end
+
+    // The heartbeat left at a head must not reach the wait limit before the run ends.
+    final_heartbeats();
+    write_register(ADDR_WAIT_LIMIT, 32'd0);
+    drain(20000, "workload");
+    check_counters("workload");
+  endtask
+
+  // RANDOM TRAFFIC
+  task automatic run_random();
+    check_mode = CHECK_MODEL;
+    evt_ready_percent = 60;
+    stim.gap_percent = 30;
+    stim.gap_max = 8;
+    stim.step_min = 0;
+    stim.step_max = 24;
+    stim.loss_percent = 6;
+    stim.retx_percent = 5;
+    stim.pure_ack_percent = 5;
+    stim.ack_percent = 40;
+    for (int c = 0; c < 24; c++) begin
+      stim.swap[c] = 1'($urandom_range(1));
+      if (c % 2 == 0) begin
+        stim.syn(c, 0, $urandom);
+        stim.syn(c, 1, $urandom);
+      end
+    end
+    watch_flow(0);
+    random_traffic(0, 24, 2400);
+    final_heartbeats();
+    watched_flow_reads(0, 4, 400);
+    write_register(ADDR_WAIT_LIMIT, 32'd0);
+    drain(40000, "random");
+    check_counters("random");
+    for (int c = 0; c < 4; c++) begin
+      check_flow(c, "random");
+    end
+  endtask
+
+  // DESCRIPTOR ERRORS
+  task automatic run_errors();
+    int tap;
+    int pick;
+    int connection;
+    check_mode = CHECK_MODEL;
+    evt_ready_percent = 100;
+    write_register(ADDR_WAIT_LIMIT, 32'd0);
+
+    // connection 4 with direction 0 on tap A
+    stim.add(0, header_beat(stim.tick(), 8'h04, 32'd1000, 32'd0, 16'd0, FLAG_SYN, 1'b1));
+    stim.add(1, header_beat(stim.tick(), 8'h84, 32'd5000, 32'd1001, 16'd0, FLAG_SYN | FLAG_ACK, 1'b1));
+    stim.add(0, header_beat(stim.tick(), 8'h04, 32'd1001, 32'd5001, 16'd100, FLAG_ACK, 1'b1));
+    stim.add(1, header_beat(stim.tick(), 8'h84, 32'd5001, 32'd1001, 16'd50, FLAG_ACK, 1'b1));
+
+    // ORPHAN AND RESERVED BEATS
+    stim.add(0, sack_beat(32'h1111_2222, 32'h3333_4444, 1'b1, 12'h5A5));
+    stim.add(1, sack_beat(32'hAAAA_BBBB, 32'hCCCC_DDDD, 1'b0, 12'h0F0));
+    stim.add(0, reserved_beat({$urandom, $urandom, $urandom, $urandom}, 8'h3C, 1'b1));
+    stim.add(1, reserved_beat({$urandom, $urandom, $urandom, $urandom}, 8'hC3, 1'b0));
+    stim.heartbeat(0);
+    stim.heartbeat(1);
+
+    // PACKET NOT CLOSED
+    // The second header is a retransmit whose ACK completes the RTT sample of direction 0.
+    stim.add(1, header_beat(stim.tick(), 8'h84, 32'd5051, 32'd1001, 16'd0, FLAG_ACK, 1'b0));
+    stim.add(1, header_beat(stim.tick(), 8'h84, 32'd5001, 32'd1101, 16'd50, FLAG_ACK, 1'b1));
+    stim.heartbeat(0);
+
+    // RESERVED BEAT INSIDE A PACKET
+    stim.add(0, header_beat(stim.tick(), 8'h04, 32'd1101, 32'd5051, 16'd200, FLAG_ACK, 1'b0));
+    stim.add(0, reserved_beat({$urandom, $urandom, $urandom, $urandom}, 8'h77, 1'b1));
+    stim.add(0, sack_beat(32'd5001, 32'd5051, 1'b1, 12'h000));
+    stim.heartbeat(1);
+
+    // HEADER CLOSED BY A HEARTBEAT
+    stim.add(1, header_beat(stim.tick(), 8'h84, 32'd5051, 32'd1301, 16'd10, FLAG_ACK, 1'b0));
+    stim.heartbeat(1);
+    stim.heartbeat(0);
+
+    // FIVE SACK BEATS
+    stim.add(0, header_beat(stim.tick(), 8'h04, 32'd1301, 32'd5061, 16'd0, FLAG_ACK, 1'b0));
+    for (int n = 0; n < 5; n++) begin
+      stim.add(0, sack_beat(32'd5061 + 32'(100 * n), 32'd5111 + 32'(100 * n), n == 4, 12'($urandom)));
+    end
+    stim.heartbeat(1);
+
+    // ORPHAN WHILE THE OTHER TAP HAS A PACKET OPEN
+    stim.add(0, header_beat(stim.tick(), 8'h04, 32'd1301, 32'd5061, 16'd0, FLAG_ACK, 1'b0));
+    stim.add_after(1, sack_beat($urandom, $urandom, 1'b1, 12'($urandom)), 0);
+    stim.add_after(0, sack_beat(32'd5061, 32'd5161, 1'b1, 12'($urandom)), 40);
+    stim.heartbeat(1);
+    stim.heartbeat(0);
+    drain(3000, "errors directed");
+    check_flow(4, "errors directed");
+
+    // ERRORS IN TRAFFIC
+    stim.gap_percent = 20;
+    stim.gap_max = 4;
+    for (int n = 0; n < 300; n++) begin
+      pick = $urandom_range(99);
+      tap = $urandom_range(1);
+      connection = 8 + $urandom_range(7);
+      if (pick < 6) begin
+        stim.add(tap, sack_beat($urandom, $urandom, 1'($urandom), 12'($urandom)));
+      end else if (pick < 10) begin
+        stim.add(tap, reserved_beat({$urandom, $urandom, $urandom, $urandom}, 8'($urandom), 1'($urandom)));
+      end else if (pick < 15) begin
+        stim.add(stim.tap_of(connection, tap),
+                 header_beat(stim.tick(), 8'({tap[0], 7'(connection)}), stim.snd_nxt[connection][tap],
+                             stim.acked[connection][1-tap], 16'd0, FLAG_ACK, 1'b0));
+      end else if (pick < 20) begin
+        stim.heartbeat(tap);
+      end else begin
+        stim.packet(connection, tap);
+      end
+    end
+    final_heartbeats();
+    drain(20000, "errors");
+    check_counters("errors");
+  endtask
+
+  // TIMESTAMP AND SEQUENCE WRAP
+  task automatic run_wrap();
+    check_mode = CHECK_MODEL;
+    evt_ready_percent = 90;
+    stim.now = 48'hFFFF_FFFF_FFFF - 48'd9999;
+    stim.step_min = 20;
+    stim.step_max = 60;
+    for (int c = 0; c < 16; c++) begin
+      for (int d = 0; d < 2; d++) begin
+        stim.open_flow(c, d, 32'hFFFF_FFFF - 32'($urandom_range(5000, 500)), 1'b0);
+      end
+    end
+
+    // BOTH TAPS BUSY ACROSS THE WRAP
+    for (int n = 0; n < 320; n++) begin
+      stim.packet($urandom_range(15), $urandom_range(1));
+    end
+    if (stim.now > 48'h0000_FFFF_FFFF) begin
+      fail("bench: timestamps did not wrap");
+    end
+
+    // TAP B SENDS HEARTBEATS ONLY
+    for (int n = 0; n < 240; n++) begin
+      if (n % 3 == 2) begin
+        stim.heartbeat(1);
+      end else begin
+        stim.packet($urandom_range(15), 0);
+      end
+    end
+
+    // HALF-RANGE DISTANCES
+    // Numbers exactly 2^31 apart are neither before nor after each other, so the last header
+    // and its SACK block of connection 60 change nothing.
+    stim.add(0, header_beat(stim.tick(), 8'h3C, 32'h1000_0000, 32'd0, 16'd100, 4'd0, 1'b1));
+    stim.add(1, header_beat(stim.tick(), 8'hBC, 32'h2000_0000, 32'h1000_0000, 16'd0, FLAG_ACK, 1'b1));
+    stim.add(0, header_beat(stim.tick(), 8'h3C, 32'h9000_0064, 32'd0, 16'd10, 4'd0, 1'b1));
+    stim.add(1, header_beat(stim.tick(), 8'hBC, 32'hA000_0000, 32'h9000_0000, 16'd10, FLAG_ACK, 1'b0));
+    stim.add(1, sack_beat(32'h9000_0000, 32'h9000_0064, 1'b1, 12'h000));
+    final_heartbeats();
+    write_register(ADDR_WAIT_LIMIT, 32'd0);
+    drain(20000, "wrap");
+    check_flow(60, "half-range distances");
+    check_counters("wrap");
+    for (int c = 0; c < 4; c++) begin
+      check_flow(c, "wrap");
+    end
+  endtask
+
+  // FLOWS LEARNED AFTER A CORE RESET
+  task automatic run_learned();
+    logic [31:0] isn;
+    check_mode = CHECK_MODEL;
+    evt_ready_percent = 100;
+    write_register(ADDR_WAIT_LIMIT, 32'd0);
+
+    // CONNECTIONS FROM THEIR HANDSHAKE
+    for (int c = 0; c < 8; c++) begin
+      stim.syn(c, 0, $urandom);
+      stim.syn(c, 1, $urandom);
+    end
+    for (int n = 0; n < 80; n++) begin
+      stim.packet($urandom_range(7), $urandom_range(1));
+    end
+    final_heartbeats();
+    drain(8000, "learned before reset");
+    check_flow(0, "learned before reset");
+
+    // CORE RESET ALONE
+    // The connections then go on from where they were, so the first header of each direction
+    // meets a cleared record and must report nothing.
+    core_reset_model();
+    pulse_core_reset();
+    wait_core(150);
+    for (int n = 0; n < 120; n++) begin
+      stim.packet($urandom_range(15), $urandom_range(1));
+    end
+    final_heartbeats();
+    drain(8000, "learned mid-connection");
+    check_flow(1, "learned mid-connection");
+
+    // ONE MILLISECOND ROUND TRIP
+    stim.syn(20, 0, $urandom);
+    stim.syn(20, 1, $urandom);
+    for (int n = 0; n < 3; n++) begin
+      send_data(20, 0, 1000);
+      stim.now += 48'd1_000_000;
+      send_data(20, 1, 500);
+      stim.now += 48'd1_000_000;
+      send_data(20, 0, 0);
+    end
+
+    // HANDSHAKE, RETRANSMITTED SYN, DATA, FIN IN BOTH DIRECTIONS
+    isn = $urandom;
+    stim.syn(21, 0, isn);
+    stim.syn(21, 0, isn);
+    isn = $urandom;
+    stim.syn(21, 1, isn);
+    stim.syn(21, 1, isn);
+    send_data(21, 0, 0);
+    for (int n = 0; n < 5; n++) begin
+      send_data(21, 0, $urandom_range(1460, 1));
+      send_data(21, 1, $urandom_range(1460, 1));
+    end
+    stim.fin(21, 0);
+    send_data(21, 1, 0);
+    stim.fin(21, 1);
+    send_data(21, 0, 0);
+
+    // REUSE OF THE FLOW INDEX
+    stim.syn(21, 0, $urandom);
+    stim.syn(21, 1, $urandom);
+    for (int n = 0; n < 4; n++) begin
+      send_data(21, 0, $urandom_range(1460, 1));
+      send_data(21, 1, $urandom_range(1460, 1));
+    end
+
+    // RST
+    stim.rst(21, 1);
+    for (int n = 0; n < 4; n++) begin
+      stim.packet(21, n % 2);
+    end
+    final_heartbeats();
+    drain(8000, "learned");
+    check_counters("learned");
+    check_flow(20, "learned");
+    check_flow(21, "learned");
+  endtask
+
+  // REGISTERS
+  task automatic run_axi();
+    logic [31:0]  data;
+    logic [1:0]   response;
+    logic [255:0] result;
+    logic [255:0] previous;
+    logic [31:0]  status;
+    logic [31:0]  counts_before [16];
+    logic [31:0]  counts_after [16];
+    logic [31:0]  expected;
+    int           write_at;
+    int           read_at;
+    int           waited;
+    logic [11:0]  unmapped [$];
+
+    check_mode = CHECK_MODEL;
+    evt_ready_percent = 100;
+
+    // RESET VALUES
+    expect_register(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "reset value");
+    expect_register(ADDR_CTRL, 32'h1, 32'h1, "reset value");
+    expect_register(ADDR_WAIT_LIMIT, 32'hFFFF, 32'h400, "reset value");
+    expect_register(ADDR_STATUS, 32'h3, 32'h0, "reset value");
+    expect_register(ADDR_FLOW_CMD, 32'h7F, 32'h0, "reset value");
+    expect_register(ADDR_FLOW_STATUS, 32'h7, 32'h0, "reset value");
+    for (int n = 0; n < 8; n++) begin
+      expect_register(ADDR_FLOW_DATA + 12'(4 * n), 32'hFFFF_FFFF, 32'h0, "reset value");
+    end
+    expect_register(ADDR_SNAPSHOT, 32'h1, 32'h0, "reset value");
+    for (int n = 0; n < 16; n++) begin
+      expect_register(ADDR_COUNT + 12'(4 * n), 32'hFFFF_FFFF, 32'h0, "reset value");
+    end
+    expect_register(ADDR_ID | 12'h3, 32'hFFFF_FFFF, ID_VALUE, "address bits 1:0 ignored");
+
+    // READ-ONLY REGISTERS
+    write_register(ADDR_ID, 32'hFFFF_FFFF);
+    write_register(ADDR_STATUS, 32'hFFFF_FFFF);
+    write_register(ADDR_FLOW_STATUS, 32'hFFFF_FFFF);
+    write_register(ADDR_FLOW_DATA, 32'hFFFF_FFFF);
+    write_register(ADDR_COUNT, 32'hFFFF_FFFF);
+    expect_register(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "read-only");
+    expect_register(ADDR_FLOW_STATUS, 32'h7, 32'h0, "read-only");
+    expect_register(ADDR_FLOW_DATA, 32'hFFFF_FFFF, 32'h0, "read-only");
+    expect_register(ADDR_COUNT, 32'hFFFF_FFFF, 32'h0, "read-only");
+
+    // BYTE STROBES
+    axi_write(ADDR_WAIT_LIMIT, 32'h1234_5678, 4'b0010, response);
+    expect_register(ADDR_WAIT_LIMIT, 32'hFFFF, 32'h5600, "strobe 0010");
+    axi_write(ADDR_WAIT_LIMIT, 32'h1234_56AB, 4'b0001, response);
+    expect_register(ADDR_WAIT_LIMIT, 32'hFFFF, 32'h56AB, "strobe 0001");
+    axi_write(ADDR_WAIT_LIMIT, 32'hFFFF_FFFF, 4'b1100, response);
+    expect_register(ADDR_WAIT_LIMIT, 32'hFFFF, 32'h56AB, "strobe 1100");
+    axi_write(ADDR_WAIT_LIMIT, 32'h0000_0000, 4'b0000, response);
+    expect_register(ADDR_WAIT_LIMIT, 32'hFFFF, 32'h56AB, "strobe 0000");
+    axi_write(ADDR_CTRL, 32'h0, 4'b1110, response);
+    expect_register(ADDR_CTRL, 32'h1, 32'h1, "strobe 1110");
+    axi_write(ADDR_CTRL, 32'h0, 4'b0001, response);
+    expect_register(ADDR_CTRL, 32'h1, 32'h0, "strobe 0001");
+    axi_write(ADDR_CTRL, 32'h1, 4'b0001, response);
+    expect_register(ADDR_CTRL, 32'h1, 32'h1, "strobe 0001");
+
+    // UNMAPPED ADDRESSES
+    unmapped = '{12'h010, 12'h01C, 12'h028, 12'h03C, 12'h060, 12'h07C, 12'h084, 12'h0FC,
+                 12'h140, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+      axi_read(unmapped[i], data, response);
+      if (response !== RESP_SLVERR || data !== 32'd0) begin
+        fail($sformatf("read of unmapped 0x%03h: response %0d data 0x%08h, expected SLVERR and 0",
+                       unmapped[i], response, data));
+      end
+      axi_write(unmapped[i], 32'hFFFF_FFFF, 4'hF, response);
+      if (response !== RESP_SLVERR) begin
+        fail($sformatf("write to unmapped 0x%03h: response %0d, expected SLVERR", unmapped[i],
+                       response));
+      end
+    end
+    expect_register(ADDR_WAIT_LIMIT, 32'hFFFF, 32'h56AB, "after unmapped writes");
+    expect_register(ADDR_CTRL, 32'h1, 32'h1, "after unmapped writes");
+
+    // READ AND WRITE IN ONE CYCLE
+    read_write_together(ADDR_WAIT_LIMIT, 32'h0000_0123, data, write_at, read_at);
+    expected = (read_at <= write_at) ? 32'h56AB : 32'h0123;
+    if (read_at != write_at) begin
+      $display("note: read accepted in cycle %0d and write in cycle %0d", read_at, write_at);
+    end
+    if (data[15:0] !== expected[15:0]) begin
+      fail($sformatf("read with a write in one cycle: expected 0x%04h observed 0x%04h",
+                     expected[15:0], data[15:0]));
+    end
+    expect_register(ADDR_WAIT_LIMIT, 32'hFFFF, 32'h0123, "after the write");
+    response_hold_check();
+    half_write_check();
+    read_hold_check();
+
+    // TAP RESET STATUS
+    tap_reset_request = 40;
+    repeat (24) @(posedge clk_tap);
+    expect_register(ADDR_STATUS, 32'h3, 32'h2, "during tap reset");
+    @(tap_reset_released);
+    repeat (40) @(posedge clk_tap);
+    expect_register(ADDR_STATUS, 32'h3, 32'h0, "after tap reset");
+    for (int t = 0; t < 2; t++) begin
+      if (tap_ready[t] !== 1'b1) begin
+        fail($sformatf("tap %0d not ready after tap reset", t));
+      end
+    end
+
+    // CONFIGURATION RESET DURING A FLOW READ
+    write_register(ADDR_FLOW_CMD, 32'd5);
+    cfg_rst_n = 1'b0;
+    repeat (8) begin
+      cfg_step();
+    end
+    cfg_rst_n = 1'b1;
+    axi_araddr = ADDR_WAIT_LIMIT;
+    axi_arvalid = 1'b1;
+    waited = 0;
+    #(SETTLE_NS);
+    while (axi_arready !== 1'b1 && waited < 100) begin
+      cfg_step();
+      #(SETTLE_NS);
+      waited++;
+    end
+    cfg_step();
+    axi_arvalid = 1'b0;
+    #(SETTLE_NS);
+    while (axi_rvalid !== 1'b1 && waited < 200) begin
+      cfg_step();
+      #(SETTLE_NS);
+      waited++;
+    end
+    if (waited >= 200 || axi_rdata[15:0] !== 16'h0400 || axi_rresp !== RESP_OKAY) begin
+      fail($sformatf("read in the first cycle after cfg_rst_n: WAIT_LIMIT 0x%08h response %0d",
+                     axi_rdata, axi_rresp));
+    end
+    wait_core(60);
+    expect_register(ADDR_CTRL, 32'h1, 32'h1, "after cfg reset");
+    expect_register(ADDR_FLOW_STATUS, 32'h7, 32'h0, "after cfg reset");
+    expect_register(ADDR_FLOW_CMD, 32'h7F, 32'h0, "after cfg reset");
+    for (int n = 0; n < 8; n++) begin
+      expect_register(ADDR_FLOW_DATA + 12'(4 * n), 32'hFFFF_FFFF, 32'h0, "after cfg reset");
+    end
+    check_flow(5, "after cfg reset");
+
+    // FLOW READS AFTER TRAFFIC
+    write_register(ADDR_WAIT_LIMIT, 32'd0);
+    for (int c = 40; c < 48; c++) begin
+      stim.syn(c, 0, $urandom);
+      stim.syn(c, 1, $urandom);
+    end
+    random_traffic(40, 8, 150);
+    final_heartbeats();
+    drain(10000, "axi traffic");
+    check_flow(100, "untouched connection");
+    for (int c = 40; c < 48; c++) begin
+      check_flow(c, "after traffic");
+    end
+
+    // FLOW READ WHILE BUSY
+    previous = model.scoreboard.flow_read(47);
+    write_register(ADDR_CTRL, 32'h0);
+    write_register(ADDR_FLOW_CMD, 32'd41);
+    expect_register(ADDR_FLOW_STATUS, 32'h7, 32'h1, "flow read held by CTRL.ENABLE");
+    for (int n = 0; n < 8; n++) begin
+      expect_register(ADDR_FLOW_DATA + 12'(4 * n), 32'hFFFF_FFFF, previous[32*n +: 32],
+                      "data while busy");
+    end
+    write_register(ADDR_FLOW_CMD, 32'd42);
+    expect_register(ADDR_FLOW_CMD, 32'h7F, 32'd41, "write while busy");
+    write_register(ADDR_CTRL, 32'h1);
+    waited = 0;
+    do begin
+      read_register(ADDR_FLOW_STATUS, status);
+      waited++;
+    end while (status[1] !== 1'b1 && waited < 60);
+    for (int n = 0; n < 8; n++) begin
+      read_register(ADDR_FLOW_DATA + 12'(4 * n), result[32*n +: 32]);
+    end
+    if (status[2:0] !== 3'b010 || result !== model.scoreboard.flow_read(41)) begin
+      fail($sformatf("flow read of 41 after a write while busy: status 0x%0h expected 0x%064h observed 0x%064h",
+                     status, model.scoreboard.flow_read(41), result));
+    end
+
+    // FLOW READ DURING TRAFFIC ON THE SAME CONNECTION
+    stim.gap_percent = 50;
+    stim.gap_max = 4;
+    watch_flow(44);
+    for (int n = 0; n < 80; n++) begin
+      stim.packet(44, $urandom_range(1));
+    end
+    final_heartbeats();
+    watched_flow_reads(44, 6, 40);
+    drain(10000, "flow read during traffic");
+    model.watch_conn = -1;
+    check_flow(44, "after traffic on the same connection");
+
+    // SNAPSHOT WITH CLEAR AGAINST INCREMENTS
+    check_counters("before snapshot with clear");
+    random_traffic(40, 8, 100);
+    final_heartbeats();
+    while (stim.pending() > 60) begin
+      @(posedge clk_core);
+    end
+    snapshot(1'b1);
+    read_counters(counts_before);
+    drain(10000, "snapshot with clear");
+    check_counters("snapshot with clear", counts_before);
+    read_counters(counts_after);
+    for (int n = 0; n < 16; n++) begin
+      counter_base[n] = model.count[n] - counts_after[n];
+    end
+
+    // SNAPSHOT WHILE ONE IS IN PROGRESS
+    write_register(ADDR_SNAPSHOT, 32'h1);
+    read_register(ADDR_SNAPSHOT, status);
+    write_register(ADDR_SNAPSHOT, 32'h3);
+    snapshot(1'b0);
+    read_register(ADDR_COUNT + 12'(4 * COUNT_HEADERS), data);
+    expected = status[0] ? counts_after[COUNT_HEADERS] : 32'd0;
+    if (!status[0]) begin
+      $display("note: snapshot finished before it could be read as in progress");
+      for (int n = 0; n < 16; n++) begin
+        counter_base[n] = model.count[n];
+      end
+    end
+    if (data !== expected) begin
+      fail($sformatf("COUNT1 after a snapshot write %s: expected %0d observed %0d",
+                     status[0] ? "while in progress" : "with clear", expected, data));
+    end
+
+    // CORE RESET DURING A FLOW READ
+    write_register(ADDR_CTRL, 32'h0);
+    write_register(ADDR_FLOW_CMD, 32'd43);
+    expect_register(ADDR_FLOW_STATUS, 32'h7, 32'h1, "flow read before core reset");
+    core_reset_model();
+    core_reset_request = 8;
+    expect_register(ADDR_STATUS, 32'h1, 32'h1, "during core reset");
+    while (core_reset_left > 0 || core_reset_request > 0) begin
+      @(posedge clk_core);
+    end
+    expect_register(ADDR_STATUS, 32'h1, 32'h1, "during record clear");
+    waited = 0;
+    do begin
+      read_register(ADDR_FLOW_STATUS, status);
+      waited++;
+    end while (status[0] !== 1'b0 && waited < 100);
+    if (status[2:0] !== 3'b110) begin
+      fail($sformatf("flow read cut by a core reset ends with FLOW_STATUS 0x%0h, expected DONE and ERROR",
+                     status));
+    end
+    for (int n = 0; n < 8; n++) begin
+      expect_register(ADDR_FLOW_DATA + 12'(4 * n), 32'hFFFF_FFFF, 32'h0, "flow read cut by reset");
+    end
+    wait_core(160);
+    expect_register(ADDR_STATUS, 32'h3, 32'h0, "after core reset");
+    write_register(ADDR_CTRL, 32'h1);
+    check_flow(43, "after core reset");
+    check_counters("after core reset");
+  endtask
+
+  // RESETS IN TRAFFIC
+  // Which beats a reset drops depends on the crossing phase, so these runs check the beat ids
+  // instead of a model. Every event must name an accepted beat, ids must rise on each tap, and
+  // a beat may be missing only inside the window that its reset allows. Orphan beats of tap A
+  // go ahead of tap B's, so gaps on both taps leave tap B its share.
+  task automatic start_id_traffic();
+    stim.gap_percent = 50;
+    stim.gap_max = 2;
+    check_mode = CHECK_IDS;
+    evt_ready_percent = 100;
+    id_source[0] = 1'b1;
+    id_source[1] = 1'b1;
+  endtask
+
+  task automatic stop_id_traffic(input string when);
+    id_source[0] = 1'b0;
+    id_source[1] = 1'b0;
+    drain_ids(6000, when);
+    check_ids(when);
+    $display("%s: %0d and %0d beats accepted, %0d events", when, accepted[0], accepted[1],
+             events_seen);
+  endtask
+
+  task automatic run_reset_core();
+    int          seen;
+    int          cycles;
+    int          slowest;
+    logic [31:0] data;
+    start_id_traffic();
+    wait_core(300);
+
+    // EVENT PORT RATE
+    // Every beat gives one event and the merge has a head in nearly every cycle, so the port
+    // must send close to one event per cycle.
+    seen = events_seen;
+    wait_core(256);
+    $display("event port: %0d events in 256 cycles", events_seen - seen);
+    if (events_seen - seen < 240) begin
+      fail($sformatf("event port sent %0d events in 256 cycles of back-to-back errors, expected at least 240",
+                     events_seen - seen));
+    end
+
+    slowest = 0;
+    for (int k = 0; k < 16; k++) begin
+      @(beat_accepted);
+      wait_core(k % 8);
+      core_reset_request = 8;
+      @(core_reset_released);
+      seen = events_seen;
+      read_register(ADDR_STATUS, data);
+      if (data[0] !== 1'b1) begin
+        fail($sformatf("STATUS 0x%08h just after core reset, bit 0 must show the record clear", data));
+      end
+
+      // The first operation may issue 140 cycles after the release, and its event leaves
+      // through the pipeline and the formatter.
+      cycles = 0;
+      while (events_seen == seen && cycles < 400) begin
+        @(posedge clk_core);
+        cycles++;
+      end
+      if (cycles > slowest) begin
+        slowest = cycles;
+      end
+      if (cycles > 160) begin
+        fail($sformatf("first event %0d cycles after core_rst_n rose, expected within 160", cycles));
+      end
+      wait_core($urandom_range(300, 150));
+    end
+    $display("first event after a core reset within %0d cycles", slowest);
+    stop_id_traffic("reset_core");
+  endtask
+
+  task automatic run_reset_tap();
+    logic seen_ready [2];
+    start_id_traffic();
+    stim.gap_percent = 60;
+    stim.gap_max = 3;
+    wait_core(300);
+    for (int k = 0; k < 16; k++) begin
+      @(event_taken);
+      repeat (k % 8) @(posedge clk_tap);
+      tap_reset_request = 8;
+      @(tap_reset_released);
+      seen_ready[0] = 1'b0;
+      seen_ready[1] = 1'b0;
+      repeat (16) begin
+        @(posedge clk_tap);
+        for (int t = 0; t < 2; t++) begin
+          if (tap_ready[t] === 1'b1) begin
+            seen_ready[t] = 1'b1;
+          end
+        end
+      end
+      for (int t = 0; t < 2; t++) begin
+        if (!seen_ready[t]) begin
+          fail($sformatf("tap %0d not ready 16 cycles after tap_rst_n rose", t));
+        end
+      end
+      wait_core($urandom_range(150, 60));
+    end
+    stop_id_traffic("reset_tap");
+  endtask
+
+  task automatic run_reset_both();
+    int first [2];
+    start_id_traffic();
+    wait_core(300);
+    for (int k = 0; k < 24; k++) begin
+      @(beat_accepted);
+      wait_core((k / 3) % 8);
+      for (int t = 0; t < 2; t++) begin
+        first[t] = last_id[t] + 1;
+      end
+      case (k % 3)
+        0: begin
+          core_reset_request = 8;
+          tap_reset_request = 8;
+          fork
+            @(core_reset_released);
+            @(tap_reset_released);
+          join
+        end
+        1: begin
+          tap_reset_request = 8;
+          @(tap_reset_released);
+          core_reset_request = 8;
+          @(core_reset_released);
+        end
+        default: begin
+          core_reset_request = 8;
+          @(core_reset_released);
+          tap_reset_request = 8;
+          @(tap_reset_released);
+        end
+      endcase
+      for (int t = 0; t < 2; t++) begin
+        windows.push_back('{tap: t, first: first[t], last: accepted[t], limit: -1});
+      end
+      wait_core($urandom_range(300, 160));
+    end
+    stop_id_traffic("reset_both");
+  endtask
+
+  // DIRECTED CASES
+  task automatic run_directed();
+    logic [47:0] ts;
+    int          offset;
+    int          count_before;
+    check_mode = CHECK_MODEL;
+    evt_ready_percent = 100;
+    write_register(ADDR_WAIT_LIMIT, 32'd0);
+
+    // RETRANSMIT THAT COMPLETES AN RTT SAMPLE
+    stim.add(0, header_beat(stim.tick(), 8'h04, 32'd1000, 32'd0, 16'd0, FLAG_SYN, 1'b1));
+    stim.add(1, header_beat(stim.tick(), 8'h84, 32'd5000, 32'd1001, 16'd0, FLAG_SYN | FLAG_ACK, 1'b1));
+    stim.add(0, header_beat(stim.tick(), 8'h04, 32'd1001, 32'd5001, 16'd100, FLAG_ACK, 1'b1));
+    stim.add(1, header_beat(stim.tick(), 8'h84, 32'd5001, 32'd1001, 16'd50, FLAG_ACK, 1'b1));
+    stim.add(1, header_beat(stim.tick(), 8'h84, 32'd5001, 32'd1101, 16'd50, FLAG_ACK, 1'b1));
+    final_heartbeats();
+    drain(3000, "two events from one header");
+
+    // ONE TIMESTAMP ON BOTH TAPS
+    stim.add(0, header_beat(stim.tick(), 8'h14, 32'd100, 32'd0, 16'd100, 4'd0, 1'b1));
+    stim.add(1, header_beat(stim.tick(), 8'h95, 32'd100, 32'd0, 16'd100, 4'd0, 1'b1));
+    final_heartbeats();
+    drain(3000, "tie setup");
+    for (int s = 0; s < 14; s++) begin
+      offset = s - 6;
+      ts = stim.tick() + 48'd10;
+      stim.add_after(0, heartbeat_beat(ts, 1'b0), (offset < 0) ? -offset : 0);
+      stim.add_after(0, header_beat(ts, 8'h14, 32'd100, 32'd0, 16'd50, 4'd0, 1'b1), 0);
+      stim.add_after(1, header_beat(ts, 8'h95, 32'd100, 32'd0, 16'd50, 4'd0, 1'b1),
+                     (offset > 0) ? offset : 0);
+      stim.add_after(0, heartbeat_beat(ts + 48'd5, 1'b0), 0);
+      stim.add_after(1, heartbeat_beat(ts + 48'd6, 1'b0), 0);
+      stim.now = ts + 48'd6;
+      drain(3000, $sformatf("tie with offset %0d", offset));
+    end
+
+    // CORE RESET BETWEEN A HEADER AND ITS SACK BEATS
+    stim.add(0, header_beat(stim.tick(), 8'h16, 32'd700, 32'd0, 16'd100, 4'd0, 1'b0));
+    stim.heartbeat(1);
+    drain(3000, "open packet before core reset");
+    core_reset_model();
+    core_reset_request = 8;
+    wait_core(2);
+    for (int n = 0; n < 3; n++) begin
+      stim.add(0, sack_beat($urandom, $urandom, n == 2, 12'($urandom)));
+    end
+    for (int n = 0; n < 10; n++) begin
+      stim.packet(24 + $urandom_range(3), $urandom_range(1));
+    end
+    count_before = events_from_tap[0];
+    @(core_reset_released);
+    wait_events_from(0, count_before, 180, "tap A after core reset");
+    final_heartbeats();
+    drain(5000, "orphan SACK beats after core reset");
+
+    // SATURATING COUNTERS
+    // Connection 40 retransmits, connection 41 opens more gaps than it has slots, and
+    // connection 42 fills one long gap a byte at a time.
+    stim.add(0, header_beat(stim.tick(), 8'h28, 32'd0, 32'd0, 16'd1000, 4'd0, 1'b1));
+    stim.add(0, header_beat(stim.tick(), 8'h29, 32'd0, 32'd0, 16'd10, 4'd0, 1'b1));
+    stim.add(0, header_beat(stim.tick(), 8'h2A, 32'd0, 32'd0, 16'd10, 4'd0, 1'b1));
+    stim.add(0, header_beat(stim.tick(), 8'h2A, 32'd1000, 32'd0, 16'd10, 4'd0, 1'b1));
+    for (int n = 0; n < 260; n++) begin
+      stim.add(0, header_beat(stim.tick(), 8'h28, 32'(n), 32'd0, 16'd1, 4'd0, 1'b1));
+      stim.add(1, header_beat(stim.tick(), 8'h29, 32'(20 * n + 30), 32'd0, 16'd10, 4'd0, 1'b1));
+      if (n < 140) begin
+        stim.add(0, header_beat(stim.tick(), 8'h2A, 32'(10 + n), 32'd0, 16'd1, 4'd0, 1'b1));
+      end
+    end
+    final_heartbeats();
+    drain(8000, "saturating counters");
+    for (int c = 40; c < 43; c++) begin
+      check_flow(c, "saturating counters");
+    end
+
+    // FOUR-BEAT PACKETS ON BOTH TAPS
+    stim.sack_weight = '{0, 0, 0, 1};
+    for (int n = 0; n < 80; n++) begin
+      stim.packet(30 + $urandom_range(7), $urandom_range(1));
+    end
+    final_heartbeats();
+    drain(5000, "four-beat packets");
+    check_counters("directed");
+  endtask
+
+  // SILENT TAP
+  // The quiet tap sends nothing while the live tap streams headers, so the first of them waits
+  // for the wait limit. The quiet tap then sends one heartbeat just behind the live tap's
+  // last heartbeat, which closes the episode without a second ordering error.
+  task automatic silent_episode(input int live, input int connection, input int limit);
+    int          quiet;
+    int          bound;
+    logic [31:0] seq;
+    logic [47:0] ts;
+    quiet = 1 - live;
+    bound = int'((limit + 40) * core_period / tap_period);
+    model.set_silent(quiet, 1'b1);
+    ready_low_max[live] = 0;
+    seq = $urandom;
+    for (int n = 0; n < 150; n++) begin
+      stim.add(live, header_beat(stim.tick(), 8'({live[0], 7'(connection)}), seq, 32'd0,
+                                 16'd100, 4'd0, 1'b1));
+      seq += 32'd100;
+    end
+    ts = stim.tick();
+    stim.add(live, heartbeat_beat(ts + 48'd1, 1'b0));
+    drain(5000, $sformatf("silent tap with connection %0d", connection));
+    check_counters($sformatf("silent tap with connection %0d", connection));
+    stim.add(quiet, heartbeat_beat(ts, 1'b0));
+    stim.now = ts + 48'd1;
+    drain(3000, $sformatf("silent tap with connection %0d at its end", connection));
+    model.set_silent(quiet, 1'b0);
+    $display("silent tap: tap %0d ready low for at most %0d cycles", live, ready_low_max[live]);
+    if (ready_low_max[live] > bound) begin
+      fail($sformatf("tap %0d ready low for %0d cycles with WAIT_LIMIT %0d, at most %0d allowed",
+                     live, ready_low_max[live], limit, bound));
+    end
+  endtask
+
+  task automatic run_silent();
+    check_mode = CHECK_MODEL;
+    evt_ready_percent = 100;
+    write_register(ADDR_WAIT_LIMIT, 32'd64);
+    silent_episode(0, 50, 64);
+    silent_episode(0, 51, 64);
+    silent_episode(1, 52, 64);
+
+    // A core reset clears the time marks, so tap B must wait again although its timestamps
+    // are now earlier than tap A's last mark.
+    core_reset_model();
+    pulse_core_reset();
+    wait_core(150);
+    stim.now = 48'd100;
+    silent_episode(1, 53, 64);
+    check_counters("silent");
+  endtask
+
+  // MAIN
+  initial begin
+    clocks_on = 1'b0;
+    core_period = 1.176;
+    tap_period = 1.280;
+    test_name = "workload";
+    seed = 1;
+    failures = 0;
+    judge = 1'b0;
+    check_mode = CHECK_NONE;
+    core_cycles = 0;
+    scan_clk = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    core_rst_n = 1'b0;
+    tap_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    for (int t = 0; t < 2; t++) begin
+      tap_data[t] = '0;
+      tap_type[t] = '0;
+      current[t] = '0;
+      loaded[t] = 1'b0;
+      presenting[t] = 1'b0;
+      idle_left[t] = 0;
+      id_source[t] = 1'b0;
+      accepted[t] = 0;
+      ready_low_run[t] = 0;
+      ready_low_max[t] = 0;
+      ready_seen_low[t] = 1'b0;
+      events_from_tap[t] = 0;
+      last_id[t] = -1;
+    end
+    tap_valid = '0;
+    tap_low_edges = 0;
+    tap_reset_request = 0;
+    tap_reset_left = 0;
+    evt_ready = 1'b0;
+    evt_ready_percent = 100;
+    events_seen = 0;
+    held_valid = 1'b0;
+    held_data = '0;
+    core_low_edges = 0;
+    core_reset_request = 0;
+    core_reset_left = 0;
+    cfg_low_edges = 0;
+    write_taken = 1'b0;
+    read_taken = 1'b0;
+    write_open = 1'b0;
+    read_open = 1'b0;
+    last_write_time = 0.0;
+    axi_awaddr = '0;
+    axi_awvalid = 1'b0;
+    axi_wdata = '0;
+    axi_wstrb = '0;
+    axi_wvalid = 1'b0;
+    axi_bready = 1'b1;
+    axi_araddr = '0;
+    axi_arvalid = 1'b0;
+    axi_rready = 1'b1;
+    for (int n = 0; n < 16; n++) begin
+      counter_base[n] = '0;
+    end
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($urandom(seed));
+    model = new(HOLES);
+    stim = new();
+    clocks_on = 1'b1;
+
+    reset_all();
+    case (test_name)
+      "workload":   run_workload();
+      "random":     run_random();
+      "errors":     run_errors();
+      "wrap":       run_wrap();
+      "learned":    run_learned();
+      "axi":        run_axi();
+      "reset_core": run_reset_core();
+      "reset_tap":  run_reset_tap();
+      "reset_both": run_reset_both();
+      "directed":   run_directed();
+      "silent":     run_silent();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // WATCHDOG
+  initial begin
+    #60us;
+    fail("watchdog: run did not finish in 60 us");
+    finish_run();
+  end
+
+endmodule
