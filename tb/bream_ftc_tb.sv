@@ -143,6 +143,7 @@ module bream_ftc_tb;
   int           ready_low_max [2];
   logic         ready_seen_low [2];
   int           tap_low_edges;
+  int           tap_high_edges;
   int           tap_reset_request;
   int           tap_reset_left;
   event         beat_accepted;
@@ -162,6 +163,7 @@ module bream_ftc_tb;
 
   // register side
   int           cfg_low_edges;
+  int           cfg_high_edges;
   logic         write_taken;
   logic         read_taken;
   logic         write_open;         // a write was accepted and its response has not left
@@ -250,8 +252,10 @@ module bream_ftc_tb;
   always @(posedge clk_tap) begin
     if (tap_rst_n !== 1'b1) begin
       tap_low_edges++;
+      tap_high_edges = 0;
     end else begin
       tap_low_edges = 0;
+      tap_high_edges++;
     end
 
     // ACCEPTANCE AND READY
@@ -263,6 +267,12 @@ module bream_ftc_tb;
       end
       if (judge && tap_low_edges >= 2 && tap_ready[t] !== 1'b0) begin
         fail($sformatf("tap %0d ready is %b while tap_rst_n is low", t, tap_ready[t]));
+      end
+
+      // The reset leaves the domain through two synchronizer flops.
+      if (judge && tap_high_edges >= 1 && tap_high_edges <= 2 && tap_ready[t] !== 1'b0) begin
+        fail($sformatf("tap %0d ready is %b %0d cycles after tap_rst_n rose", t, tap_ready[t],
+                       tap_high_edges));
       end
       if (judge && tap_valid[t] && tap_ready[t] !== 1'b1) begin
         ready_low_run[t]++;
@@ -422,12 +432,15 @@ module bream_ftc_tb;
   always @(posedge clk_cfg) begin
     if (cfg_rst_n !== 1'b1) begin
       cfg_low_edges++;
+      cfg_high_edges = 0;
     end else begin
       cfg_low_edges = 0;
+      cfg_high_edges++;
     end
     if (judge) begin
-      if (cfg_low_edges >= 2 && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)) begin
-        fail($sformatf("AXI ready high while cfg_rst_n is low: aw=%b w=%b ar=%b",
+      if ((cfg_low_edges >= 2 || (cfg_high_edges >= 1 && cfg_high_edges <= 2))
+          && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)) begin
+        fail($sformatf("AXI ready high with the register domain in reset: aw=%b w=%b ar=%b",
                        axi_awready, axi_wready, axi_arready));
       end
       if (cfg_low_edges == 0 && axi_awready !== axi_wready) begin
@@ -1974,6 +1987,7 @@ module bream_ftc_tb;
     end
     tap_valid = '0;
     tap_low_edges = 0;
+    tap_high_edges = 0;
     tap_reset_request = 0;
     tap_reset_left = 0;
     evt_ready = 1'b0;
@@ -1985,6 +1999,7 @@ module bream_ftc_tb;
     core_reset_request = 0;
     core_reset_left = 0;
     cfg_low_edges = 0;
+    cfg_high_edges = 0;
     write_taken = 1'b0;
     read_taken = 1'b0;
     write_open = 1'b0;
