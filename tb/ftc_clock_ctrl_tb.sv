@@ -1,0 +1,335 @@
+`timescale 1ps/1ps
+
+module ftc_clock_ctrl_tb;
+
+  localparam int CORE_HALF = 588;
+  localparam int TAP_HALF = 640;
+  localparam int SCAN_HALF = 5000;
+  localparam time TOLERANCE = 2;          // ps, on every pulse width
+  localparam int CAPTURE_WAIT = 40000;    // scan_en low, long enough for both controllers
+  localparam int SETTLE = 30000;          // after test_mode changes
+  localparam int CAPTURES = 8;
+  localparam int WATCHDOG = 3000000;
+
+  localparam int DOMAINS = 3;             // core, tap, cfg
+  localparam int FAST = 2;                // domains with a clock controller
+
+  typedef enum logic [1:0] {
+    SETTLING,
+    FUNCTIONAL,
+    SHIFT,
+    CAPTURE
+  } phase_t;
+
+  // CLOCKS AND TEST PORTS
+  logic clk_core = 1'b0;
+  logic clk_tap = 1'b0;
+  logic clk_cfg = 1'b0;
+  logic scan_clk = 1'b0;
+  logic scan_en = 1'b1;
+  logic test_mode = 1'b1;
+  logic core_rst_n = 1'b0;
+  logic tap_rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+
+  always #(CORE_HALF) clk_core = ~clk_core;
+
+  // The tap clock starts at an odd phase, since it is asynchronous to the core clock.
+  initial begin
+    #(217);
+    forever #(TAP_HALF) clk_tap = ~clk_tap;
+  end
+
+  always @(posedge clk_core) begin
+    clk_cfg <= ~clk_cfg;
+  end
+
+  // DESIGN
+  logic clk_core_i;
+  logic clk_tap_i;
+  logic clk_cfg_i;
+  logic core_rst;
+  logic tap_rst;
+  logic cfg_rst;
+  logic core_pulse;
+  logic tap_pulse;
+
+  ftc_clocking u_clocking (
+    .clk_core   (clk_core),
+    .clk_tap    (clk_tap),
+    .clk_cfg    (clk_cfg),
+    .scan_clk   (scan_clk),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .core_rst_n (core_rst_n),
+    .tap_rst_n  (tap_rst_n),
+    .cfg_rst_n  (cfg_rst_n),
+    .clk_core_i (clk_core_i),
+    .clk_tap_i  (clk_tap_i),
+    .clk_cfg_i  (clk_cfg_i),
+    .core_rst   (core_rst),
+    .tap_rst    (tap_rst),
+    .cfg_rst    (cfg_rst)
+  );
+
+  // The controllers are also checked at their own output.
+  ftc_clock_ctrl u_core_ctrl (
+    .clk       (clk_core),
+    .scan_en   (scan_en),
+    .pulse_clk (core_pulse)
+  );
+
+  ftc_clock_ctrl u_tap_ctrl (
+    .clk       (clk_tap),
+    .scan_en   (scan_en),
+    .pulse_clk (tap_pulse)
+  );
+
+  // CHECK STATE
+  phase_t phase = SETTLING;
+  int     errors = 0;
+
+  logic [DOMAINS-1:0] domain_clk;
+  logic [DOMAINS-1:0] func_clk;
+  logic [FAST-1:0]    ctrl_clk;
+
+  assign domain_clk = {clk_cfg_i, clk_tap_i, clk_core_i};
+  assign func_clk = {clk_cfg, clk_tap, clk_core};
+  assign ctrl_clk = {tap_pulse, core_pulse};
+
+  // In capture the fast clocks are compared with their functional clock, and the
+  // pulse count and widths are checked separately.
+  function automatic logic reference_level(int d);
+    if (phase == FUNCTIONAL || (phase == CAPTURE && d < FAST)) begin
+      return func_clk[d];
+    end
+    return scan_clk;
+  endfunction
+
+  function automatic int half_period(int d);
+    return d == 0 ? CORE_HALF : TAP_HALF;
+  endfunction
+
+  function automatic string domain_name(int d);
+    case (d)
+      0: return "clk_core";
+      1: return "clk_tap";
+      default: return "clk_cfg";
+    endcase
+  endfunction
+
+  task automatic fail(string message);
+    errors++;
+    $display("ERROR %0t ps: %s", $time, message);
+  endtask
+
+  // DOMAIN CLOCK FOLLOWS ITS REFERENCE
+  // Every edge of a domain clock must land on its reference clock's level, and in
+  // functional mode and shift both give the same number of rising edges.
+  int domain_rises [DOMAINS];
+  int reference_rises [DOMAINS];
+
+  for (genvar d = 0; d < DOMAINS; d++) begin : g_follow
+    always @(domain_clk[d]) begin
+      if (phase != SETTLING && domain_clk[d] !== reference_level(d)) begin
+        fail($sformatf("%s is %b, its reference is %b", domain_name(d), domain_clk[d], reference_level(d)));
+      end
+    end
+
+    always @(posedge domain_clk[d]) begin
+      if (phase == FUNCTIONAL || phase == SHIFT) begin
+        domain_rises[d]++;
+      end
+    end
+
+    always @(posedge func_clk[d]) begin
+      if (phase == FUNCTIONAL) begin
+        reference_rises[d]++;
+      end
+    end
+
+    always @(posedge scan_clk) begin
+      if (phase == SHIFT) begin
+        reference_rises[d]++;
+      end
+    end
+  end
+
+  task automatic check_follow_counts(string mode);
+    for (int d = 0; d < DOMAINS; d++) begin
+      if (reference_rises[d] == 0) begin
+        fail($sformatf("%s: no %s edge to compare", mode, domain_name(d)));
+      end
+      if (domain_rises[d] != reference_rises[d]) begin
+        fail($sformatf("%s: %s rose %0d times, its reference %0d times", mode, domain_name(d),
+                       domain_rises[d], reference_rises[d]));
+      end
+      domain_rises[d] = 0;
+      reference_rises[d] = 0;
+    end
+  endtask
+
+  // CAPTURE PULSES
+  // Index p counts domain clock p below FAST, and the output of controller p - FAST above.
+  int   pulses [2 * FAST];
+  time  last_rise [2 * FAST];
+  time  last_fall [2 * FAST];
+  logic [2 * FAST - 1:0] pulse_clk;
+  int   captures_checked = 0;
+
+  assign pulse_clk = {ctrl_clk, domain_clk[FAST-1:0]};
+
+  function automatic string pulse_name(int p);
+    return p < FAST ? domain_name(p) : {domain_name(p - FAST), " controller"};
+  endfunction
+
+  function automatic bit width_off(time width, int p);
+    time half;
+    half = time'(half_period(p % FAST));
+    return width + TOLERANCE < half || width > half + TOLERANCE;
+  endfunction
+
+  for (genvar p = 0; p < 2 * FAST; p++) begin : g_pulse
+    always @(posedge pulse_clk[p]) begin
+      if (phase == CAPTURE) begin
+        pulses[p]++;
+        if (pulses[p] > 1 && width_off($time - last_fall[p], p)) begin
+          fail($sformatf("capture %s: low for %0t ps before pulse %0d", pulse_name(p), $time - last_fall[p],
+                         pulses[p]));
+        end
+        last_rise[p] = $time;
+      end
+    end
+
+    always @(negedge pulse_clk[p]) begin
+      if (phase == CAPTURE && pulses[p] > 0) begin
+        if (width_off($time - last_rise[p], p)) begin
+          fail($sformatf("capture %s: pulse %0d high for %0t ps", pulse_name(p), pulses[p], $time - last_rise[p]));
+        end
+        last_fall[p] = $time;
+      end
+    end
+  end
+
+  // CONTROLLER QUIET OUTSIDE CAPTURE
+  for (genvar d = 0; d < FAST; d++) begin : g_quiet
+    always @(posedge ctrl_clk[d]) begin
+      if (phase == SHIFT) begin
+        fail($sformatf("%s controller pulsed during shift", domain_name(d)));
+      end
+    end
+  end
+
+  // TESTER ACTIONS
+  task automatic shift_cycles(int count);
+    repeat (count) begin
+      #(SCAN_HALF);
+      scan_clk = 1'b1;
+      #(SCAN_HALF);
+      scan_clk = 1'b0;
+    end
+  endtask
+
+  // One capture: scan_en falls while scan_clk is low, the fast domains take their two
+  // pulses, and clk_cfg takes one scan_clk pulse unless scan_clk is held low throughout.
+  task automatic capture(int offset, bit cfg_pulse);
+    #(offset);
+    check_follow_counts("shift");
+    for (int p = 0; p < 2 * FAST; p++) begin
+      pulses[p] = 0;
+      last_rise[p] = 0;
+      last_fall[p] = 0;
+    end
+    phase = CAPTURE;
+    scan_en = 1'b0;
+
+    #(CAPTURE_WAIT / 2);
+    if (cfg_pulse) begin
+      scan_clk = 1'b1;
+      #(SCAN_HALF);
+      scan_clk = 1'b0;
+    end
+    #(CAPTURE_WAIT / 2);
+
+    for (int p = 0; p < 2 * FAST; p++) begin
+      if (pulses[p] != 2) begin
+        fail($sformatf("capture %s: %0d pulses", pulse_name(p), pulses[p]));
+      end
+      if (pulse_clk[p] !== 1'b0) begin
+        fail($sformatf("capture %s: %b at the end of the capture", pulse_name(p), pulse_clk[p]));
+      end
+    end
+    $display("capture %0d at %0t ps: clk_core %0d pulses, clk_tap %0d pulses, scan_clk %0s", captures_checked,
+             $time, pulses[0], pulses[1], cfg_pulse ? "pulsed once" : "held low");
+    captures_checked++;
+    scan_en = 1'b1;
+    phase = SHIFT;
+  endtask
+
+  // SEQUENCE
+  initial begin
+    $display("clock controller bench: core %0d ps, tap %0d ps, scan %0d ps",
+             2 * CORE_HALF, 2 * TAP_HALF, 2 * SCAN_HALF);
+
+    // The controllers have no reset and settle within a few clock cycles.
+    #(SETTLE);
+    core_rst_n = 1'b1;
+    tap_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+
+    // Shift, then captures in a row with varying phase to the fast clocks
+    phase = SHIFT;
+    shift_cycles(8);
+    for (int k = 0; k < CAPTURES; k++) begin
+      capture((k * 389) % (2 * TAP_HALF) + 13, k % 2 == 1);
+      shift_cycles(k % 3 + 1);
+    end
+    check_follow_counts("shift");
+
+    // Functional mode ignores scan_en and scan_clk
+    phase = SETTLING;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    #(SETTLE);
+    phase = FUNCTIONAL;
+    #(50 * 2 * CORE_HALF);
+    for (int k = 0; k < 4; k++) begin
+      scan_en = ~scan_en;
+      #(1111);
+      scan_clk = 1'b1;
+      #(SCAN_HALF);
+      scan_clk = 1'b0;
+      #(2 * SCAN_HALF + 307 * k);
+    end
+    check_follow_counts("functional");
+
+    // Back to test mode: two more captures, scan_clk held low in the second
+    phase = SETTLING;
+    scan_en = 1'b1;
+    test_mode = 1'b1;
+    #(SETTLE);
+    phase = SHIFT;
+    shift_cycles(4);
+    capture(531, 1'b1);
+    shift_cycles(1);
+    capture(1009, 1'b0);
+    shift_cycles(2);
+    check_follow_counts("shift");
+
+    if (captures_checked != CAPTURES + 2) begin
+      fail($sformatf("%0d captures checked", captures_checked));
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $fatal(1, "BENCH FAIL (%0d errors)", errors);
+    end
+  end
+
+  initial begin
+    #(WATCHDOG);
+    $fatal(1, "BENCH FAIL (watchdog at %0d ps)", WATCHDOG);
+  end
+
+endmodule
