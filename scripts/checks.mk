@@ -106,3 +106,28 @@ project-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL project checks:$$failed"; exit 1; fi; \
 	echo "PASS project checks"
+
+# SETUP SLACK BY MODE
+# On the placed layout the clocks carry their planned latency, and the allowed miss is 5% of the
+# core period.
+MODE_WNS_LIMIT ?= 59
+MODE_TIMING_DEF ?= $(PLACED_DEF)
+
+.PHONY: mode-timing
+mode-timing: $(MODE_TIMING_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	for mode in func shift capture; do \
+	    CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF="$(MODE_TIMING_DEF)" CHECK_LIBS="$(ASAP7_SLOW_LIBS) $(MACRO_LIBS)" \
+	    CHECK_SPEF="$(MODE_TIMING_SPEF)" CHECK_RC_TCL=$(CHECK_PLATFORM_DIR)/setRC.tcl \
+	    CHECK_SDC=$(PROJECT_ROOT)/constraints/$$mode.sdc CHECK_MODE=$$mode MODE_WNS_LIMIT=$(MODE_WNS_LIMIT) \
+	        $(CHECK_TIMEOUT) $(OPENROAD) -no_init -exit $(PROJECT_ROOT)/scripts/mode_timing.tcl \
+	        > $(CHECKS_DIR)/timing_$$mode.log 2>&1; \
+	    result=$$?; \
+	    sed -n '/^Timing by clock/,$$p' $(CHECKS_DIR)/timing_$$mode.log | tee $(CHECKS_DIR)/timing_$$mode.rpt; \
+	    if [ $$result -ne 0 ]; then \
+	        grep -q '^FAIL' $(CHECKS_DIR)/timing_$$mode.rpt || { tail -5 $(CHECKS_DIR)/timing_$$mode.log; echo "FAIL timing ($$mode): exit $$result"; }; \
+	        status=1; \
+	    fi; \
+	done; \
+	exit $$status
