@@ -31,6 +31,11 @@ module bream_ftc_tb;
 
   localparam real SETTLE_NS = 0.05;
 
+  // The first event after a core reset, with beats waiting, is taken on this clk_core edge
+  // after core_rst_n rises: two synchronizer cycles, the 128-cycle record clear, the merge, the
+  // pipeline and the formatter.
+  localparam int FIRST_EVENT_AGE = 138;
+
   // CLOCKS AND RESETS
   real  core_period;
   real  tap_period;
@@ -127,6 +132,7 @@ module bream_ftc_tb;
   logic         trace;              // prints every beat and event
   int           failures;
   logic         judge;              // outputs are judged once the first resets have acted
+  logic         manual;             // a task drives the ports instead of the clocked drivers
   int           check_mode;
   ftc_ref_model model;
   ftc_stim      stim;
@@ -158,6 +164,8 @@ module bream_ftc_tb;
   int           core_low_edges;
   int           core_reset_request;
   int           core_reset_left;
+  int           release_age;        // clk_core edges since core_rst_n was last seen high
+  int           first_event_age;    // release_age of the first event after it, -1 before
   event         event_taken;
   event         core_reset_released;
 
@@ -323,9 +331,11 @@ module bream_ftc_tb;
           idle_left[t]--;
         end
       end
-      tap_valid[t] <= presenting[t] && tap_reset_left == 0;
-      tap_data[t] <= current[t].beat.data;
-      tap_type[t] <= current[t].beat.beat_type;
+      if (!manual) begin
+        tap_valid[t] <= presenting[t] && tap_reset_left == 0;
+        tap_data[t] <= current[t].beat.data;
+        tap_type[t] <= current[t].beat.beat_type;
+      end
     end
   end
 
@@ -380,8 +390,11 @@ module bream_ftc_tb;
     core_cycles++;
     if (core_rst_n !== 1'b1) begin
       core_low_edges++;
+      release_age = 0;
+      first_event_age = -1;
     end else begin
       core_low_edges = 0;
+      release_age++;
     end
 
     // OUTPUT CHECKS
@@ -395,6 +408,9 @@ module bream_ftc_tb;
       end
       if (evt_valid === 1'b1 && evt_ready && core_low_edges < 2) begin
         take_event(evt_data);
+        if (first_event_age < 0) begin
+          first_event_age = release_age;
+        end
         -> event_taken;
       end
     end
@@ -425,7 +441,9 @@ module bream_ftc_tb;
     end
 
     // EVENT READY
-    evt_ready <= evt_ready_percent >= 100 || $urandom_range(99) < evt_ready_percent;
+    if (!manual) begin
+      evt_ready <= evt_ready_percent >= 100 || $urandom_range(99) < evt_ready_percent;
+    end
   end
 
   // REGISTER PORT CHECKS
@@ -819,9 +837,9 @@ module bream_ftc_tb;
     end
   endtask
 
-  task automatic core_reset_model();
+  task automatic core_reset_model(input logic keep_heads = 1'b0);
     int left;
-    left = model.core_reset();
+    left = model.core_reset(keep_heads);
     if (left != 0) begin
       fail($sformatf("bench: core reset with %0d events still expected", left));
     end
@@ -1400,7 +1418,11 @@ module bream_ftc_tb;
     end
 
     // RST
+    // Both records of connection 21 are left unlearned and otherwise unchanged.
     stim.rst(21, 1);
+    final_heartbeats();
+    drain(3000, "RST");
+    check_flow(21, "after RST");
     for (int n = 0; n < 4; n++) begin
       stim.packet(21, n % 2);
     end
@@ -1738,6 +1760,14 @@ module bream_ftc_tb;
       if (cycles > 160) begin
         fail($sformatf("first event %0d cycles after core_rst_n rose, expected within 160", cycles));
       end
+
+      // RELEASE LATENCY
+      // core_rst_n rises just after a clk_core edge here, so the release takes exactly the two
+      // synchronizer cycles, and the record clear and the pipeline add a fixed count.
+      if (first_event_age != FIRST_EVENT_AGE) begin
+        fail($sformatf("first event taken on clk_core edge %0d after core_rst_n rose, expected edge %0d",
+                       first_event_age, FIRST_EVENT_AGE));
+      end
       wait_core($urandom_range(300, 150));
     end
     $display("first event after a core reset within %0d cycles", slowest);
@@ -1746,6 +1776,7 @@ module bream_ftc_tb;
 
   task automatic run_reset_tap();
     logic seen_ready [2];
+    int   rise [2];
     start_id_traffic();
     stim.gap_percent = 60;
     stim.gap_max = 3;
@@ -1755,13 +1786,22 @@ module bream_ftc_tb;
       repeat (k % 8) @(posedge clk_tap);
       tap_reset_request = 8;
       @(tap_reset_released);
+
+      // A second reset that starts before the first one's answer has been taken.
+      if (k % 2 == 1) begin
+        repeat ((k / 2) % 6) @(posedge clk_tap);
+        tap_reset_request = 8;
+        @(tap_reset_released);
+      end
       seen_ready[0] = 1'b0;
       seen_ready[1] = 1'b0;
-      repeat (16) begin
+      rise = '{-1, -1};
+      for (int n = 0; n < 16; n++) begin
         @(posedge clk_tap);
         for (int t = 0; t < 2; t++) begin
-          if (tap_ready[t] === 1'b1) begin
+          if (tap_ready[t] === 1'b1 && !seen_ready[t]) begin
             seen_ready[t] = 1'b1;
+            rise[t] = n;
           end
         end
       end
@@ -1769,6 +1809,11 @@ module bream_ftc_tb;
         if (!seen_ready[t]) begin
           fail($sformatf("tap %0d not ready 16 cycles after tap_rst_n rose", t));
         end
+      end
+
+      // Both taps see one reset through alike synchronizers, and their FIFOs are far from full.
+      if (rise[0] != rise[1]) begin
+        fail($sformatf("tap ready rose %0d and %0d cycles after tap_rst_n", rise[0], rise[1]));
       end
       wait_core($urandom_range(150, 60));
     end
@@ -1779,13 +1824,13 @@ module bream_ftc_tb;
     int first [2];
     start_id_traffic();
     wait_core(300);
-    for (int k = 0; k < 24; k++) begin
+    for (int k = 0; k < 40; k++) begin
       @(beat_accepted);
-      wait_core((k / 3) % 8);
+      wait_core((k / 5) % 8);
       for (int t = 0; t < 2; t++) begin
         first[t] = last_id[t] + 1;
       end
-      case (k % 3)
+      case (k % 5)
         0: begin
           core_reset_request = 8;
           tap_reset_request = 8;
@@ -1800,11 +1845,39 @@ module bream_ftc_tb;
           core_reset_request = 8;
           @(core_reset_released);
         end
-        default: begin
+        2: begin
           core_reset_request = 8;
           @(core_reset_released);
           tap_reset_request = 8;
           @(tap_reset_released);
+        end
+
+        // A short tap reset that starts in a core reset and ends after it, so the core side
+        // answers in reset and sees the tap's withdrawal only after its own release.
+        3: begin
+          core_reset_request = 12;
+          wait_core(6 + (k / 5) % 6);
+          tap_reset_request = 8;
+          fork
+            @(core_reset_released);
+            @(tap_reset_released);
+          join
+        end
+
+        // Two short core resets, the second one while the tap's clear handshake is still open.
+        default: begin
+          tap_reset_request = 8;
+          fork
+            @(tap_reset_released);
+            begin
+              wait_core(1 + (k / 5) % 4);
+              core_reset_request = 8;
+              @(core_reset_released);
+              wait_core((k / 5) % 3);
+              core_reset_request = 8;
+              @(core_reset_released);
+            end
+          join
         end
       endcase
       for (int t = 0; t < 2; t++) begin
@@ -1898,6 +1971,259 @@ module bream_ftc_tb;
     final_heartbeats();
     drain(5000, "four-beat packets");
     check_counters("directed");
+
+    retransmit_past_nxt();
+    forwarding_cases();
+    core_reset_with_heads();
+    formatter_full();
+    scan_capture();
+  endtask
+
+  // A retransmit that runs past nxt moves nxt, so the next header in order reports nothing.
+  task automatic retransmit_past_nxt();
+    stim.add(0, header_beat(stim.tick(), 8'h3B, 32'd100, 32'd0, 16'd100, 4'd0, 1'b1));
+    stim.add(0, header_beat(stim.tick(), 8'h3B, 32'd150, 32'd0, 16'd100, 4'd0, 1'b1));
+    stim.add(0, header_beat(stim.tick(), 8'h3B, 32'd250, 32'd0, 16'd10, 4'd0, 1'b1));
+    final_heartbeats();
+    drain(3000, "retransmit past nxt");
+  endtask
+
+  // FORWARDING
+  // Tap A's headers wait for tap B and then go one per cycle. On each connection the third
+  // header opens a gap in hole slot 1, and after 0 to 3 heartbeats a header fills its middle,
+  // so its entry comes from S3, a history register or the SRAM. The last header shows which
+  // part of the gap is left.
+  task automatic forwarding_cases();
+    logic [7:0]  flow;
+    logic [47:0] ts;
+    for (int k = 0; k < 4; k++) begin
+      flow = 8'(60 + k);
+      stim.add(0, header_beat(stim.tick(), flow, 32'h0000_0FFF, 32'd0, 16'd0, FLAG_SYN, 1'b1));
+      stim.add(0, header_beat(stim.tick(), flow, 32'h0000_1000, 32'd0, 16'h100, 4'd0, 1'b1));
+      stim.add(0, header_beat(stim.tick(), flow, 32'h0000_1200, 32'd0, 16'h100, 4'd0, 1'b1));
+      for (int n = 0; n < k; n++) begin
+        stim.add(0, heartbeat_beat(stim.tick(), 1'b0));
+      end
+      stim.add(0, header_beat(stim.tick(), flow, 32'h0000_1104, 32'd0, 16'd4, 4'd0, 1'b1));
+      stim.add(0, header_beat(stim.tick(), flow, 32'h0000_1100, 32'd0, 16'd1, 4'd0, 1'b1));
+    end
+    ts = stim.tick();
+    stim.add_after(1, heartbeat_beat(ts, 1'b0), 60);
+    drain(3000, "forwarding");
+    final_heartbeats();
+    drain(3000, "forwarding end");
+  endtask
+
+  // CORE RESET WITH BEATS WAITING
+  // Tap B is quiet, so tap A's headers fill its head buffer and wait in its FIFO with no
+  // operation in flight. After the record clear every one of them is taken once, in order.
+  task automatic core_reset_with_heads();
+    stim.add(0, header_beat(stim.tick(), 8'h3A, 32'd100, 32'd0, 16'd0, FLAG_SYN, 1'b1));
+    stim.add(0, header_beat(stim.tick(), 8'h3A, 32'd101, 32'd0, 16'd100, 4'd0, 1'b1));
+    for (int n = 0; n < 8; n++) begin
+      stim.add(0, header_beat(stim.tick(), 8'h3A, 32'(301 + 300 * n), 32'd0, 16'd100, 4'd0, 1'b1));
+    end
+    while (!taps_idle()) begin
+      @(posedge clk_core);
+    end
+    wait_core(60);
+    if (model.pending(0) != 10) begin
+      fail($sformatf("bench: %0d beats waiting on tap A before the core reset, expected 10",
+                     model.pending(0)));
+    end
+    core_reset_model(1'b1);
+    pulse_core_reset();
+    wait_core(150);
+    final_heartbeats();
+    drain(3000, "core reset with beats waiting");
+    check_counters("core reset with beats waiting");
+  endtask
+
+  // FORMATTER FULL
+  // Every header of the burst gives a retransmit and an RTT sample. With evt_ready low the
+  // merge must stop after eight operations, and no event may be lost or reordered.
+  task automatic formatter_full();
+    logic [31:0] operations [2];
+    logic [31:0] sent [2];
+    for (int c = 64; c < 74; c++) begin
+      stim.add(0, header_beat(stim.tick(), 8'(c), 32'd1000, 32'd0, 16'd100, 4'd0, 1'b1));
+      stim.add(1, header_beat(stim.tick(), 8'(128 + c), 32'd5000, 32'd0, 16'd0, 4'd0, 1'b1));
+      stim.add(1, header_beat(stim.tick(), 8'(128 + c), 32'd5000, 32'd0, 16'd100, 4'd0, 1'b1));
+    end
+    final_heartbeats();
+    drain(3000, "formatter full setup");
+    snapshot(1'b0);
+    read_register(ADDR_COUNT + 12'(4 * COUNT_OPERATIONS), operations[0]);
+    read_register(ADDR_COUNT + 12'(4 * COUNT_EVENTS), sent[0]);
+
+    evt_ready_percent = 0;
+    wait_core(4);
+    for (int c = 64; c < 74; c++) begin
+      stim.add(0, header_beat(stim.tick(), 8'(c), 32'd1000, 32'd5100, 16'd50, FLAG_ACK, 1'b1));
+    end
+    stim.add_after(1, heartbeat_beat(stim.tick(), 1'b0), 40);
+    while (!taps_idle()) begin
+      @(posedge clk_core);
+    end
+    wait_core(60);
+    snapshot(1'b0);
+    read_register(ADDR_COUNT + 12'(4 * COUNT_OPERATIONS), operations[1]);
+    read_register(ADDR_COUNT + 12'(4 * COUNT_EVENTS), sent[1]);
+    if (operations[1] - operations[0] != 32'd8 || sent[1] != sent[0]) begin
+      fail($sformatf("formatter full: %0d operations issued and %0d events sent with evt_ready low, expected 8 and 0",
+                     operations[1] - operations[0], sent[1] - sent[0]));
+    end
+    evt_ready_percent = 100;
+    final_heartbeats();
+    drain(3000, "formatter full");
+    check_counters("formatter full");
+  endtask
+
+  // TEST MODE
+  // An orphan SACK beat on tap A whose event carries the tag as its timestamp.
+  function automatic beat_t tagged_beat(logic [47:0] tag);
+    return sack_beat(tag[31:0], {16'd0, tag[47:32]}, 1'b1, 12'h0A5);
+  endfunction
+
+  function automatic logic [127:0] tagged_event(logic [47:0] tag);
+    beat_t beat;
+    beat = tagged_beat(tag);
+    return event_word(EV_DESCRIPTOR, 1'b0, beat_flow(beat), beat_ts(beat), REASON_ORPHAN_SACK,
+                      32'd0);
+  endfunction
+
+  task automatic drive_tagged(input logic [47:0] tag);
+    beat_t beat;
+    beat = tagged_beat(tag);
+    tap_data[0] = beat.data;
+    tap_type[0] = beat.beat_type;
+  endtask
+
+  // test_mode changes only while every functional clock is low, so that the clock muxes
+  // pass no partial pulse.
+  task automatic set_test_mode(input logic value);
+    do begin
+      @(negedge clk_core);
+      #(SETTLE_NS);
+    end while (clk_tap !== 1'b0 || clk_cfg !== 1'b0);
+    test_mode = value;
+  endtask
+
+  // Capture alone is tested, with scan_clk held low. Shifting would move the scan chains of
+  // a netlist, so the state is set up and read out in the functional mode.
+  task automatic scan_capture();
+    logic [127:0] seen [$];
+    logic [127:0] events [$];
+    logic         ready;
+    logic         valid;
+    logic [127:0] word;
+    int           taken;
+
+    // SETUP
+    // Six events wait at the port. The clocked drivers and checks are off until the end.
+    wait_core(2);
+    #(SETTLE_NS);
+    judge = 1'b0;
+    manual = 1'b1;
+    tap_valid = '0;
+    evt_ready = 1'b0;
+    @(posedge clk_tap);
+    #(SETTLE_NS);
+    taken = 0;
+    tap_valid[0] = 1'b1;
+    drive_tagged({8'hC0, 40'd0});
+    while (taken < 6) begin
+      ready = tap_ready[0];
+      @(posedge clk_tap);
+      #(SETTLE_NS);
+      if (ready === 1'b1) begin
+        taken++;
+        drive_tagged({8'hC0, 40'(taken)});
+      end
+    end
+    tap_valid[0] = 1'b0;
+    wait_core(60);
+    if (evt_valid !== 1'b1 || evt_data !== tagged_event({8'hC0, 40'd0})) begin
+      fail($sformatf("before capture: first event not at the port: valid=%b %s", evt_valid,
+                     describe_event(evt_data)));
+    end
+
+    // CAPTURE
+    // Tap A's data changes after every clk_tap edge, and the value set after a falling edge
+    // (tag D0) is the one that a rising edge takes. Two core pulses must send exactly two
+    // events, and two tap pulses must take exactly two beats.
+    set_test_mode(1'b1);
+    scan_en = 1'b1;
+    wait_core(8);
+    evt_ready = 1'b1;
+    tap_valid[0] = 1'b1;
+    drive_tagged({(clk_tap === 1'b1) ? 8'hE0 : 8'hD0, 40'd0});
+    seen.push_back(evt_data);
+    scan_en = 1'b0;
+    fork
+      for (int e = 1; e < 40; e++) begin
+        @(clk_tap);
+        #(SETTLE_NS);
+        drive_tagged({(clk_tap === 1'b1) ? 8'hE0 : 8'hD0, 40'(e)});
+      end
+      repeat (40) begin
+        @(posedge clk_core);
+        #(SETTLE_NS);
+        if (evt_data !== seen[$]) begin
+          seen.push_back(evt_data);
+        end
+      end
+    join
+    tap_valid[0] = 1'b0;
+    evt_ready = 1'b0;
+    if (seen.size() != 3 || evt_valid !== 1'b1) begin
+      fail($sformatf("capture: the port showed %0d events and ends with valid=%b, expected 3 and 1",
+                     seen.size(), evt_valid));
+    end else begin
+      for (int n = 0; n < 3; n++) begin
+        if (seen[n] !== tagged_event({8'hC0, 40'(n)})) begin
+          fail($sformatf("capture: event %0d at the port observed %s", n, describe_event(seen[n])));
+        end
+      end
+    end
+    set_test_mode(1'b0);
+
+    // READ OUT
+    evt_ready = 1'b1;
+    repeat (100) begin
+      valid = evt_valid;
+      word = evt_data;
+      @(posedge clk_core);
+      #(SETTLE_NS);
+      if (valid === 1'b1) begin
+        events.push_back(word);
+      end
+    end
+    if (events.size() != 6) begin
+      fail($sformatf("capture: %0d events after the capture, expected 4 held and 2 captured",
+                     events.size()));
+    end else begin
+      for (int n = 0; n < 4; n++) begin
+        if (events[n] !== tagged_event({8'hC0, 40'(n + 2)})) begin
+          fail($sformatf("capture: held event %0d observed %s", n + 2, describe_event(events[n])));
+        end
+      end
+      if (events[4][63:56] != 8'hD0 || events[5][63:56] != 8'hD0
+          || events[5][55:16] != events[4][55:16] + 40'd2
+          || events[4] !== tagged_event(events[4][63:16])
+          || events[5] !== tagged_event(events[5][63:16])) begin
+        fail($sformatf("capture: tap A did not take two beats on consecutive rising clk_tap edges: %s, %s",
+                       describe_event(events[4]), describe_event(events[5])));
+      end
+    end
+
+    // FUNCTIONAL MODE AGAIN
+    manual = 1'b0;
+    judge = 1'b1;
+    evt_ready_percent = 100;
+    stim.add(0, tagged_beat({8'hC0, 40'd6}));
+    stim.add(1, sack_beat(32'd1, 32'd2, 1'b1, 12'h05A));
+    drain(1000, "functional mode after capture");
   endtask
 
   // SILENT TAP
@@ -1950,6 +2276,37 @@ module bream_ftc_tb;
     stim.now = 48'd100;
     silent_episode(1, 53, 64);
     check_counters("silent");
+    open_packet_timeout();
+  endtask
+
+  // WAIT LIMIT WITH A PACKET OPEN
+  // Tap B opens a packet and goes quiet. The wait limit closes that packet with one ordering
+  // error for tap A's head, which goes next, and B's late SACK beat is then an orphan. Tap A's
+  // timestamps wrap between its two beats.
+  task automatic open_packet_timeout();
+    logic [47:0] ts;
+    int          taken [2];
+    core_reset_model();
+    pulse_core_reset();
+    wait_core(150);
+    write_register(ADDR_WAIT_LIMIT, 32'd4);
+    ts = 48'hFFFF_FFFF_FFFF;
+    taken = accepted;
+    stim.add_after(0, heartbeat_beat(ts, 1'b0), 0);
+    stim.add_after(0, header_beat(ts + 48'd1, 8'h37, 32'd100, 32'd0, 16'd10, 4'd0, 1'b1), 0);
+    stim.add_after(1, header_beat(ts, 8'hB7, 32'd500, 32'd0, 16'd10, 4'd0, 1'b0), 0);
+    stim.add_after(1, sack_beat(32'd100, 32'd110, 1'b1, 12'h000), 40);
+    while (accepted[0] < taken[0] + 2 || accepted[1] < taken[1] + 1) begin
+      @(posedge clk_core);
+    end
+    model.set_silent(1, 1'b1);
+    drain(3000, "wait limit with a packet open");
+    model.set_silent(1, 1'b0);
+    write_register(ADDR_WAIT_LIMIT, 32'd0);
+    stim.now = ts + 48'd1;
+    final_heartbeats();
+    drain(3000, "wait limit with a packet open, end");
+    check_counters("wait limit with a packet open");
   endtask
 
   // MAIN
@@ -1961,6 +2318,7 @@ module bream_ftc_tb;
     seed = 1;
     failures = 0;
     judge = 1'b0;
+    manual = 1'b0;
     check_mode = CHECK_NONE;
     core_cycles = 0;
     scan_clk = 1'b0;
@@ -1998,6 +2356,8 @@ module bream_ftc_tb;
     core_low_edges = 0;
     core_reset_request = 0;
     core_reset_left = 0;
+    release_age = 0;
+    first_event_age = -1;
     cfg_low_edges = 0;
     cfg_high_edges = 0;
     write_taken = 1'b0;

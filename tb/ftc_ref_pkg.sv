@@ -400,8 +400,9 @@ package ftc_ref_pkg;
 
     // Drops the merge state, the records and the counters, and returns the number of events
     // still expected. Beats still queued are heads that the merge was waiting on, and the design
-    // may take them again after the reset, so the counters get that much slack.
-    function int core_reset();
+    // may take them again after the reset, so the counters get that much slack. With keep_heads
+    // the merge was idle, nothing was in flight, and every queued beat is taken again.
+    function int core_reset(logic keep_heads = 1'b0);
       int    left;
       beat_t heads [2][$];
       left = expected_left();
@@ -427,8 +428,12 @@ package ftc_ref_pkg;
         slack[n] = '0;
       end
       for (int t = 0; t < 2; t++) begin
-        for (int i = 0; i < heads[t].size(); i++) begin
-          allow_replay(t, heads[t][i]);
+        if (keep_heads) begin
+          queue[t] = heads[t];
+        end else begin
+          for (int i = 0; i < heads[t].size(); i++) begin
+            allow_replay(t, heads[t][i]);
+          end
         end
       end
       return left;
@@ -501,7 +506,15 @@ package ftc_ref_pkg;
       // PACKET OPEN
       for (int t = 0; t < 2; t++) begin
         if (packet_open[t]) begin
+          // A silent tap with a packet open would hold the other tap's head for good, so the
+          // wait limit closes the packet along with the ordering error.
           if (queue[t].size() == 0) begin
+            if (silent[t] && !timed_out[t] && queue[1-t].size() != 0) begin
+              error_event(1 - t, queue[1-t][0], EV_ORDER, 32'd0, 1'b1);
+              packet_open[t] = 1'b0;
+              timed_out[t] = 1'b1;
+              return 1'b1;
+            end
             return 1'b0;
           end
           head = queue[t][0];
