@@ -53,7 +53,9 @@ clk_tap     781.25 MHz from the front end, asynchronous to the others
 scan_clk    100 MHz from the tester, tied low in the system
 ==========  ============================================================
 
-Each reset port is active low and may be asserted asynchronously. It must
+Each reset port is active low and may change at any time, since it is
+synchronized inside. The domain's outputs are low from the third edge of its
+clock after the fall. It must
 stay low for at least eight cycles of its own clock with that clock running.
 The block is ready for traffic 140 ``clk_core`` cycles after ``core_rst_n``
 rises, and the taps 12 ``clk_tap`` cycles after ``tap_rst_n`` rises. The

@@ -432,9 +432,14 @@ latch, and no chain ends on the first flop of a synchronizer.
 Resets
 ------
 
-Each domain has its own active-low reset port, asserted asynchronously and
-released into its domain through a two-flop synchronizer. Every flop has a
-synchronous reset or none.
+Each domain has its own active-low reset port, which may change at any time.
+Both of its edges pass a two-flop synchronizer, so the domain enters reset on
+the second clock edge after the port falls and leaves it on the second edge
+after the port rises. Outputs driven from the domain are low from the third
+edge after the fall. Every flop has a synchronous reset or none, and the raw
+reset reaches no flop but the synchronizer's first stage. In test mode the
+synchronizer is bypassed, so that the tester drives each domain's reset
+directly.
 
 ===============  =========================================================
 Reset            Effect when asserted alone

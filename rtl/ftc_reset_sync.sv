@@ -1,4 +1,4 @@
-// Reset synchronizer with asynchronous assertion and synchronized release.
+// Reset synchronizer that passes the reset port into its clock domain through two flops.
 module ftc_reset_sync (
   input  logic clk,
   input  logic rst_n,       // reset port, asynchronous
@@ -18,8 +18,9 @@ module ftc_reset_sync (
   );
 
   // RESET OUTPUT
-  // The port asserts the reset at once, and only its release waits for the two flops.
-  // In test mode the synchronizer is bypassed so that the port alone controls the reset in capture.
-  assign rst = ~rst_n | (~test_mode & ~released);
+  // Both edges of the port pass the two flops, so the raw reset reaches no other flop in
+  // functional mode. In test mode the synchronizer is bypassed so that the port alone controls
+  // the reset in capture.
+  assign rst = test_mode ? ~rst_n : ~released;
 
 endmodule

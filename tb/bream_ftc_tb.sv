@@ -273,7 +273,7 @@ module bream_ftc_tb;
         presenting[t] = 1'b0;
         -> beat_accepted;
       end
-      if (judge && tap_low_edges >= 2 && tap_ready[t] !== 1'b0) begin
+      if (judge && tap_low_edges >= 4 && tap_ready[t] !== 1'b0) begin
         fail($sformatf("tap %0d ready is %b while tap_rst_n is low", t, tap_ready[t]));
       end
 
@@ -399,14 +399,14 @@ module bream_ftc_tb;
 
     // OUTPUT CHECKS
     if (judge) begin
-      if (core_low_edges >= 2 && evt_valid !== 1'b0) begin
+      if (core_low_edges >= 4 && evt_valid !== 1'b0) begin
         fail($sformatf("evt_valid is %b while core_rst_n is low", evt_valid));
       end
       if (held_valid && core_low_edges == 0 && (evt_valid !== 1'b1 || evt_data !== held_data)) begin
         fail($sformatf("event changed while held: was %s now valid=%b %s",
                        describe_event(held_data), evt_valid, describe_event(evt_data)));
       end
-      if (evt_valid === 1'b1 && evt_ready && core_low_edges < 2) begin
+      if (evt_valid === 1'b1 && evt_ready && core_low_edges < 4) begin
         take_event(evt_data);
         if (first_event_age < 0) begin
           first_event_age = release_age;
@@ -456,7 +456,7 @@ module bream_ftc_tb;
       cfg_high_edges++;
     end
     if (judge) begin
-      if ((cfg_low_edges >= 2 || (cfg_high_edges >= 1 && cfg_high_edges <= 2))
+      if ((cfg_low_edges >= 4 || (cfg_high_edges >= 1 && cfg_high_edges <= 2))
           && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)) begin
         fail($sformatf("AXI ready high with the register domain in reset: aw=%b w=%b ar=%b",
                        axi_awready, axi_wready, axi_arready));
