@@ -1,6 +1,9 @@
 include = "signoff/bream_ftc.limits.toml"
 design = "design.json"
 
+# clk_cfg is clk_core divided by two in the same PLL, with rising edges aligned.
+related_clocks = [["clk_cfg", "clk_core"]]
+
 [files]
 synth = "build/synth/bream_ftc.v"
 def = "build/flow/final.def"
@@ -37,3 +40,50 @@ reason = "scan flops, chains and lockup latches are added by the layout flow aft
 
 [power]
 workload = "test=workload"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wdata", "axi_wstrb"]
+reason = "byte offsets within a 32-bit register, and data bits and strobes above the widest register field"
+
+# CLOCK DOMAIN CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "tap_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "reset ports, each passed into its own domain by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "tap_rst_n", "cfg_rst_n"]
+modes = ["capture"]
+reason = "in test mode the reset synchronizers are bypassed, and the tester holds each reset static around the capture pulses"
+
+[[crossing]]
+scheme = "other"
+from = ["axi_*"]
+modes = ["capture"]
+reason = "the register interface is not timed in capture, and the tester holds its inputs static around the capture pulses"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regs.*", "u_stats.*"]
+modes = ["capture"]
+reason = "in capture the register domain runs on scan_clk, which is held low while the fast domains take their two pulses, so what passes between them is static during the capture"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress_*.write_gray", "u_ingress_*.read_gray", "u_ingress_*.request", "u_ingress_*.finished", "u_ingress_*.ack_core", "u_ingress_*.clear_core"]
+reason = "FIFO pointers in Gray code and the pointer-clear handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress_*.type_mem"]
+reason = "FIFO type words, read only from entries that the synchronized write pointer shows written"
