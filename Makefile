@@ -10,14 +10,18 @@ SIGNOFF_CONFIG := signoff/bream_ftc.toml
 all: ci
 
 include tools/tools.mk
+include tools/route_tools.mk
 include flow/flow.mk
--include model/model.mk
--include tb/clock_ctrl.mk
--include scripts/checks.mk
+include flow/route.mk
+include views/views.mk
+include views/signoff.mk
+include model/model.mk
+include tb/clock_ctrl.mk
+include scripts/checks.mk
 
 # TESTS AND SPECIFICATION CHECKS
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # CONSTRAINTS ON THE PLACED LAYOUT
 early: $(PLACED_DEF)

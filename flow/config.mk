@@ -53,3 +53,23 @@ export MAX_ROUTING_LAYER     = M7
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(BREAM_FLOW_DIR)/layer_rc.tcl
+
+# CLOCK TREE
+# SLVT trees keep the insertion delay, clock controller and mux included, under the target.
+export PRE_CTS_TCL            = $(BREAM_FLOW_DIR)/cts.tcl
+export POST_CTS_TCL           = $(BREAM_FLOW_DIR)/post_cts.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
+export SKIP_CTS_REPAIR_TIMING = 1
+# The flow unsets SDC_FILE before the hook after the tree, which reads the constraints again.
+export BREAM_SDC_FILE         = $(SDC_FILE)
+
+# TIMING REPAIR
+# The setup margin also reaches the light setup repair of the floorplan stage.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 15
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(BREAM_FLOW_DIR)/global_route.tcl
+
+# FINAL REPORT BY CLOCK
+export POST_FINAL_REPORT_TCL = $(BREAM_FLOW_DIR)/final_report.tcl

@@ -68,6 +68,8 @@ proc tap_of_macro { inst } {
 
 # A facing pair: the left macro mirrored so that both pin edges face the channel.
 proc place_pair { left right x y channel } {
+  # Macros start on the M5 track phase, or the router leaves M4 spacing faults at their supply bars.
+  set x [expr {0.162 + round(($x - 0.162) / 0.432) * 0.432}]
   set width [expr {[[$left getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
   place_macro -macro_name [$left getName] -location [list $x $y] -orientation MY -exact
   place_macro -macro_name [$right getName] -location [list [expr {$x + $width + $channel}] $y] \
@@ -133,12 +135,13 @@ proc place_pin_row { ports edge from to } {
   set position [expr {$from + $step / 2}]
   foreach port $ports {
     set track [expr {0.012 + round(($position - 0.012) / 0.048) * 0.048}]
+    set size {0.024 0.4}
     switch $edge {
       south { set location [list $track 0] ; set layer M5 }
       north { set location [list $track $die_height] ; set layer M5 }
-      west  { set location [list 0 $track] ; set layer M4 }
+      west  { set location [list 0 $track] ; set layer M4 ; set size {0.4 0.024} }
     }
-    place_pin -pin_name $port -layer $layer -location $location -pin_size {0.024 0.4} \
+    place_pin -pin_name $port -layer $layer -location $location -pin_size $size \
       -force_to_die_boundary
     set position [expr {$position + $step}]
   }

@@ -1,0 +1,36 @@
+# ROUTED LAYOUT
+# The stages from the clock tree on continue from the placed database in the same work folder.
+# FLOW_ROUTE_MAKE and ROUTE_THREADS come from the tools include.
+FINAL_DEF := $(FLOW_WORK_DIR)/final.def
+FINAL_GDS := $(FLOW_WORK_DIR)/final.gds
+ROUTED_PICTURE ?= $(FLOW_WORK_DIR)/route.png
+ECO_DIR := $(FLOW_WORK_DIR)/eco
+
+.PHONY: route final eco routed-picture
+
+$(FLOW_RESULTS_DIR)/3_place.odb:
+	$(MAKE) place
+
+# Detailed routing takes more threads than the stages before it.
+route: $(FLOW_RESULTS_DIR)/3_place.odb
+	$(FLOW_ROUTE_MAKE) grt
+	$(FLOW_ROUTE_MAKE) NUM_CORES=$(ROUTE_THREADS) route
+
+# FINAL DATABASE, DEF AND GDS
+# The flow writes the DEF from the final database before extraction, and streams the GDS in its
+# own results folder, where the layer map finds the LEF files.
+final: route
+	$(FLOW_ROUTE_MAKE) finish
+	cp $(FLOW_RESULTS_DIR)/6_final.def $(FINAL_DEF)
+	cp $(FLOW_RESULTS_DIR)/6_final.gds $(FINAL_GDS)
+
+# ECO ON THE FINAL DATABASE
+eco: final
+	mkdir -p $(ECO_DIR)
+	$(FLOW_ROUTE_MAKE) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl \
+	    ECO_INPUT=$(FLOW_RESULTS_DIR)/6_final.odb ECO_DIR=$(ECO_DIR) RUN_LOG_NAME_STEM=7_eco
+
+# PICTURE
+routed-picture: final
+	QT_QPA_PLATFORM=offscreen $(OPEN_TOOL_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/picture.tcl \
+	    PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$(ROUTED_PICTURE)
