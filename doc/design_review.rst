@@ -38,7 +38,7 @@ event, and low where it is a stated limit.
        ms round trip, event by event against the reference model),
        ``test=reset_core`` (random sequence numbers, no loss or retransmit
        event on a first header)
-     - planned
+     - passed (bench)
    * - DR-02
      - Tap B's head is at timestamp 0xFFFF_FFFF_FF80 and tap A's next header
        at 0x10 after the wrap. A plain compare always finds A earlier, so B
@@ -52,7 +52,7 @@ event, and low where it is a stated limit.
      - ``test=wrap`` (timestamps from 10,000 counts before the wrap, both
        taps busy, then one tap with heartbeats only), ``test=silent`` (the
        live tap's ready is never low longer than the limit allows)
-     - planned
+     - passed (bench)
    * - DR-03
      - A retransmitted segment whose ACK completes an RTT sample gives a
        retransmit event and an RTT event. One 128-bit event cannot carry
@@ -65,7 +65,7 @@ event, and low where it is a stated limit.
        states that the event port limits the block when every operation gives
        two events.
      - ``test=directed`` (this header), ``test=workload`` (ops_per_cycle)
-     - planned
+     - passed (bench)
    * - DR-04
      - A SYN at sequence 1000 with no payload left the expected sequence at
        1000, so the first data byte at 1001 opened a false hole on every new
@@ -75,7 +75,7 @@ event, and low where it is a stated limit.
        its direction's record (rule D1).
      - ``test=directed`` (handshake, retransmitted SYN, data, FIN close in
        both directions, reuse of the flow index)
-     - planned
+     - passed (bench)
    * - DR-05
      - With tap A's time mark at 1000 from a heartbeat, tap B's header at
        1000 could issue ahead of A's header at 1000 or behind it, depending
@@ -86,7 +86,7 @@ event, and low where it is a stated limit.
      - ``test=directed`` (heartbeat and header at one timestamp on A, header
        at that timestamp on B, swept over the crossing phases), the merge
        Murphi model
-     - planned
+     - passed (bench)
    * - DR-06
      - A glitch-free clock mux clears its scan-side enable with ``scan_clk``,
        which is tied low in the system. An enable that powers up set is never
@@ -102,7 +102,7 @@ event, and low where it is a stated limit.
      - The clock controller testbench with ``scan_clk`` held low through
        capture, the four-state reset simulation with ``scan_clk`` tied low
        (edges counted at one flop of each tree)
-     - planned
+     - passed (clock controller testbench, four-state check)
    * - DR-07
      - After a core reset between tap A's header and its SACK beats, a SACK
        beat becomes A's head with no packet open, and its sequence bits are
@@ -116,7 +116,7 @@ event, and low where it is a stated limit.
      - ``test=reset_core`` (core reset between a header and its SACK beats,
        random SACK values, tap A resumes within a few cycles),
        ``test=errors``
-     - planned
+     - passed (bench)
    * - DR-08
      - Emptying both FIFOs on a core reset takes 3 to 4 tap cycles to reach
        tap ready, and the beats accepted meanwhile are discarded.
@@ -128,7 +128,7 @@ event, and low where it is a stated limit.
      - ``test=reset_core`` and ``test=reset_tap`` (each reset alone at
        minimum length in each cycle of a pointer crossing, both taps at line
        rate, every beat accepted after the reset reaches the merge)
-     - planned
+     - passed (bench)
    * - DR-09
      - A clock gate and two mux cells ahead of the tree cost about 100 ps at
        SS, and a tree over 227 um adds about 300 ps. With an insertion of 360
@@ -143,7 +143,7 @@ event, and low where it is a stated limit.
      - The clock tree run on the first placed netlist (insertion at SS for
        all four clocks before the outline is frozen), the skew and insertion
        scripts on the routed database
-     - planned
+     - see R03
    * - DR-10
      - The macro's 50 ps hold applies at FF too, while a clock lead made at
        SS shrinks by about 1.7 times at FF. A 40 ps lead at SS is 23 ps at
@@ -155,7 +155,7 @@ event, and low where it is a stated limit.
        and each facing pair shares a 10 um channel for them.
      - The FF hold report on every macro input with the derate applied, the
        skew script with the macro clock pins included
-     - planned
+     - see R03
    * - DR-11
      - A head slot freed by the merge takes four cycles to refill (pointer,
        SRAM read, data register, early compare). With three entries, a header
@@ -164,7 +164,7 @@ event, and low where it is a stated limit.
      - medium
      - Four head entries per tap.
      - ``test=workload`` with four-beat packets on both taps (ops_per_cycle)
-     - planned
+     - passed (bench, ops_per_cycle 1.000)
    * - DR-12
      - Both pointers of a FIFO are at 40 (empty), and ``tap_rst_n`` rises
        after a legal reset as ``core_rst_n`` falls. Each domain sees the
@@ -179,7 +179,7 @@ event, and low where it is a stated limit.
        stop until both pointers agree (Resets).
      - ``test=reset_both`` (back-to-back orders, swept over the phases), the
        merge Murphi model
-     - planned
+     - passed (bench, merge model)
    * - DR-13
      - A header with last = 0 is followed by another header instead of its
        SACK beat. Closing the open packet is a descriptor error, the second
@@ -191,7 +191,7 @@ event, and low where it is a stated limit.
        with its own reservation, issued ahead of the beat that exposed it
        (Merge).
      - ``test=errors``, ``test=silent``
-     - planned
+     - passed (bench)
    * - DR-14
      - The flow-read command is in S1 when ``core_rst_n`` alone is asserted.
        The ``clk_cfg`` side is not reset and waits for the result forever.
@@ -199,7 +199,7 @@ event, and low where it is a stated limit.
      - A core reset completes an outstanding flow read with ``DONE`` and
        ``ERROR`` set (Resets, and Registers in the interface document).
      - ``test=axi``
-     - planned
+     - passed (bench)
    * - DR-15
      - Tap A delivers one beat per ``clk_tap`` cycle (0.92 per core cycle)
        while tap B is idle and sends a heartbeat every 500 core cycles, which
@@ -213,7 +213,7 @@ event, and low where it is a stated limit.
        margins). The integration notes give it to the front end.
      - ``test=silent`` (one tap at line rate, heartbeats every 48 cycles on
        the other, ready never low), ``test=workload``
-     - planned
+     - open: the 48-cycle heartbeat case is not in the bench yet
    * - DR-16
      - Both taps at 200GbE line rate carry pure ACKs with one SACK block each
        (70-byte frames, two operations). They ask for 1,111 M operations/s
@@ -226,7 +226,7 @@ event, and low where it is a stated limit.
        specification states the limit, and the front end holds its beats
        while ready is low.
      - ``test=random`` (back-pressure on the taps, no beat lost)
-     - planned
+     - stated limit, no test of its own
    * - DR-17
      - Both pointers of tap A's FIFO are at 40 when both resets are asserted,
        so both are cleared. The write pointer's Gray code falls from 0111100
@@ -240,7 +240,7 @@ event, and low where it is a stated limit.
        pointer has settled by then (Resets).
      - ``test=reset_both`` (no beat replayed after a clear), the
        clock-domain crossing check of sign-off
-     - planned
+     - passed (bench); metastability not simulated
    * - DR-18
      - In capture the fast clocks pass the controller's clock gate and the
        test-clock OR as well as the mux. From the kit's tables these two
@@ -257,7 +257,7 @@ event, and low where it is a stated limit.
      - The clock tree run on the first placement and the skew and insertion
        scripts on the routed database, in func and capture, tap input hold in
        capture at sign-off
-     - planned
+     - see R03
    * - DR-19
      - With ``HOLES`` = 3 at 50,000 cells, 52% utilization gives about 332 x
        66.5 um. The north row of ten macros is 150 um wide and spans x = 91
@@ -271,4 +271,4 @@ event, and low where it is a stated limit.
        pairs stay at a quarter and three quarters with 8.4 um to spare.
      - The floorplan check in CI (keep-outs and macro placement) at the
        chosen ``HOLES``
-     - planned
+     - passed at HOLES = 2 (floorplan check); HOLES = 3 not placed

@@ -260,7 +260,7 @@ foreach group $sram_groups {
     set delay [odb::dbInst_create $block [lindex $sram_sizes end] sram_clock_delay_${index}_$delays]
     $delay setLocation {*}[$buffer getLocation]
     $delay setPlacementStatus PLACED
-    set delay_net [odb::dbNet_create $block sram_clock_delay_${index}_$delays]
+    set delay_net [odb::dbNet_create $block sram_clock_delay_net_${index}_$delays]
     $delay_net setSigType CLOCK
     [$delay findITerm A] connect [[$buffer findITerm A] getNet]
     [$buffer findITerm A] disconnect

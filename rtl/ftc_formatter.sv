@@ -91,7 +91,7 @@ module ftc_formatter (
   assign stat_sent = evt_valid && evt_ready;
 
   // CHECKS
-  no_overflow : assert property (@(posedge clk) disable iff (core_rst) {3'd0, writes} <= fmt_free);
-  ev1_after_ev0 : assert property (@(posedge clk) disable iff (core_rst) !(ev1_valid && !ev0_valid));
+  no_overflow : assert property (@(posedge clk) disable iff (core_rst !== 1'b0) {3'd0, writes} <= fmt_free);
+  ev1_after_ev0 : assert property (@(posedge clk) disable iff (core_rst !== 1'b0) !(ev1_valid && !ev0_valid));
 
 endmodule

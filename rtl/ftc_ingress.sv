@@ -327,6 +327,6 @@ module ftc_ingress (
   assign next_type = entry_type[1];
 
   // CHECKS
-  pop_needs_head : assert property (@(posedge clk_core) disable iff (core_rst) !head_pop || head_valid);
+  pop_needs_head : assert property (@(posedge clk_core) disable iff (core_rst !== 1'b0) !head_pop || head_valid);
 
 endmodule

@@ -425,7 +425,7 @@ module ftc_merge
   end
 
   // CHECKS
-  one_pop : assert property (@(posedge clk) disable iff (core_rst) !(pop_a && pop_b));
-  one_open : assert property (@(posedge clk) disable iff (core_rst) !(open_a && open_b));
+  one_pop : assert property (@(posedge clk) disable iff (core_rst !== 1'b0) !(pop_a && pop_b));
+  one_open : assert property (@(posedge clk) disable iff (core_rst !== 1'b0) !(open_a && open_b));
 
 endmodule

@@ -403,8 +403,8 @@ module ftc_scoreboard
   end
 
   // CHECKS
-  no_issue_in_clear : assert property (@(posedge clk) disable iff (core_rst) !(op_valid && sb_clearing));
-  error_code_known : assert property (@(posedge clk) disable iff (core_rst)
+  no_issue_in_clear : assert property (@(posedge clk) disable iff (core_rst !== 1'b0) !(op_valid && sb_clearing));
+  error_code_known : assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     !(op_valid && op_kind == OP_ERROR) || op_data[3:0] == EV_ORDERING || op_data[3:0] == EV_DESCRIPTOR);
 
 endmodule

@@ -160,30 +160,31 @@ module xcheck_tb;
 
   // RESET SEQUENCE
   // Every reset starts asserted, with all state unknown, and is released after its minimum
-  // length on a falling edge of its own clock. A reset acts on the first edge of its clock, and
-  // an output registered from reset state follows one edge later, so checking starts there.
+  // length on a falling edge of its own clock. A reset passes two synchronizer flops and acts on
+  // the second edge of its clock, and an output registered from reset state follows one edge
+  // later, so checking starts there.
   initial begin
-    repeat (2) @(posedge clk_core);
+    repeat (3) @(posedge clk_core);
     core_acted = 1'b1;
-    repeat (RESET_CYCLES - 2) @(posedge clk_core);
+    repeat (RESET_CYCLES - 3) @(posedge clk_core);
     @(negedge clk_core);
     core_rst_n = 1'b1;
     core_released = 1'b1;
   end
 
   initial begin
-    repeat (2) @(posedge clk_tap);
+    repeat (3) @(posedge clk_tap);
     tap_acted = 1'b1;
-    repeat (RESET_CYCLES - 2) @(posedge clk_tap);
+    repeat (RESET_CYCLES - 3) @(posedge clk_tap);
     @(negedge clk_tap);
     tap_rst_n = 1'b1;
     tap_released = 1'b1;
   end
 
   initial begin
-    repeat (2) @(posedge clk_cfg);
+    repeat (3) @(posedge clk_cfg);
     cfg_acted = 1'b1;
-    repeat (RESET_CYCLES - 2) @(posedge clk_cfg);
+    repeat (RESET_CYCLES - 3) @(posedge clk_cfg);
     @(negedge clk_cfg);
     cfg_rst_n = 1'b1;
     cfg_released = 1'b1;

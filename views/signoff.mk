@@ -2,6 +2,8 @@
 # The build stops at the first stage that fails, since later stages would judge stale results. The
 # sign-off command and the project's checks then all run, and the summary names each one's result.
 SIGNOFF_JOBS ?= 8
+# --record renews runs/signoff.csv after a change that moves the main figures
+SIGNOFF_FLAGS ?=
 SIGNOFF_LOG_DIR = $(BUILD_DIR)/signoff/logs
 SIGNOFF_SUMMARY = $(BUILD_DIR)/signoff/summary.txt
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -C $(PROJECT_ROOT) -f $(firstword $(MAKEFILE_LIST))
@@ -26,7 +28,7 @@ signoff-build:
 signoff-judge:
 	@mkdir -p $(SIGNOFF_LOG_DIR)
 	@failed=""; \
-	cd $(PROJECT_ROOT) && $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOG_DIR)/signoff.log 2>&1; \
+	cd $(PROJECT_ROOT) && $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG_DIR)/signoff.log 2>&1; \
 	status=$$?; \
 	verdict=$$(tail -1 $(SIGNOFF_LOG_DIR)/signoff.log); \
 	echo "sign-off command: exit $$status, $$verdict" > $(SIGNOFF_SUMMARY); \
