@@ -31,3 +31,7 @@ define_pdn_grid -name sram -macro -cells {fakeregfile_128x64 fakeregfile_64x64} 
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.62 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# Each register file draws several mW through its own M5 straps. Via stacks straight up to the
+# M8 straps over the macro keep that current off the thin M6 straps around it.
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}

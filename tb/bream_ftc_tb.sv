@@ -2277,6 +2277,7 @@ module bream_ftc_tb;
     silent_episode(1, 53, 64);
     check_counters("silent");
     open_packet_timeout();
+    heartbeat_interval(48, 3000);
   endtask
 
   // WAIT LIMIT WITH A PACKET OPEN
@@ -2307,6 +2308,65 @@ module bream_ftc_tb;
     final_heartbeats();
     drain(3000, "wait limit with a packet open, end");
     check_counters("wait limit with a packet open");
+  endtask
+
+  // HEARTBEAT INTERVAL
+  // Tap A streams at line rate with timestamps that follow the time at one count per ns, and
+  // tap B sends only heartbeats stamped with the time they are sent. A beat of tap A then waits
+  // for at most one interval and the crossing, which its FIFO must hold without dropping ready.
+  task automatic heartbeat_interval(input int interval, input int beats);
+    realtime     start;
+    logic [47:0] base;
+    logic [47:0] ts;
+    int          taken;
+    int          events_before;
+    int          heartbeats;
+    int          cycles;
+
+    write_register(ADDR_WAIT_LIMIT, 32'd1024);
+    @(posedge clk_tap);
+    #(SETTLE_NS);
+    start = $realtime;
+    base = stim.now + 48'd100;
+    taken = accepted[0];
+    events_before = events_seen;
+    while (stim.items[0].size() < beats) begin
+      stim.packet(60 + $urandom_range(7), 0);
+    end
+    for (int i = 0; i < stim.items[0].size(); i++) begin
+      if (beat_kind(stim.items[0][i].beat) == KIND_HEADER) begin
+        stim.items[0][i].beat.data[47:0] = base + 48'(longint'($floor(i * tap_period)));
+      end
+    end
+
+    // STREAM
+    ready_low_max[0] = 0;
+    heartbeats = 0;
+    cycles = 0;
+    while (!taps_idle()) begin
+      ts = base + 48'(longint'($floor($realtime - start)));
+      stim.add_after(1, heartbeat_beat(ts, 1'b0), 0);
+      heartbeats++;
+      wait_core(interval);
+      #(SETTLE_NS);
+      cycles += interval;
+    end
+
+    // The heartbeat left at tap B's head must not reach the wait limit before the run ends.
+    write_register(ADDR_WAIT_LIMIT, 32'd0);
+    ts = base + 48'(longint'($floor($realtime - start)));
+    stim.add_after(1, heartbeat_beat(ts, 1'b0), 0);
+    stim.now = ts;
+    drain(3000, "heartbeat interval");
+    check_counters("heartbeat interval");
+    $display("heartbeat interval %0d: %0d beats and %0d heartbeats in %0d cycles, %0d events",
+             interval, accepted[0] - taken, heartbeats, cycles, events_seen - events_before);
+    $display("heartbeat interval %0d: tap 0 ready low for at most %0d cycles", interval,
+             ready_low_max[0]);
+    if (ready_low_max[0] != 0) begin
+      fail($sformatf("tap 0 ready low for %0d cycles with a heartbeat every %0d cycles on tap 1",
+                     ready_low_max[0], interval));
+    end
   endtask
 
   // MAIN
