@@ -213,7 +213,7 @@ event, and low where it is a stated limit.
        margins). The integration notes give it to the front end.
      - ``test=silent`` (one tap at line rate, heartbeats every 48 cycles on
        the other, ready never low), ``test=workload``
-     - open: the 48-cycle heartbeat case is not in the bench yet
+     - passed (bench, ``test=silent``; 60 cycles fails)
    * - DR-16
      - Both taps at 200GbE line rate carry pure ACKs with one SACK block each
        (70-byte frames, two operations). They ask for 1,111 M operations/s
