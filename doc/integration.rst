@@ -4,8 +4,7 @@ Bream-FTC integration notes
 Bream-FTC is one flat hard block, ``bream_ftc``, in ASAP7. The analyzer ASIC
 carries four copies, one per tapped link. Each sits in the channel between
 the capture front end, on its south edge, and the trace memory controller,
-on its north edge. The outline is about 325 x 65 um until RTL freeze fixes
-it. Pin edges and the power grid are given in the specification under
+on its north edge. The outline is frozen at 334.80 x 66.96 um. Pin edges and the power grid are given in the specification under
 Floorplan.
 
 Placement and power

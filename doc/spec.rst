@@ -528,7 +528,10 @@ The block is a strip between the capture front end, on its south edge, and
 the trace memory controller, on its north edge. The outline is 5:1 with the
 long edges north and south. It is set at RTL freeze from 52% utilization of
 cells and macros at the first placement, and fixed from then on. Our
-estimate is 21,000 um2, about 325 x 65 um (see "Sizes, budgets and margins").
+estimate was 21,000 um2, about 325 x 65 um (see "Sizes, budgets and margins").
+The first placement (run R02) set the frozen outline: a die of 334.80 x
+66.96 um (22,418.2 um2) and a core of 330.48 x 62.64 um (20,701.3 um2), with
+a 2.16 um margin so that rows and the M4 pin tracks line up with the macros.
 
 The floorplan follows the data flow. Beats enter on the south edge, cross in
 the FIFOs beside their pins, meet in the merge near the middle, and go north

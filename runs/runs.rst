@@ -6,7 +6,10 @@ core for layouts). Hold is the worst hold slack at the fast corner once the cloc
 and before it at the slow corner with ideal clocks.
 
 .. csv-table::
-   :header: Run, Commit, Stage reached, Setup WNS clk_core, Setup TNS, Hold WNS, Overflow, DRC, Area, Record
+   :header: Run, Commit, Stage reached, Setup WNS, Setup TNS, Hold WNS, Overflow, DRC, Area, Record
 
    R01, fbbc599, synthesis, -1 (estimate), n/a, n/a, n/a, n/a, "9,582", r01_synthesis_holes.rst
    R02, a76c9ba, detailed placement, +44.6, 0, -199.1 (tap inputs), n/a, n/a, "20,701", r02_first_placement.rst
+   R03, 8c244e8, full sign-off (failed), slack passed, 0, slack passed, 0 after detailed route, 174 markers in 2 rules, "20,701", r03_first_signoff.rst
+   R04, 1a49e4b, full sign-off (failed on drop), passed, 0, passed, 0 after detailed route, 0, "20,701", r04_static_drop.rst
+   R05, cb121c9, full sign-off: SIGNOFF PASS, +48.1, 0, +13.5, "1,200 at global route, 0 after", 0, "20,701", r05_signoff_pass.rst

@@ -19,8 +19,8 @@ CELL_MODEL_DIR := $(CHECK_PLATFORM_DIR)/verilog/stdcell
 CLOCK_INSERTION_LIMIT ?= 350
 CLOCK_SKEW_LIMIT ?= 80
 VT_SLVT_LIMIT ?= 35
-# Die width and height in um, set when the outline is frozen
-OUTLINE_DIE ?=
+# Die width and height in um, frozen at RTL freeze
+OUTLINE_DIE ?= 334.8 66.96
 
 CHECK_ENV = CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF="$(CHECK_DEF)"
 CHECK_TIMEOUT = timeout 1800

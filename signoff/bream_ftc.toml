@@ -87,3 +87,20 @@ reason = "FIFO pointers in Gray code and the pointer-clear handshake, each throu
 scheme = "qualified"
 from = ["u_ingress_*.type_mem"]
 reason = "FIFO type words, read only from entries that the synchronized write pointer shows written"
+
+# FROZEN OUTLINE
+# Fixed at RTL freeze from 52% starting utilization and the 5:1 outline.
+[[goal]]
+figure = "die_width_um"
+min = 334.79
+max = 334.81
+
+[[goal]]
+figure = "die_height_um"
+min = 66.95
+max = 66.97
+
+[[goal]]
+figure = "core_area_um2"
+min = 20701.0
+max = 20701.6
