@@ -164,6 +164,9 @@ for { set n 0 } { $n < $chain_count } { incr n } {
 }
 close $definition
 
+# The lockup latches came after the power grid, so their supply pins are joined here.
+global_connect
+
 set lengths {}
 foreach chain $chains {
   lappend lengths [llength $chain]

@@ -45,3 +45,8 @@ abstract views and are estimates.
 Not run or not judged: the ECO stage had no violation to fix, ASAP7 has no antenna rules,
 ``lock`` is not applicable where the locked limits' folder is absent (as in CI), and the
 metastability case of the pointer clear (DR-17) cannot be simulated.
+
+After this run the floorplan check gained two items, macro legality and cell supply pins. On
+the placed layout the second found the four supply pins of the two lockup latches on no net,
+because the stitch adds them after the power grid. Later stages had joined them (``grid``
+passed here), and the stitch now runs the supply connection itself (commit after ``332649e``).

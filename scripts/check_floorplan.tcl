@@ -128,6 +128,49 @@ foreach inst $south {
 }
 result [expr {$overlap == 0}] macro_rows "north row [um $row_left] to [um $row_right] um, $overlap south macros under it"
 
+# MACRO LEGALITY
+# Each macro lies inside the core, on the manufacturing grid, and clear of every other macro.
+set core [$block getCoreArea]
+set grid [expr {round([$tech getManufacturingGrid])}]
+set illegal 0
+foreach macro $macros {
+  set box [$macro getBBox]
+  if { [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] } {
+    puts "  [$macro getName] lies outside the core"
+    incr illegal
+  }
+  if { $grid > 0 && ([$box xMin] % $grid != 0 || [$box yMin] % $grid != 0) } {
+    puts "  [$macro getName] is off the manufacturing grid"
+    incr illegal
+  }
+  foreach other $macros {
+    if { [$other getName] <= [$macro getName] } {
+      continue
+    }
+    set obox [$other getBBox]
+    if { [$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax] } {
+      puts "  [$macro getName] overlaps [$other getName]"
+      incr illegal
+    }
+  }
+}
+result [expr {$illegal == 0}] macro_legal "[llength $macros] macros, $illegal placement faults"
+
+# SUPPLY CONNECTIONS
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if { ($type eq "POWER" || $type eq "GROUND") && ([$iterm getNet] eq "NULL" || ![[$iterm getNet] isSpecial]) } {
+      if { $unconnected < 10 } {
+        puts "  [$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+      }
+      incr unconnected
+    }
+  }
+}
+result [expr {$unconnected == 0}] supply_pins "$unconnected cell supply pins on no supply net"
+
 # KEEP-OUTS
 set keepouts {}
 foreach inst $macros {
