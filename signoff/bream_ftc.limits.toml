@@ -91,3 +91,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_ops_per_cycle"
 min = 0.99
+
+# FROZEN OUTLINE
+# Set at RTL freeze from 52% starting utilization and the 5:1 outline: a die of 334.80 x 66.96 um.
+[[goal]]
+figure = "die_area_um2"
+min = 22418.0
+max = 22418.4
