@@ -98,6 +98,7 @@ SIM_NETLIST_ARGS = -nospecify
 SIM_VERILATE = $(POPPY) verilate
 
 # Tool-neutral names for the top Makefile
+EQUIV_DIR = $(EQCHECK_DIR)
 .PHONY: equiv equiv-place
 equiv: eqcheck
 equiv-place: eqcheck-place
