@@ -17,7 +17,7 @@ signoff:
 
 # CLEAN BUILD
 signoff-build:
-	rm -rf $(SYNTH_DIR) $(EQCHECK_DIR) $(FLOW_WORK_DIR) $(VIEWS_DIR) $(CHECKS_DIR) $(CLOCK_CTRL_BUILD) $(BUILD_DIR)/signoff
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(FLOW_WORK_DIR) $(VIEWS_DIR) $(CHECKS_DIR) $(CLOCK_CTRL_BUILD) $(BUILD_DIR)/signoff
 	$(SIGNOFF_MAKE) synth
 	$(SIGNOFF_MAKE) equiv
 	$(SIGNOFF_MAKE) place
