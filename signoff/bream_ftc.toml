@@ -4,10 +4,14 @@ design = "design.json"
 # clk_cfg is clk_core divided by two in the same PLL, with rising edges aligned.
 related_clocks = [["clk_cfg", "clk_core"]]
 
+# The layout's folder can name another run's, for example -D flow=build/flow_route/rel.
+[vars]
+flow = "build/flow"
+
 [files]
 synth = "build/synth/bream_ftc.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 # MODES
 [[mode]]
