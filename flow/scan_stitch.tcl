@@ -30,6 +30,12 @@ foreach inst [$block getInsts] {
   if { $root eq "" } {
     utl::error FLW 920 "Scan flop [$inst getName] has no traceable clock."
   }
+  if { ![info exists domain_of($root)] } {
+    set domain_of($root) [clock_domain $root]
+    if { $domain_of($root) eq "" } {
+      utl::error FLW 926 "Clock tree $root is reached by no single clock port."
+    }
+  }
   set tree_of($inst) $root
   set first_stage($inst) [is_first_stage $inst]
   dict lappend trees $root $inst
@@ -114,6 +120,18 @@ for { set n 0 } { $n < $chain_count } { incr n } {
   }
   puts $definition "chain $n scan_in\[$n\] scan_out\[$n\] length [llength $chain]"
 
+  # Flops per segment, a segment being a run of flops on one tree
+  set counts {}
+  set previous ""
+  foreach inst $chain {
+    if { $previous eq "" || $tree_of($inst) ne $tree_of($previous) } {
+      lappend counts 0
+    }
+    lset counts end [expr {[lindex $counts end] + 1}]
+    set previous $inst
+  }
+
+  set segment 0
   set previous ""
   foreach inst $chain {
     # A lockup latch, open while the launching clock is low, holds the bit across a change of tree.
@@ -128,6 +146,10 @@ for { set n 0 } { $n < $chain_count } { incr n } {
       [$latch findITerm Q] connect $net
       puts $definition "  latch [$latch getName]"
       incr lockups
+    }
+    if { $previous eq "" || $tree_of($inst) ne $tree_of($previous) } {
+      puts $definition "  segment $domain_of($tree_of($inst)) [lindex $counts $segment]"
+      incr segment
     }
     [$inst findITerm SI] connect $net
     puts $definition "  flop [$inst getName] inverting"

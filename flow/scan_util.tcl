@@ -42,6 +42,29 @@ proc clock_root { iterm } {
   return ""
 }
 
+# CLOCK DOMAINS
+# A tree belongs to the one functional clock port (clk_*) that reaches its root cell.
+proc clock_domain { root } {
+  if { ![regexp {^(port|cell) (.+)$} $root -> kind name] } {
+    return ""
+  }
+  if { $kind eq "port" } {
+    return $name
+  }
+  set inst [[ord::get_db_block] findInst $name]
+  if { $inst eq "NULL" } {
+    return ""
+  }
+  set ports {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [regexp {^port (clk_\w+)$} [clock_root $iterm] -> port] } {
+      lappend ports $port
+    }
+  }
+  set ports [lsort -unique $ports]
+  return [expr {[llength $ports] == 1 ? [lindex $ports 0] : ""}]
+}
+
 proc is_scan_flop { inst } {
   return [regexp {^SDF[HL]x} [[$inst getMaster] getName]]
 }

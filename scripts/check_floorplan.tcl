@@ -347,6 +347,8 @@ for { set n 0 } { $n < $chain_count } { incr n } {
   set previous ""
   set latched 0
   set ending ""
+  set domain ""
+  set traced {}
   while { 1 } {
     set next [scan_successors $net]
     if { [llength $next] != 1 } {
@@ -364,20 +366,31 @@ for { set n 0 } { $n < $chain_count } { incr n } {
         puts "  chain $n ends on the synchronizer stage [$previous getName]"
         incr chain_faults
       }
+      lappend traced "end [$inst getName]"
       break
     }
     if { $kind eq "latch" } {
       set latched 1
+      lappend traced "latch [$inst getName]"
       set net [[$inst findITerm Q] getNet]
       continue
     }
-    if { $previous ne "" } {
-      set changed [expr {[clock_root [$previous findITerm CLK]] ne [clock_root [$inst findITerm CLK]]}]
-      if { $changed && !$latched } {
-        puts "  chain $n changes tree without a lockup latch at [$inst getName]"
-        incr chain_faults
+    set root [clock_root [$inst findITerm CLK]]
+    if { $previous ne "" && [clock_root [$previous findITerm CLK]] ne $root && !$latched } {
+      puts "  chain $n changes tree without a lockup latch at [$inst getName]"
+      incr chain_faults
+    }
+    if { ![info exists domain_of($root)] } {
+      set domain_of($root) [clock_domain $root]
+      if { $domain_of($root) eq "" } {
+        set domain_of($root) "no_domain"
       }
     }
+    if { $domain_of($root) ne $domain } {
+      set domain $domain_of($root)
+      lappend traced "segment $domain"
+    }
+    lappend traced "flop [$inst getName] inverting"
     set latched 0
     incr length
     set previous $inst
@@ -389,12 +402,69 @@ for { set n 0 } { $n < $chain_count } { incr n } {
     }
   }
   lappend lengths $length
+
+  # Each segment line counts the flops that follow it.
+  set expected($n) [list "chain $n scan_in\[$n\] scan_out\[$n\] length $length"]
+  foreach item $traced {
+    if { [string match "flop *" $item] } {
+      set head [lindex $expected($n) $segment_at]
+      lset expected($n) $segment_at [lreplace $head 2 2 [expr {[lindex $head 2] + 1}]]
+    } elseif { [string match "segment *" $item] } {
+      set segment_at [llength $expected($n)]
+      set item "$item 0"
+    }
+    lappend expected($n) $item
+  }
 }
 set chained [tcl::mathop::+ 0 {*}$lengths]
 set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : -1}]
 result [expr {[llength $lengths] == $chain_count && $chain_faults == 0 && $spread <= 1 && $spread >= 0 \
   && $chained == $scan_flops}] scan_chains \
   "[llength $lengths] chains of [join [lsort -integer -unique $lengths] {, }] flops, $chained of $scan_flops scan flops, $chain_faults faults"
+
+# CHAIN DEFINITION
+# The chain file that the stitch wrote beside the database must list every chain exactly as traced:
+# ports, length, flops in order with their polarity, lockup latches and the domain of each segment.
+if { [info exists ::env(CHECK_CHAINS)] } {
+  set chain_file $::env(CHECK_CHAINS)
+} else {
+  set chain_file [file join [file dirname $::env(CHECK_DEF)] $::env(DESIGN_NAME).scan_chains]
+}
+set unread 0
+if { [catch {open $chain_file r} channel] } {
+  puts "  cannot read $chain_file"
+  set unread 1
+} else {
+  set index ""
+  set number 0
+  while { [gets $channel line] >= 0 } {
+    incr number
+    regexp {^chain (\d+) } $line -> index
+    if { $index eq "" || $index >= $chain_count } {
+      puts "  $chain_file line $number lies in no chain of the block"
+      set unread 1
+      break
+    }
+    lappend listed($index) [string trim $line]
+  }
+  close $channel
+}
+set definition_faults 0
+for { set n 0 } { $n < $chain_count && !$unread } { incr n } {
+  if { ![info exists expected($n)] } {
+    continue
+  }
+  set given [expr {[info exists listed($n)] ? $listed($n) : {}}]
+  if { $given eq $expected($n) } {
+    continue
+  }
+  for { set k 0 } { [lindex $given $k] eq [lindex $expected($n) $k] } { incr k } {}
+  puts "  chain $n, its line [expr {$k + 1}]: the file has \"[lindex $given $k]\", the layout \"[lindex $expected($n) $k]\""
+  incr definition_faults
+}
+set summary "against the traced chains, $definition_faults of $chain_count chains differ"
+result [expr {!$unread && $definition_faults == 0 && [array size expected] == $chain_count}] chain_file \
+  "[file tail $chain_file] [expr {$unread ? {not read} : $summary}]"
 
 # SCAN ENABLE TREE
 set reached 0

@@ -1,0 +1,1 @@
+0,/^  segment clk_tap /s/^  segment clk_tap /  segment clk_core /
