@@ -45,6 +45,53 @@ high. The tap may raise ``valid`` without waiting for ``ready``. Both ready
 outputs are low while ``tap_rst_n`` is low and until the reset handshake with
 the core domain has completed.
 
+Each beat is ``tap_*_data[127:0]`` with its type word ``tap_*_type[14:0]``.
+Below, ``data`` and ``type`` stand for either tap's ports.
+
+Type word
+~~~~~~~~~
+
+================  ============  ====================================================
+Bits              Field         Use
+================  ============  ====================================================
+``type[1:0]``     kind          0 heartbeat, 1 header, 2 SACK block, 3 reserved
+``type[2]``       last          1 on the packet's last beat, ignored in a heartbeat
+``type[10:3]``    flow index    ``{d, c[6:0]}``
+``type[11]``      ``SYN``       TCP flag
+``type[12]``      ``FIN``       TCP flag
+``type[13]``      ``RST``       TCP flag
+``type[14]``      ``ACK``       TCP flag
+================  ============  ====================================================
+
+The block acts on the flow index and the flags of headers only. Flow index
+bits 6:0 are the connection ``c`` and bit 7 is the direction ``d``. The two
+directions of one TCP connection must carry the same ``c`` and opposite
+``d``, which is a rule for the front end's classifier.
+
+Descriptor beat
+~~~~~~~~~~~~~~~
+
+===================  =========  =============  ==================================
+Bits                 Kind       Name           Field
+===================  =========  =============  ==================================
+``data[47:0]``       0 and 1    ``timestamp``  48-bit timestamp in counts
+``data[79:48]``      1          ``seq``        sequence number
+``data[111:80]``     1          ``ack``        acknowledgment number
+``data[127:112]``    1          ``length``     TCP payload length in bytes
+``data[31:0]``       2          ``left``       SACK block left edge
+``data[63:32]``      2          ``right``      SACK block right edge
+``data[127:64]``     2                         zero, not read
+``data[127:48]``     0                         not read
+===================  =========  =============  ==================================
+
+A heartbeat carries only its timestamp, which advances its tap's time.
+
+A packet is a header with ``last = 1``, or a header with ``last = 0``
+followed by one to three SACK beats of which the last has ``last = 1``. A
+packet with more than three SACK beats is accepted, and every SACK beat is
+processed. What the block does with a beat that breaks these rules is given
+in the Bream-FTC specification under "Merge".
+
 Events
 ------
 
@@ -52,6 +99,46 @@ Events
 register. An event transfers on a rising ``clk_core`` edge with ``evt_valid``
 and ``evt_ready`` high. ``evt_data`` is held while ``evt_valid`` is high and
 ``evt_ready`` is low. ``evt_valid`` is low while the core domain is in reset.
+
+Event word
+~~~~~~~~~~
+
+Each event is one 128-bit word on ``evt_data``.
+
+=============  =============  ==============================================
+Bits           Field          Meaning
+=============  =============  ==============================================
+``[3:0]``      ``code``       event code, below
+``[4]``        ``tap``        0 tap A, 1 tap B
+``[7:5]``      reserved       0
+``[15:8]``     ``flow``       flow index of the operation
+``[63:16]``    ``timestamp``  the operation's timestamp
+``[95:64]``    ``a``          first value
+``[127:96]``   ``b``          second value
+=============  =============  ==============================================
+
+====  =======================  =========================================
+Code  Event                    ``a``, ``b``
+====  =======================  =========================================
+1     retransmit               ``seq``, ``end``
+2     spurious retransmit      ``seq``, ``end``
+3     loss (hole opened)       hole start, hole end
+4     reorder (gap filled)     ``seq``, ``end``
+5     duplicate-ACK threshold  ``ack``, 3
+6     RTT sample               sample end, round-trip time in counts
+7     hole-table overflow      missing start, missing end
+8     ordering error           0, 0
+9     descriptor error         reason (1 SACK with no packet open, 2
+                               reserved kind, 3 packet not closed), 0
+====  =======================  =========================================
+
+Codes 1 to 7 come from a header and carry its flow index and timestamp. An
+error event carries ``data[47:0]`` of the beat that caused it as its
+timestamp and that beat's ``type[10:3]`` as its flow, or flow 0 when the beat
+is a heartbeat. Events leave in the order of the operations that caused them,
+and a header that gives a data event and an ACK event sends the data event
+first. The Bream-FTC specification gives under "Scoreboard rules" which events
+an operation sends, and defines ``end`` and the hole and sample values.
 
 AXI4-Lite
 ---------
