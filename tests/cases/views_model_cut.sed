@@ -1,0 +1,3 @@
+# view bream_ftc_shift_ff.lib
+# fails bream_ftc_shift_ff.lib
+$d

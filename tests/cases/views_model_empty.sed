@@ -1,0 +1,3 @@
+# view bream_ftc_capture_ff.lib
+# fails bream_ftc_capture_ff.lib
+d
