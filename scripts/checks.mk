@@ -35,13 +35,18 @@ check-def-exists: $(filter %.odb.def,$(CHECK_DEF))
 	@test -f "$(CHECK_DEF)" || { echo "FAIL: no database DEF at $(CHECK_DEF)"; exit 1; }
 
 # CLOCK TREES
+# The slow corner is the target's. Another corner's Liberty list can be given for its figures.
+CLOCK_REPORT_LIBS ?= $(ASAP7_SLOW_LIBS) $(MACRO_LIBS)
+CLOCK_REPORT_CORNER ?= slow
+
 clock-report: check-def-exists
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
 	for mode in $(CHECK_MODES); do \
-	    $(CHECK_ENV) CHECK_LIBS="$(ASAP7_SLOW_LIBS) $(MACRO_LIBS)" CHECK_SPEF="$(CHECK_SPEF)" \
+	    $(CHECK_ENV) CHECK_LIBS="$(CLOCK_REPORT_LIBS)" CHECK_SPEF="$(CHECK_SPEF)" \
 	    CHECK_RC_TCL=$(CHECK_PLATFORM_DIR)/setRC.tcl CHECK_SDC=$(PROJECT_ROOT)/constraints/$$mode.sdc \
-	    CHECK_MODE=$$mode CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	    CHECK_MODE=$$mode CHECK_CORNER=$(CLOCK_REPORT_CORNER) \
+	    CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
 	        $(CHECK_TIMEOUT) $(OPENROAD) -no_init -exit $(PROJECT_ROOT)/scripts/clock_report.tcl \
 	        > $(CHECKS_DIR)/clock_$$mode.log 2>&1; \
 	    result=$$?; \
@@ -96,11 +101,70 @@ xcheck:
 	    $(CHECK_TIMEOUT) $(PROJECT_ROOT)/scripts/xcheck.sh $(CHECKS_DIR)/xcheck | tee $(CHECKS_DIR)/xcheck.rpt; \
 	grep -q '^PASS four-state check' $(CHECKS_DIR)/xcheck.rpt
 
+# SCAN ENABLE
+# Both test modes hold scan_en constant, so its own net is timed here at the slow and the fast
+# corner, against the windows that the specification derives. Where the flow wrote no SPEF beside
+# the DEF, the hand-off extraction stands in. The kit's extraction rules have one corner, so both
+# corners read the same file.
+SCAN_ENABLE_SPEF ?= $(or $(CHECK_SPEF),$(wildcard $(VIEWS_DIR)/bream_ftc_ss.spef))
+SCAN_ENABLE_CORNERS ?= ss ff
+SCAN_CLK_PERIOD ?= 10000
+CORE_CLK_PERIOD ?= 1176
+TAP_CLK_PERIOD ?= 1280
+# The tester leaves out the first scan_clk rise after scan_en falls.
+SCAN_ENABLE_CAPTURE_GAP ?= 15000
+# Setup or hold time at a sink, above the largest SE setup in the kit's tables (122 ps)
+SCAN_ENABLE_ALLOWANCE ?= 150
+
+# The kit has two fast views of the RVT simple cells. The first, of the same release as the
+# others, is taken.
+CHECK_FAST_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
+    $(firstword $(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*)))))
+
+.PHONY: scan-enable scan-enable-case
+scan-enable: check-def-exists
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	for corner in $(SCAN_ENABLE_CORNERS); do \
+	    case $$corner in \
+	        ss) libs="$(ASAP7_SLOW_LIBS) $(MACRO_LIBS)" ;; \
+	        ff) libs="$(CHECK_FAST_LIBS) $(MACRO_LIBS)" ;; \
+	        *) echo "FAIL scan enable: no libraries for corner $$corner"; status=1; continue ;; \
+	    esac; \
+	    $(CHECK_ENV) CHECK_LIBS="$$libs" CHECK_SPEF="$(SCAN_ENABLE_SPEF)" SCAN_ENABLE_CORNER=$$corner \
+	    SCAN_CLK_PERIOD=$(SCAN_CLK_PERIOD) CORE_CLK_PERIOD=$(CORE_CLK_PERIOD) TAP_CLK_PERIOD=$(TAP_CLK_PERIOD) \
+	    SCAN_ENABLE_CAPTURE_GAP=$(SCAN_ENABLE_CAPTURE_GAP) SCAN_ENABLE_ALLOWANCE=$(SCAN_ENABLE_ALLOWANCE) \
+	    CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
+	        $(CHECK_TIMEOUT) $(OPENROAD) -no_init -threads $(THREADS) -exit $(PROJECT_ROOT)/scripts/scan_enable.tcl \
+	        > $(CHECKS_DIR)/scan_enable_$$corner.log 2>&1; \
+	    result=$$?; \
+	    sed -n '/^Scan enable arrival/,$$p' $(CHECKS_DIR)/scan_enable_$$corner.log | tee $(CHECKS_DIR)/scan_enable_$$corner.rpt; \
+	    if [ $$result -ne 0 ] || ! grep -q '^PASS scan enable:' $(CHECKS_DIR)/scan_enable_$$corner.rpt; then \
+	        grep -q '^FAIL' $(CHECKS_DIR)/scan_enable_$$corner.rpt || { tail -5 $(CHECKS_DIR)/scan_enable_$$corner.log; echo "FAIL scan enable: $$corner corner, exit $$result"; }; \
+	        status=1; \
+	    fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "FAIL scan enable: a window or check missed"; exit 1; fi; \
+	echo "PASS scan enable: every window met at $(SCAN_ENABLE_CORNERS)"
+
+# The check must fail on a copy of the layout in which one scan flop's SE pin is off the scan_en net.
+SCAN_ENABLE_CASE_DIR = $(CHECKS_DIR)/scan_enable_case
+
+scan-enable-case: check-def-exists
+	@mkdir -p $(SCAN_ENABLE_CASE_DIR)
+	@sed -f $(PROJECT_ROOT)/tests/cases/scan_enable_open_se.sed $(CHECK_DEF) > $(SCAN_ENABLE_CASE_DIR)/open_se.def
+	@! cmp -s $(CHECK_DEF) $(SCAN_ENABLE_CASE_DIR)/open_se.def || { echo "FAIL scan enable case: the edit changed nothing"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-enable SCAN_ENABLE_CORNERS=ss \
+	    CHECK_DEF=$(SCAN_ENABLE_CASE_DIR)/open_se.def SCAN_ENABLE_SPEF="$(SCAN_ENABLE_SPEF)" CHECKS_DIR=$(SCAN_ENABLE_CASE_DIR); then \
+	    echo "FAIL scan enable case: the damaged layout passed"; exit 1; \
+	fi; \
+	echo "PASS scan enable case: the damaged layout fails"
+
 # ALL CHECKS
 # Every check runs even when an earlier one fails, and the summary names those that failed.
 project-checks:
 	@failed=""; \
-	for target in clock-report vt-share outline scan-shift xcheck; do \
+	for target in clock-report vt-share outline scan-shift xcheck scan-enable; do \
 	    echo "== $$target"; \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
 	done; \

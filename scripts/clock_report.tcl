@@ -131,7 +131,7 @@ proc tree_state { clock } {
 }
 
 puts ""
-puts "Clock insertion and skew, mode $mode, slow corner, parasitics from $parasitics (ps)"
+puts "Clock insertion and skew, mode $mode, $::env(CHECK_CORNER) corner, parasitics from $parasitics (ps)"
 puts [format "%-18s %6s %6s %8s %8s %8s %8s  %s" Domain Sinks SRAM Min Mean Max Skew Tree]
 foreach clock $clock_names {
   row $clock $sinks($clock) $macros($clock) $arrival_of($clock) [tree_state $clock]
