@@ -11,9 +11,9 @@ configuration, status and statistics over AXI4-Lite. The block is one flat
 level, ``bream_ftc``, in ASAP7, at about 50,000 cells and 12 two-port SRAMs.
 The analyzer carries four copies, one per tapped link.
 
-Ports and registers are specified in the Bream-FTC interface document. This
-document gives the behaviour behind them, and the floorplan, clocking and
-budgets of the implementation.
+Ports, registers, descriptor beats and event words are specified in the
+Bream-FTC interface document. This document gives the behaviour behind them,
+and the floorplan, clocking and budgets of the implementation.
 
 Units
 -----
@@ -74,36 +74,11 @@ power                   2.0 mW each     abstract model
 Descriptors
 -----------
 
-A descriptor beat is ``data[127:0]`` with ``type[14:0]``, transferred when
-``valid`` and ``ready`` are both high on a rising edge of ``clk_tap``.
-
-===================  ======================================  ==============================
-Bits                 Header (kind 1)                         SACK block (kind 2)
-===================  ======================================  ==============================
-``type[1:0]``        kind (0 heartbeat, 1 header, 2 SACK     kind
-                     block, 3 reserved)
-``type[2]``          last, 1 if no SACK beat follows         1 on the packet's last beat
-``type[10:3]``       flow index ``{d, c[6:0]}``              ignored
-``type[11]``         SYN                                     ignored
-``type[12]``         FIN                                     ignored
-``type[13]``         RST                                     ignored
-``type[14]``         ACK                                     ignored
-``data[47:0]``       timestamp                               ``[31:0]`` left edge,
-                                                             ``[63:32]`` right edge,
-                                                             rest zero
-``data[79:48]``      sequence number
-``data[111:80]``     acknowledgment number
-``data[127:112]``    TCP payload length in bytes
-===================  ======================================  ==============================
-
-A heartbeat (kind 0) carries a timestamp in ``data[47:0]`` and no other field.
-Its last bit is ignored. Flow index bits 6:0 are the connection ``c`` and bit 7
-is the direction ``d``. The two directions of one TCP connection must carry the
-same ``c`` and opposite ``d``. This is a rule for the front end's classifier.
-
-A packet is a header with ``last = 1``, or a header with ``last = 0`` followed
-by one to three SACK beats of which the last has ``last = 1``. A packet with
-more than three SACK beats is accepted, and every SACK beat is processed.
+The descriptor beat, its type word and the packet rules are given in the
+Bream-FTC interface document under "Type word" and "Descriptor beat". The
+rules below use its field names (``timestamp``, ``seq``, ``ack``, ``length``,
+``left``, ``right``, the flags ``SYN``, ``FIN``, ``RST`` and ``ACK``, the last
+bit, and the flow index ``{d, c}``).
 
 Arithmetic
 ----------
@@ -176,9 +151,9 @@ in cycles in which the merge could not act at all (``CTRL.ENABLE`` low, the
 record clear, no formatter room, or a flow read issued). A tap's timed-out
 flag clears when its head fills. A beat fresh from the SRAM takes one cycle
 for its compares before it can act, which in sustained traffic costs nothing.
-The flow field of an error event caused by a heartbeat is 0. With time marks strictly later,
-a heartbeat and a header at one timestamp on tap A and a header at that
-timestamp on tap B always give A's header first, whatever the crossing phase.
+With time marks strictly later, a heartbeat and a header at one timestamp on
+tap A and a header at that timestamp on tap B always give A's header first,
+whatever the crossing phase.
 
 Because the beats of each tap are in timestamp order, the order issued is the
 timestamp order of the two streams with tap A first on a tie, packets kept
@@ -304,39 +279,8 @@ and sends its one event. Saturating counters stop at their largest value.
 Events
 ------
 
-Each event is one 128-bit word on ``evt_data``.
-
-=============  =============  ==============================================
-Bits           Field          Meaning
-=============  =============  ==============================================
-``[3:0]``      ``code``       event code, below
-``[4]``        ``tap``        0 tap A, 1 tap B
-``[7:5]``      reserved       0
-``[15:8]``     ``flow``       flow index of the operation (0 for a heartbeat)
-``[63:16]``    ``timestamp``  the operation's timestamp
-``[95:64]``    ``a``          first value
-``[127:96]``   ``b``          second value
-=============  =============  ==============================================
-
-====  =======================  =========================================
-Code  Event                    ``a``, ``b``
-====  =======================  =========================================
-1     retransmit               ``seq``, ``end``
-2     spurious retransmit      ``seq``, ``end``
-3     loss (hole opened)       hole start, hole end
-4     reorder (gap filled)     ``seq``, ``end``
-5     duplicate-ACK threshold  ``ack``, 3
-6     RTT sample               sample end, round-trip time in counts
-7     hole-table overflow      missing start, missing end
-8     ordering error           0, 0
-9     descriptor error         reason (1 SACK with no packet open, 2
-                               reserved kind, 3 packet not closed), 0
-====  =======================  =========================================
-
-A SACK operation's timestamp is its header's. An error event carries
-``data[47:0]`` of the beat that caused it as its timestamp and that beat's
-``type[10:3]`` as its flow. A header that gives a data event and an ACK event
-sends the data event first. Events leave in operation order.
+The event word, its codes and the order in which events leave are given in
+the Bream-FTC interface document under "Event word".
 
 Every operation in flight holds two formatter entries, so the pipeline never
 stalls once an operation has issued. When every operation gives two events,
@@ -505,7 +449,8 @@ functional clock or the test clock. The test clock is ``scan_clk`` gated by
 ``scan_en``, ORed with the domain's clock controller output. The controller
 is a clock gate on the free-running fast clock that opens for exactly two
 pulses after a synchronized fall of ``scan_en`` and stays closed otherwise.
-The tester changes ``scan_en`` only while ``scan_clk`` is low. ``clk_cfg``
+The tester changes ``scan_en`` at a falling edge of ``scan_clk`` (see "Scan
+enable timing"). ``clk_cfg``
 has the same mux with ``scan_clk`` as its test clock. The controllers' own
 flops run on their fast clock and are the only flops outside the chains.
 
@@ -520,6 +465,62 @@ capture     1            falls     two pulses of clk_core and of clk_tap,
 
 Sixteen scan chains are stitched by placement. Scan outputs are ANDed with
 ``test_mode``.
+
+Scan enable timing
+~~~~~~~~~~~~~~~~~~
+
+The shift and capture constraints hold ``scan_en`` constant, so its own
+timing is given here. The tester changes ``scan_en`` at a falling edge of
+``scan_clk`` at the pins, never ahead of it, and all times below count from
+that edge. In shift the next rising edge follows 5 ns later. In capture the
+tester leaves out the first rising edge after the fall, so the ``clk_cfg``
+domain captures 15 ns after it, and raises ``scan_en`` again at a later
+falling edge.
+
+A controller's first synchronizer stage takes the fall on the first fast
+edge that meets its setup. The fall strobe follows on the second edge, the
+window opens on the third, and the gate passes the fourth and fifth edges.
+The first pulse therefore comes at least three fast cycles after the fall
+reaches the synchronizer (3.53 ns for ``clk_core``, 3.84 ns for ``clk_tap``).
+When the fall just misses an edge and the first stage resolves late, the
+second pulse comes up to six cycles after it. Paths between ``scan_clk`` and
+``clk_core`` are bounded to one core period in capture, so that period must
+also pass before the ``clk_cfg`` capture edge.
+
+The test clock gate of each fast domain passes ``scan_clk`` while
+``scan_en`` is high. A rise of ``scan_en`` that reached the gate before the
+``scan_clk`` fall would pass a short extra pulse into the fast trees.
+
+Every bound keeps 3% of the period for setup uncertainty and 10 ps for hold,
+and a bound at a flop also keeps 150 ps for its setup or hold time (the
+largest SE setup in the kit's tables is 122 ps). The insertion limit of 350 ps
+stands for the latest clock arrival at a synchronizer or flop, and no credit
+is taken for the earliest. We hold every SE pin to both fast windows rather
+than sort the flops by domain. The ``clk_cfg`` domain's own window, to its
+capture edge at 15 ns, is wider than both. In the table, S is the earliest
+arrival at the domain's synchronizer, T its fast period, F the latest
+``scan_clk`` fall at the gate and R the earliest ``scan_clk`` rise there.
+
+==========  ================  ==================  ==================================
+Change      Sink              Window ends at      Arrival bound (ps)
+==========  ================  ==================  ==================================
+rise        every SE pin      next shift edge     latest 5,000 - 300 - 150 = 4,550
+rise, fall  every SE pin      last clock edge     earliest -5,000 + 350 + 10 + 150
+                              (-5 ns or before)   = -4,490
+fall        every SE pin      first pulse         latest S + 3T - 0.03T - 150 - 350,
+                                                  which is S + 2,993 (``clk_core``)
+                                                  and S + 3,302 (``clk_tap``)
+fall        synchronizer      ``clk_cfg``         latest 15,000 - 300 - 150 - 350
+                              capture edge        - 1,176 - 6T, which is 5,968
+                                                  (``clk_core``) and 5,344
+                                                  (``clk_tap``)
+rise        test clock gate   ``scan_clk`` fall   earliest F + 10
+rise, fall  test clock gate   next ``scan_clk``   latest R + 5,000 - 300
+                              rise
+==========  ================  ==================  ==================================
+
+``make scan-enable`` holds the final layout to these bounds with its extracted
+parasitics at SS and FF, with the 5% on-chip variation of the constraints.
 
 Floorplan
 ---------
