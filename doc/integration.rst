@@ -7,15 +7,126 @@ the capture front end, on its south edge, and the trace memory controller,
 on its north edge. The outline is frozen at 334.80 x 66.96 um. Pin edges and the power grid are given in the specification under
 Floorplan.
 
-Placement and power
--------------------
+.. |build| replace:: R06 build (``build/flow`` at commit ``d87e6b7``)
 
-* The block routes its signals on M1 to M7 and its power grid on M8 and M9,
-  so the top should route no signals over it.
-* The supply pins are the M9 straps (``VDD`` and ``VSS``).
-* Static IR drop inside the block is held to 2% of 0.7 V from its M9 pins.
-  The top's own drop to those pins adds to it and must be budgeted at the
-  top.
+Placement and orientation
+-------------------------
+
+The block's LEF obstructs M1 to M9 over the whole outline. Signals route on
+M1 to M7 inside it and the power grid takes M8 and M9, so the top routes
+nothing over the block. The pins on the long edges are on M5 and those on the
+west edge on M4. Both layers have a 0.048 um track pitch at an offset of
+0.012 um in the ASAP7 platform. The outline is 6,975 M5 pitches wide and
+1,395 M4 pitches high, so a mirror moves every pin by half a pitch against
+the origin, and each orientation has its own origin grid.
+
+===========  ===========================================  ==================================
+Orientation  Edges                                        Origin, lower left (um)
+===========  ===========================================  ==================================
+R0           taps and clocks south, AXI and events        x = 0.048 i, y = 2.16 j
+             north, test pins west
+MY           as R0, with the test pins east               x = 0.024 + 0.048 i, y = 2.16 j
+MX           taps and clocks north, AXI and events        x = 0.048 i, y = 1.08 + 2.16 j
+             south, test pins west
+R180         as MX, with the test pins east               x = 0.024 + 0.048 i,
+                                                          y = 1.08 + 2.16 j
+===========  ===========================================  ==================================
+
+The y grid keeps the M4 pins on track and the top's 0.27 um rows in step
+beside the block. The block must not be turned by 90 or 270 degrees, because
+its M5 and M4 pins, its M8 and M9 straps and its rows would then all run
+across their layers' directions.
+
+The supply pins are the M9 straps, 1.6 um wide, running north to south over
+the core and ending 2.15 um inside the north and south edges. They come in
+pairs at a 21.6 um pitch, each a ``VSS`` strap with a ``VDD`` strap 2.6 um to
+its east, and one more ``VSS`` strap closes the east end. Their west edges,
+counted from the origin, are:
+
+===============  ==========================  ==========================
+Orientation      ``VSS`` (k = 0 to 15)       ``VDD`` (k = 0 to 14)
+===============  ==========================  ==========================
+R0, MX           6.76 + 21.6 k um            9.36 + 21.6 k um
+MY, R180         2.44 + 21.6 k um            21.44 + 21.6 k um
+===============  ==========================  ==========================
+
+M9 is obstructed around the straps, so the top joins them from above (through
+V9 from its own grid on the Pad layer, or from bumps), lined up with the
+straps of each copy's orientation.
+
+Power and supply current
+------------------------
+
+The sign-off power check ran the testbench's sustained workload
+(``test=workload``, 5,163 ns with every clock at its functional period) on
+the final netlist of the |build|, with extracted parasitics, at the typical
+corner (0.7 V, 25 C). All 222,029 pins were annotated, and glitches are not
+counted. Other corners were not run.
+
+=======================================  ==========  ==========================
+Part                                     Power (mW)  Note
+=======================================  ==========  ==========================
+clock network                            4.7
+sequential cells                         11.4
+combinational cells                      5.2
+SRAMs, from their abstract Liberty       55.9        4.5 to 4.7 mW each
+SRAMs, the specification's estimate      24.0        2.0 mW each, added
+total                                    101.3       144.7 mA on each rail
+=======================================  ==========  ==========================
+
+The block has one supply, so ``VDD`` and ``VSS`` each carry 144.7 mA. The
+sign-off configuration adds the specification's 2.0 mW to each SRAM's own
+Liberty power, so 79.9 mW rest on the abstract views and are an estimate.
+
+The current per pin group comes from the static drop analysis of the same
+run, which holds every M9 strap at the ideal supply, and is the sum over the
+V8 vias under each strap. A group is one ``VSS`` strap and the ``VDD`` strap
+east of it, with positions as placed in R0.
+
+=====  ==============  ==============  ===========  ===========
+Group  ``VSS`` x (um)  ``VDD`` x (um)  ``VSS`` mA   ``VDD`` mA
+=====  ==============  ==============  ===========  ===========
+0      6.76            9.36            0.4          0.6
+1      28.36           30.96           1.6          1.8
+2      49.96           52.56           2.3          2.6
+3      71.56           74.16           10.9         12.0
+4      93.16           95.76           13.8         14.0
+5      114.76          117.36          14.0         13.7
+6      136.36          138.96          16.2         16.4
+7      157.96          160.56          16.1         16.2
+8      179.56          182.16          14.3         14.0
+9      201.16          203.76          16.2         16.1
+10     222.76          225.36          13.4         13.6
+11     244.36          246.96          12.9         12.8
+12     265.96          268.56          8.3          6.9
+13     287.56          290.16          2.1          2.2
+14     309.16          311.76          1.7          1.8
+15     330.76          none            0.4          none
+total                                  144.7        144.7
+=====  ==============  ==============  ===========  ===========
+
+Groups 3 to 12, over the FIFO pairs and the SRAM row, carry 89% of the
+``VDD`` current and 94% of the ``VSS`` current. No strap carries more than
+16.4 mA.
+
+Static drop
+~~~~~~~~~~~
+
+The specification's limit of 2% of 0.7 V (14 mV) holds from the supply to
+every cell. The drops of the block and of the top add, so the block's
+measured drop, from ideal M9 pins, is its share, and the top's grid must hold
+every strap of every copy within the rest at the currents above.
+
+=====  ====================  ================  =========================
+Rail   Block (|build|)       Limit             Left for the top's grid
+=====  ====================  ================  =========================
+VDD    10.3 mV (1.47%)       14 mV (2%)        3.7 mV (0.53%)
+VSS    9.1 mV (1.30%)        14 mV (2%)        4.9 mV (0.70%)
+=====  ====================  ================  =========================
+
+The worst ``VDD`` drop is at a buffer among the north SRAMs (209.9, 62.9 um),
+and the worst ``VSS`` drop at the FIFO SRAM of tap B that holds data bits
+63:0 (259.4, 16.1 um). Both rest on the SRAM power estimate above.
 
 Front end
 ---------
@@ -61,6 +172,42 @@ rises, and the taps 12 ``clk_tap`` cycles after ``tap_rst_n`` rises. The
 resets may be applied in any order. The specification, under Resets, gives
 what each one clears.
 
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top balances its trees against the insertion below. Each figure is the
+late arrival of the rising edge at a tree's sinks, counted from the block's
+clock pin, with the extracted parasitics of the |build| and without the
+on-chip variation derate. The project's clock report (``make clock-report``)
+gave them at SS as it stands, and at FF with ``CLOCK_REPORT_LIBS`` set to the
+kit's FF Liberty files and the SRAMs' typical views. The kit's extraction
+rules have one corner, so both corners use one set of parasitics. The trees
+reach 8,141 sinks on ``clk_core`` (20 of them SRAM clock pins), 2,298 on
+``clk_tap`` (4 SRAM clock pins) and 70 on ``clk_cfg``. In capture,
+``scan_clk`` reaches the ``clk_cfg`` tree.
+
+==========================  =======  ========================  =====  ========================  =====
+Clock                       Mode     SS min, mean, max (ps)    Skew   FF min, mean, max (ps)    Skew
+==========================  =======  ========================  =====  ========================  =====
+``clk_core``                func     224.6, 244.4, 253.9       29.3   125.9, 146.0, 158.6       32.7
+``clk_tap``                 func     260.8, 274.6, 290.7       29.9   155.3, 167.6, 180.5       25.3
+``clk_cfg``                 func     218.8, 224.6, 225.6       6.8    139.9, 144.2, 145.5       5.6
+``clk_core``, ``clk_cfg``   func     218.8, 244.3, 253.9       35.1   125.9, 146.0, 158.6       32.7
+``clk_core``                capture  274.8, 294.6, 304.1       29.3   148.4, 168.5, 181.1       32.7
+``clk_tap``                 capture  255.2, 268.9, 285.1       29.9   146.1, 158.5, 171.4       25.3
+``scan_clk``                capture  258.8, 264.6, 265.6       6.8    163.4, 167.7, 169.0       5.6
+==========================  =======  ========================  =====  ========================  =====
+
+The five flops of each clock controller take the clock before its tree
+(243.6 ps on ``clk_core`` and 264.7 ps on ``clk_tap`` at SS) and are left out
+above. Where the top's tree takes each clock pin as a sink with the mean
+insertion as its pin latency, the block's sinks line up with the top's own
+registers. The port delays under Port timing stay relative to the clock at
+the pin, so the top then counts that insertion into its paths to the ports.
+``clk_cfg`` must reach its pin edge-aligned with ``clk_core``. Any skew
+between the two pins adds to the 35.1 ps between the trees (SS), against the
+specification's 80 ps.
+
 Test
 ----
 
@@ -72,37 +219,206 @@ low and ``scan_in`` may be tied to either level. ``scan_out`` is then 0.
 * At-speed capture needs ``clk_core`` and ``clk_tap`` running. After
   ``scan_en`` falls, each clock controller passes exactly two pulses of its
   fast clock, and the ``clk_cfg`` domain captures on ``scan_clk``.
-* The tester must change ``scan_en`` only while ``scan_clk`` is low.
+* The tester changes ``scan_en`` at a falling edge of ``scan_clk``, as the
+  test protocol below gives.
 * The flops of the two clock controllers are the only flops outside the
   chains.
+
+Scan chains
+-----------
+
+The layout flow replaces every flop outside the clock controllers with the
+kit's scan flop (``SDFH``) after the floorplan, and stitches the chains by
+location after a first global placement. The flops of each clock tree are
+walked in turn over the strip, and the sequence is cut into 16 chains whose
+lengths differ by at most one. Where a chain passes from one tree to the next
+it goes through a lockup latch. Run R02 placed 16 chains of 655 or 656 flops
+with two lockup latches.
+
+Chain definition
+~~~~~~~~~~~~~~~~
+
+The stitch writes ``bream_ftc.scan_chains`` into the layout flow's results
+folder, and ``make views`` copies it unchanged into the hand-off views. It is
+plain text with one item per line, and lists chains 0 to 15 in order.
+
+==============================================  ==============================================
+Line                                            Meaning
+==============================================  ==============================================
+``chain N scan_in[N] scan_out[N] length L``     starts chain ``N``, with its scan input and
+                                                output ports and its ``L`` flops
+``segment D K``                                 the next ``K`` flops hang on the clock tree of
+                                                domain ``D`` (``clk_core``, ``clk_tap`` or
+                                                ``clk_cfg``)
+``flop I P``                                    the next flop in shift order, instance ``I``
+                                                with polarity ``P`` (``inverting`` or
+                                                ``noninverting``)
+``latch I``                                     lockup latch ``I`` between two segments
+``end G``                                       the scan output gate ``G`` that drives
+                                                ``scan_out[N]``
+==============================================  ==============================================
+
+* Flops are listed from ``scan_in[N]`` to ``scan_out[N]``. Each flop's ``SI``
+  is driven by the output of the flop before it, or by the lockup latch
+  between them, and the last flop drives ``G``, an AND with ``test_mode``.
+* The kit's scan flop has only the inverted output ``QN``, so every flop is
+  ``inverting`` and a bit inverts once per flop. A bit driven on
+  ``scan_in[N]`` before shift edge ``k`` is at ``scan_out[N]`` after edge
+  ``k + L - 1``, inverted when ``L`` is odd.
+* ``L`` is the sum of the chain's segment counts. Every segment after the
+  first follows a lockup latch, and the segments on the two sides of a latch
+  belong to different domains.
+* A lockup latch (``DLLx1``) takes the clock of the last flop before it and
+  is open while that clock is low, so it holds the bit for the high phase.
+  A flop on the later tree therefore cannot take the bit on the same edge
+  that launched it. The latch adds no shift cycle.
+* In shift every tree carries ``scan_clk`` through its own clock mux. The
+  domain names the tree, whose insertion delay differs from the others'.
+* No chain ends on the first flop of a synchronizer.
+
+Instance names are those of the layout database, with brackets escaped as in
+the DEF. A chain that crosses from the ``clk_core`` tree to the ``clk_tap``
+tree reads as follows (chain 12 of a placement of commit d87e6b7 with the
+stitch that writes segment lines).
+
+::
+
+   chain 12 scan_in[12] scan_out[12] length 655
+     segment clk_core 326
+     flop u_stats.count\[116\]$_DFF_P_ inverting
+     ...
+     latch scan_lockup_12_1
+     segment clk_tap 329
+     flop u_ingress_a.type_mem\[26\]\[10\]$_DFFE_PP_ inverting
+     ...
+   end u_scan_out_gate_12.u_and
+
+The floorplan check compares the file line by line with the chains that it
+traces through the placed netlist, and the scan shift simulation takes each
+chain's length and inversion from it.
+
+Test protocol
+-------------
+
+=====================  ==========  ===============  ================================
+Signal                 func        shift            capture
+=====================  ==========  ===============  ================================
+``test_mode``          0           1                1
+``scan_en``            0           1                falls with ``scan_clk``, then 0
+``clk_core``           running     running          running at 850 MHz
+``clk_tap``            running     running          running at 781.25 MHz
+``clk_cfg``            running     not used         not used
+``scan_clk``           low         10 ns period,    held low, then one pulse
+                                   50% duty
+=====================  ==========  ===============  ================================
+
+``clk_core`` and ``clk_tap`` run free through the whole test. The clock
+controllers have no reset, and each needs five cycles of its clock with
+``scan_en`` high before the first capture.
+
+In shift the chains move on the rising edge of ``scan_clk``. At the falling
+edge the tester strobes ``scan_out`` and the functional outputs, and then
+drives ``scan_in`` and the functional inputs. The constraints give each of
+these ports half a period (5 ns) to the first flop or from the last one.
+``scan_en`` changes only at a falling edge, while ``scan_clk`` is low,
+because it gates ``scan_clk`` into the fast domains.
+
+A capture cycle runs as below, with times from the falling edge of
+``scan_clk`` at which ``scan_en`` falls. The fast pulses count from the
+arrival of the fall at each clock controller.
+
+=================  ==========================================================
+Time (ns)          Event
+=================  ==========================================================
+0                  ``scan_en`` falls, and the tester sets the functional
+                   inputs for the capture
+3.53 to 5.88       first ``clk_core`` pulse, 3 to 5 periods after the fall,
+                   and the second one period (1.176 ns) after it
+3.84 to 6.40       first ``clk_tap`` pulse, 3 to 5 periods after the fall,
+                   and the second one period (1.280 ns) after it
+5                  the ``scan_clk`` pulse of this cycle is left out
+15 to 20           one ``scan_clk`` pulse, which the ``clk_cfg`` domain
+                   captures on
+20                 ``scan_en`` rises, and shift resumes with the rise at 25 ns
+=================  ==========================================================
+
+The upper bound of 5 periods holds when the fall just misses an edge and the
+controller's first synchronizer flop resolves late. Both pulses are full
+width at the functional period, and no further pulse follows until
+``scan_en`` has risen and fallen again. The specification derives these times
+under "Scan enable timing", with the bounds on the arrival of ``scan_en`` at
+the ``SE`` pins, the synchronizers and the test clock gates.
+
+The ``clk_cfg`` mux passes ``scan_clk`` ungated in test mode, so that domain
+shifts and captures on ``scan_clk`` alone. In the fast domains ``scan_clk``
+is gated by ``scan_en``, so the pulse at 15 ns reaches only ``clk_cfg``. It
+comes after both fast bursts and one core period more, because the capture
+constraints bound the paths between ``clk_core`` and the ``clk_cfg`` domain
+to one core period and give them no hold relation.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed database.
+``make views`` builds every view from the routed database into
+``build/views``.
 
-=========================  ====================================================
-View                       Content
-=========================  ====================================================
-GDS                        the block's layout without the SRAM layouts, which
-                           the kit does not have. The twelve macro instances
-                           are references to ``fakeregfile_64x64`` and
-                           ``fakeregfile_128x64``.
-LEF                        outline, pins and obstructions
-Liberty                    one view per corner (SS and FF)
-netlist                    scan-inserted, with its chain definition
-SPEF                       one per corner, from the routed database
-SDC                        one per mode (``func``, ``shift``, ``capture``)
-=========================  ====================================================
+=======  ===============================  ============================================
+View     Files                            Content
+=======  ===============================  ============================================
+GDS      ``bream_ftc.gds``                the block's layout without the SRAM layouts,
+                                          which the kit does not have. The twelve
+                                          macro instances are references to
+                                          ``fakeregfile_64x64`` and
+                                          ``fakeregfile_128x64``.
+LEF      ``bream_ftc.lef``                outline, pins and obstructions
+netlist  ``bream_ftc.v``,                 the scan-inserted netlist and its chain
+         ``bream_ftc.scan_chains``        definition
+SPEF     ``bream_ftc_ss.spef``,           one per corner, extracted from the routed
+         ``bream_ftc_tt.spef``,           database. The kit's extraction rules have
+         ``bream_ftc_ff.spef``            one corner, so the three hold the same
+                                          values.
+Liberty  ``bream_ftc_func_ss.lib``,       one timing model per mode and corner, func
+         ``bream_ftc_func_tt.lib``,       at SS, TT and FF, shift and capture at SS
+         ``bream_ftc_func_ff.lib``,       and FF
+         ``bream_ftc_shift_ss.lib``,
+         ``bream_ftc_shift_ff.lib``,
+         ``bream_ftc_capture_ss.lib``,
+         ``bream_ftc_capture_ff.lib``
+SDC      ``func.sdc``, ``shift.sdc``,     one per mode, each written out as a single
+         ``capture.sdc``                  file
+README   ``README``                       notes for the top on the timing models and
+                                          the paths that they cannot carry
+=======  ===============================  ============================================
 
-Estimates
----------
+SRAM views
+----------
 
-The kit's SRAM views are abstract. Their Liberty is typical only, and we
-take a 10% derate on the read delay. The macro's 50 ps setup and hold are
-applied at every corner. Each SRAM is taken at 2.0 mW in the IR-drop analysis. Timing, power
-and IR figures that involve the SRAMs are therefore estimates, and must be
-checked again when real macros replace them.
+The kit's SRAM views are abstract. Their Liberty is typical only and their
+layout is empty. We take a 10% derate on the read delay and the macro's 50 ps
+setup and hold at every corner, and the sign-off adds the specification's
+2.0 mW to each SRAM's Liberty power. Every figure in these notes that
+involves the SRAMs is therefore an estimate. When real views replace the
+abstract ones, the block is built and signed off again, and the top must
+check these items again.
+
+===================================  =============================  ================================
+What the abstract views give         Figures that rest on it        What the top checks again
+===================================  =============================  ================================
+read delay 218 ps typical, 240 ps    setup of the read paths into   the block's Liberty views, and
+with the derate, at every corner     S1 (about 875 ps of wire)      flat setup at SS
+setup and hold of 50 ps on every     FF hold at the SRAM inputs     the hold margin for flat timing
+input, at every corner               (14.2 ps), the 0 to 30 ps
+                                     clock lead
+clock pin load and clock delay       insertion and skew of          the clock insertion table, and
+                                     ``clk_core`` and ``clk_tap``   its own tree balance
+Liberty power of 4.5 to 4.7 mW,      power, current per pin group,  its grid against the new
+with the 2.0 mW estimate added       static drop                    currents and drop share
+outline (8.36 x 28.0 and 33.6 um),   the floorplan, and with it     the LEF's pins and straps, which
+pins on M4 on one long side, M1 to   the block's pins and straps    hold only while the real macros
+M4 blocked                                                          keep this outline and pin side
+no layout                            the GDS, with empty SRAM       DRC and LVS of the merged GDS,
+                                     cells                          with the SRAM layouts in place
+===================================  =============================  ================================
 
 Port timing
 -----------
@@ -125,3 +441,33 @@ AXI4-Lite outputs             north  clk_cfg   out        1175
 The clock trees inside the block add up to 350 ps of insertion, which counts
 against the outputs. The specification derives the internal budgets under
 "Sizes, budgets and margins".
+
+Hold margin for flat timing
+---------------------------
+
+The sign-off timing of the |build| gives the worst hold slack below at FF,
+with 5% on-chip variation and extracted parasitics. The SRAM row rests on the
+typical views.
+
+====================================  =====  =======  ==============
+Paths, FF hold slack (ps)             func   capture  shift
+====================================  =====  =======  ==============
+register to register, data input      16.8   16.8     18.5
+register to register, scan input      13.5   13.5     13.5
+register to SRAM input                14.2   14.2     14.2
+tap inputs to their first flops       91.0   100.9    no hold check
+outputs                               717.5  737.7    no hold check
+====================================  =====  =======  ==============
+
+* The sign-off command's notes for ASAP7 report hold inside a block 4 to
+  6 ps worse in flat timing than in the block alone. The worst slack of
+  13.5 ps leaves 7.5 ps after 6 ps. In func at FF 94 endpoints have less than
+  16 ps and 1,533 less than 20 ps, so a flat run that reads more than about
+  13 ps worse shows its first misses on scan inputs all over the block and
+  at the write address of one of tap A's FIFO SRAMs.
+* The tap inputs keep 91.0 ps at FF beyond the specification's 60 ps minimum
+  input delay, which the top must still meet.
+* In func the paths from ``clk_cfg`` to ``clk_core`` keep 21.3 ps at FF. A
+  ``clk_core`` pin that lags the ``clk_cfg`` pin takes its lag from this.
+* In shift the ports are bounded for setup only (5 ns), so they have no hold
+  check.
