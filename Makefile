@@ -17,6 +17,7 @@ include views/views.mk
 include views/signoff.mk
 include model/model.mk
 include tb/clock_ctrl.mk
+include tb/sync_jitter.mk
 include scripts/checks.mk
 
 # TESTS AND SPECIFICATION CHECKS

@@ -108,3 +108,40 @@ max = 66.97
 figure = "core_area_um2"
 min = 20701.0
 max = 20701.6
+
+# FAULTS
+# Both FIFO pointers cross in binary. The plain two-flop model passes every bench run and the
+# crossings check judges structure alone, so the synchronizer model that resolves late bits
+# either way stands in.
+[[fault]]
+name = "binary_pointers"
+patch = "tests/cases/faults/binary_pointers.patch"
+command = "make -f tb/sync_jitter.mk sync-jitter-bench THREADS=1"
+says = "FAIL sync jitter bench"
+
+[[fault]]
+name = "three_capture_pulses"
+patch = "tests/cases/faults/three_capture_pulses.patch"
+command = "make clock-ctrl-bench THREADS=1"
+says = "controller: 3 pulses"
+
+[[fault]]
+name = "write_pointer_clear_alone"
+patch = "tests/cases/faults/write_pointer_clear_alone.patch"
+fails = "bench:run/test=reset_tap"
+
+# The layout faults damage the flow's own results of the layout folder, and the project checks
+# read them there.
+[[fault]]
+name = "flop_off_chain"
+build = "python3 tests/cases/faults/flop_off_chain.py $flow/results/asap7/bream_ftc/base/6_final.v $flow/results/asap7/bream_ftc/base/bream_ftc.scan_chains"
+command = "make scan-shift THREADS=1 CHECK_DEF=$flow/results/asap7/bream_ftc/base/6_final.def"
+says = "1 of 16 chains failed to shift"
+needs = ["$flow/results/asap7/bream_ftc/base/6_final.def", "$flow/results/asap7/bream_ftc/base/6_final.v"]
+
+[[fault]]
+name = "late_scan_en"
+build = "sh tests/cases/faults/late_scan_en.sh $flow/results/asap7/bream_ftc/base/6_final.spef"
+command = "make scan-enable THREADS=1 CHECK_DEF=$flow/results/asap7/bream_ftc/base/6_final.def"
+says = "SE pins rise latest"
+needs = ["$flow/results/asap7/bream_ftc/base/6_final.def", "$flow/results/asap7/bream_ftc/base/6_final.spef"]
