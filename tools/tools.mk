@@ -94,6 +94,8 @@ eqcheck-place:
 # $(SIM_NETLIST_ARGS) added.
 SIM_RUN = $(POPPY) sim
 SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(2)
+# The same, without the module's own assertions, which presume that a reset has already acted.
+SIM_RANDOM_START_UNCHECKED = $(call SIM_RANDOM_START,$(1),$(2)) --two-state-no-assert
 SIM_NETLIST_ARGS = -nospecify
 SIM_VERILATE = $(POPPY) verilate
 
