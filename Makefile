@@ -18,6 +18,7 @@ include views/signoff.mk
 include model/model.mk
 include tb/clock_ctrl.mk
 include tb/sync_jitter.mk
+include tb/reset_start.mk
 include scripts/checks.mk
 
 # TESTS AND SPECIFICATION CHECKS

@@ -216,7 +216,7 @@ Case                                                                            
 AXI read and write of one register accepted in one cycle                                          the read returns the value before the write
 AXI read of ``FLOW_DATAn`` while ``BUSY``                                                         the previous result
 Snapshot with clear and a counter increment in one clk_core cycle                                 the copy holds the count before the clear, and the increment is kept (the counter reads 1)
-Write to ``SNAPSHOT`` while one is in progress                                                    ignored
+Write to ``SNAPSHOT`` while one is in progress                                                    cannot occur (below), and would be ignored
 Flow read and traffic on the same connection                                                      the read sees every operation issued before it and none after it
 Back-to-back operations on one connection                                                         each sees the entry as left by the one before it
 Both taps' heads at one timestamp                                                                 tap A first
@@ -224,3 +224,10 @@ Heartbeat and header at one timestamp on A, header at that timestamp on B       
 Core reset while a flow read is outstanding                                                       the read completes with ``DONE`` and ``ERROR``, data 0
 ``FLOW_CMD`` written after a ``cfg_rst_n`` reset while the dropped read is still in the pipeline  ``BUSY`` is set and the new read waits until the dropped one has left
 ================================================================================================  ==========================================================================================
+
+A write to ``SNAPSHOT`` cannot meet a snapshot in progress. The counters are
+copied on the first ``clk_core`` edge after the write is accepted, one
+``clk_core`` cycle (half a ``clk_cfg`` cycle) later, while ``axi_awready`` and
+``axi_wready`` are registered and high for one cycle per write, so the next
+write is accepted two ``clk_cfg`` cycles (four ``clk_core`` cycles) after the
+first at the earliest. For the same reason ``SNAPSHOT[0]`` always reads 0.

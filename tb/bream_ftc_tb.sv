@@ -131,12 +131,16 @@ module bream_ftc_tb;
   int           seed;
   logic         trace;              // prints every beat and event
   int           failures;
-  logic         judge;              // outputs are judged once the first resets have acted
+  logic         judge;              // outputs are judged, off while the bench drives test mode
+  logic         core_acted;         // the domain's reset has acted since the start
+  logic         tap_acted;
+  logic         cfg_acted;
   logic         manual;             // a task drives the ports instead of the clocked drivers
   int           check_mode;
   ftc_ref_model model;
   ftc_stim      stim;
   longint       core_cycles;
+  realtime      core_edge_time;
 
   // tap side
   tap_item_t    current [2];
@@ -191,6 +195,8 @@ module bream_ftc_tb;
   logic         id_seen [2][$];
   int           last_id [2];
   window_t      windows [$];
+  int           stale_before [2];   // beats of a cleared FIFO, which must give no event
+  realtime      stale_from;
 
   // REPORTING
   function automatic void finish_run();
@@ -261,6 +267,9 @@ module bream_ftc_tb;
     if (tap_rst_n !== 1'b1) begin
       tap_low_edges++;
       tap_high_edges = 0;
+      if (tap_low_edges >= 3) begin
+        tap_acted = 1'b1;
+      end
     end else begin
       tap_low_edges = 0;
       tap_high_edges++;
@@ -268,21 +277,21 @@ module bream_ftc_tb;
 
     // ACCEPTANCE AND READY
     for (int t = 0; t < 2; t++) begin
-      if (judge && tap_valid[t] && tap_ready[t] === 1'b1) begin
+      if (judge && tap_acted && tap_valid[t] && tap_ready[t] === 1'b1) begin
         accept_beat(t, current[t].beat);
         presenting[t] = 1'b0;
         -> beat_accepted;
       end
-      if (judge && tap_low_edges >= 4 && tap_ready[t] !== 1'b0) begin
+      if (judge && tap_acted && tap_low_edges >= 4 && tap_ready[t] !== 1'b0) begin
         fail($sformatf("tap %0d ready is %b while tap_rst_n is low", t, tap_ready[t]));
       end
 
       // The reset leaves the domain through two synchronizer flops.
-      if (judge && tap_high_edges >= 1 && tap_high_edges <= 2 && tap_ready[t] !== 1'b0) begin
+      if (judge && tap_acted && tap_high_edges >= 1 && tap_high_edges <= 2 && tap_ready[t] !== 1'b0) begin
         fail($sformatf("tap %0d ready is %b %0d cycles after tap_rst_n rose", t, tap_ready[t],
                        tap_high_edges));
       end
-      if (judge && tap_valid[t] && tap_ready[t] !== 1'b1) begin
+      if (judge && tap_acted && tap_valid[t] && tap_ready[t] !== 1'b1) begin
         ready_low_run[t]++;
         ready_seen_low[t] = 1'b1;
         if (ready_low_run[t] > ready_low_max[t]) begin
@@ -364,6 +373,10 @@ module bream_ftc_tb;
                      tap, id, last_id[tap], describe_event(word)));
       return;
     end
+    if ($realtime > stale_from && id < stale_before[tap]) begin
+      fail($sformatf("tap %0d beat %0d left after its FIFO was cleared: observed %s", tap, id,
+                     describe_event(word)));
+    end
     last_id[tap] = id;
     id_seen[tap][id] = 1'b1;
   endfunction
@@ -388,17 +401,21 @@ module bream_ftc_tb;
 
   always @(posedge clk_core) begin
     core_cycles++;
+    core_edge_time = $realtime;
     if (core_rst_n !== 1'b1) begin
       core_low_edges++;
       release_age = 0;
       first_event_age = -1;
+      if (core_low_edges >= 3) begin
+        core_acted = 1'b1;
+      end
     end else begin
       core_low_edges = 0;
       release_age++;
     end
 
     // OUTPUT CHECKS
-    if (judge) begin
+    if (judge && core_acted) begin
       if (core_low_edges >= 4 && evt_valid !== 1'b0) begin
         fail($sformatf("evt_valid is %b while core_rst_n is low", evt_valid));
       end
@@ -414,7 +431,7 @@ module bream_ftc_tb;
         -> event_taken;
       end
     end
-    held_valid = judge && evt_valid === 1'b1 && !evt_ready && core_low_edges == 0;
+    held_valid = judge && core_acted && evt_valid === 1'b1 && !evt_ready && core_low_edges == 0;
     held_data = evt_data;
 
     // CORE RESET
@@ -451,11 +468,14 @@ module bream_ftc_tb;
     if (cfg_rst_n !== 1'b1) begin
       cfg_low_edges++;
       cfg_high_edges = 0;
+      if (cfg_low_edges >= 3) begin
+        cfg_acted = 1'b1;
+      end
     end else begin
       cfg_low_edges = 0;
       cfg_high_edges++;
     end
-    if (judge) begin
+    if (judge && cfg_acted) begin
       if ((cfg_low_edges >= 4 || (cfg_high_edges >= 1 && cfg_high_edges <= 2))
           && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)) begin
         fail($sformatf("AXI ready high with the register domain in reset: aw=%b w=%b ar=%b",
@@ -477,11 +497,11 @@ module bream_ftc_tb;
         fail("axi_arready high in the cycle after a read was accepted");
       end
     end
-    write_taken = judge && cfg_low_edges == 0 && axi_awvalid && axi_wvalid && axi_awready === 1'b1;
-    read_taken = judge && cfg_low_edges == 0 && axi_arvalid && axi_arready === 1'b1;
+    write_taken = judge && cfg_acted && cfg_low_edges == 0 && axi_awvalid && axi_wvalid && axi_awready === 1'b1;
+    read_taken = judge && cfg_acted && cfg_low_edges == 0 && axi_arvalid && axi_arready === 1'b1;
 
     // RESPONSES WITHOUT A REQUEST
-    if (judge && cfg_low_edges == 0) begin
+    if (judge && cfg_acted && cfg_low_edges == 0) begin
       if (axi_bvalid === 1'b1 && !write_open) begin
         fail("axi_bvalid high with no write accepted");
       end
@@ -617,6 +637,25 @@ module bream_ftc_tb;
     if ((data & mask) !== (expected & mask)) begin
       fail($sformatf("%s: register 0x%03h expected 0x%08h observed 0x%08h (mask 0x%08h)",
                      what, address, expected, data, mask));
+    end
+  endtask
+
+  // Every register as cfg_rst_n leaves it. STATUS comes from the other domains.
+  task automatic register_defaults(input string when, input logic with_status);
+    expect_register(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, when);
+    expect_register(ADDR_CTRL, 32'h1, 32'h1, when);
+    expect_register(ADDR_WAIT_LIMIT, 32'hFFFF, 32'h400, when);
+    if (with_status) begin
+      expect_register(ADDR_STATUS, 32'h3, 32'h0, when);
+    end
+    expect_register(ADDR_FLOW_CMD, 32'h7F, 32'h0, when);
+    expect_register(ADDR_FLOW_STATUS, 32'h7, 32'h0, when);
+    for (int n = 0; n < 8; n++) begin
+      expect_register(ADDR_FLOW_DATA + 12'(4 * n), 32'hFFFF_FFFF, 32'h0, when);
+    end
+    expect_register(ADDR_SNAPSHOT, 32'h1, 32'h0, when);
+    for (int n = 0; n < 16; n++) begin
+      expect_register(ADDR_COUNT + 12'(4 * n), 32'hFFFF_FFFF, 32'h0, when);
     end
   endtask
 
@@ -1451,20 +1490,7 @@ module bream_ftc_tb;
     check_mode = CHECK_MODEL;
     evt_ready_percent = 100;
 
-    // RESET VALUES
-    expect_register(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "reset value");
-    expect_register(ADDR_CTRL, 32'h1, 32'h1, "reset value");
-    expect_register(ADDR_WAIT_LIMIT, 32'hFFFF, 32'h400, "reset value");
-    expect_register(ADDR_STATUS, 32'h3, 32'h0, "reset value");
-    expect_register(ADDR_FLOW_CMD, 32'h7F, 32'h0, "reset value");
-    expect_register(ADDR_FLOW_STATUS, 32'h7, 32'h0, "reset value");
-    for (int n = 0; n < 8; n++) begin
-      expect_register(ADDR_FLOW_DATA + 12'(4 * n), 32'hFFFF_FFFF, 32'h0, "reset value");
-    end
-    expect_register(ADDR_SNAPSHOT, 32'h1, 32'h0, "reset value");
-    for (int n = 0; n < 16; n++) begin
-      expect_register(ADDR_COUNT + 12'(4 * n), 32'hFFFF_FFFF, 32'h0, "reset value");
-    end
+    register_defaults("reset value", 1'b1);
     expect_register(ADDR_ID | 12'h3, 32'hFFFF_FFFF, ID_VALUE, "address bits 1:0 ignored");
 
     // READ-ONLY REGISTERS
@@ -1645,15 +1671,18 @@ module bream_ftc_tb;
       counter_base[n] = model.count[n] - counts_after[n];
     end
 
-    // SNAPSHOT WHILE ONE IS IN PROGRESS
+    // SNAPSHOT WRITES BACK TO BACK
+    // The copy is taken one clk_core cycle after the write, before any read or write can
+    // follow, so the second write with its clear is taken and the progress bit reads 0.
     write_register(ADDR_SNAPSHOT, 32'h1);
     read_register(ADDR_SNAPSHOT, status);
     write_register(ADDR_SNAPSHOT, 32'h3);
     snapshot(1'b0);
     read_register(ADDR_COUNT + 12'(4 * COUNT_HEADERS), data);
     expected = status[0] ? counts_after[COUNT_HEADERS] : 32'd0;
-    if (!status[0]) begin
-      $display("note: snapshot finished before it could be read as in progress");
+    if (status[0] !== 1'b0) begin
+      fail("SNAPSHOT[0] read as 1 just after a snapshot write");
+    end else begin
       for (int n = 0; n < 16; n++) begin
         counter_base[n] = model.count[n];
       end
@@ -1662,6 +1691,7 @@ module bream_ftc_tb;
       fail($sformatf("COUNT1 after a snapshot write %s: expected %0d observed %0d",
                      status[0] ? "while in progress" : "with clear", expected, data));
     end
+    snapshot_back_to_back();
 
     // CORE RESET DURING A FLOW READ
     write_register(ADDR_CTRL, 32'h0);
@@ -1691,6 +1721,253 @@ module bream_ftc_tb;
     write_register(ADDR_CTRL, 32'h1);
     check_flow(43, "after core reset");
     check_counters("after core reset");
+    cfg_reset_in_flow_read();
+    flow_reads_in_record_clear();
+  endtask
+
+  // Two SNAPSHOT writes as fast as AXI allows, the second with a clear. The second write is
+  // accepted two clk_cfg cycles after the first at the earliest, after the first copy is taken,
+  // so it is not ignored and the counters read 0 afterwards.
+  task automatic snapshot_back_to_back();
+    int          accepted_at [$];
+    int          cycle;
+    logic [31:0] data;
+    cfg_step();
+    axi_awaddr = ADDR_SNAPSHOT;
+    axi_wdata = 32'h1;
+    axi_wstrb = 4'hF;
+    axi_awvalid = 1'b1;
+    axi_wvalid = 1'b1;
+    cycle = 0;
+    while (accepted_at.size() < 2 && cycle < 20) begin
+      #(SETTLE_NS);
+      if (axi_awready === 1'b1) begin
+        accepted_at.push_back(cycle);
+      end
+      cfg_step();
+      cycle++;
+      if (accepted_at.size() == 1) begin
+        axi_wdata = 32'h3;
+      end
+    end
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    if (accepted_at.size() < 2 || accepted_at[1] - accepted_at[0] < 2) begin
+      fail($sformatf("SNAPSHOT writes back to back: %0d accepted, at clk_cfg cycles %p",
+                     accepted_at.size(), accepted_at));
+    end else begin
+      $display("SNAPSHOT writes back to back accepted %0d clk_cfg cycles apart",
+               accepted_at[1] - accepted_at[0]);
+    end
+    snapshot(1'b0);
+    for (int n = 0; n < 16; n++) begin
+      read_register(ADDR_COUNT + 12'(4 * n), data);
+      if (data !== 32'd0) begin
+        fail($sformatf("SNAPSHOT writes back to back: COUNT%0d reads %0d after the clear", n, data));
+      end
+    end
+  endtask
+
+  // REGISTER RESET AND FLOW READS
+  task automatic cfg_reset_pulse();
+    cfg_step();
+    cfg_rst_n = 1'b0;
+    repeat (8) @(posedge clk_cfg);
+    #(SETTLE_NS);
+    cfg_rst_n = 1'b1;
+    repeat (3) cfg_step();
+  endtask
+
+  // The last beat of a test waits at its head for the other tap. A register reset brings back
+  // the default wait limit, which that head may already have waited out, so a short limit
+  // releases it first, with the ordering error that the model then expects. Fresh heartbeats
+  // come first, because a core reset leaves the model without the heads that it dropped.
+  task automatic release_last_head();
+    int quiet;
+    final_heartbeats();
+    drain(3000, "heartbeats before the last head is released");
+    if (model.pending(0) != 0 && model.pending(1) != 0) begin
+      fail("bench: both taps hold beats, so no head is left waiting for a quiet tap");
+      return;
+    end
+    quiet = (model.pending(0) == 0) ? 0 : 1;
+    write_register(ADDR_WAIT_LIMIT, 32'd4);
+    model.set_silent(quiet, 1'b1);
+    drain(3000, "last head released by the wait limit");
+    model.set_silent(quiet, 1'b0);
+    write_register(ADDR_WAIT_LIMIT, 32'd0);
+  endtask
+
+  function automatic string flow_label(logic [31:0] status, logic [255:0] result);
+    return $sformatf("FLOW_STATUS 0x%0h data 0x%064h", status, result);
+  endfunction
+
+  // FLOW_CMD is written by hand so that cfg_rst_n can fall a whole number of clk_core cycles
+  // after the write is taken, from before the read reaches the core domain to after it is done.
+  // The dropped read must leave FLOW_STATUS and FLOW_DATA at their defaults, and the next command
+  // must return its own connection.
+  task automatic cfg_reset_in_flow_read();
+    logic [255:0] result;
+    logic [31:0]  status;
+    int           waited;
+    int           first;
+    int           second;
+    string        when;
+    release_last_head();
+    for (int k = 0; k < 14; k++) begin
+      first = 40 + k % 8;
+      second = 40 + (k + 3) % 8;
+      when = $sformatf("cfg_rst_n %0d clk_core cycles into a flow read", k);
+      cfg_step();
+      axi_awaddr = ADDR_FLOW_CMD;
+      axi_wdata = 32'(first);
+      axi_wstrb = 4'hF;
+      axi_awvalid = 1'b1;
+      axi_wvalid = 1'b1;
+      waited = 0;
+      #(SETTLE_NS);
+      while (axi_awready !== 1'b1 && waited < 100) begin
+        cfg_step();
+        #(SETTLE_NS);
+        waited++;
+      end
+      fork
+        begin
+          cfg_step();
+          axi_awvalid = 1'b0;
+          axi_wvalid = 1'b0;
+        end
+        begin
+          #(k * core_period);
+          cfg_rst_n = 1'b0;
+          repeat (8) @(posedge clk_cfg);
+          #(SETTLE_NS);
+          cfg_rst_n = 1'b1;
+        end
+      join
+      wait_core(20);
+      expect_register(ADDR_FLOW_STATUS, 32'h7, 32'h0, when);
+      for (int n = 0; n < 8; n++) begin
+        expect_register(ADDR_FLOW_DATA + 12'(4 * n), 32'hFFFF_FFFF, 32'h0, when);
+      end
+      write_register(ADDR_WAIT_LIMIT, 32'd0);
+      flow_read(second, result, status);
+      if (status[2:0] !== 3'b010 || result !== model.scoreboard.flow_read(second)) begin
+        fail($sformatf("%s: next read of %0d expected DONE and 0x%064h, observed %s", when, second,
+                       model.scoreboard.flow_read(second), flow_label(status, result)));
+      end
+    end
+  endtask
+
+  // Tap A's SYN on the connection and a later heartbeat on tap B wait behind CTRL.ENABLE, and
+  // a core reset then starts the record clear with both of them still in the FIFOs. The model
+  // gets the two beats only when the bench has read what it needs from before them.
+  task automatic hold_syn_through_core_reset(input int connection, output beat_t held [2]);
+    held[0] = header_beat(stim.tick(), 8'(connection), 32'd7000, 32'd0, 16'd0, FLAG_SYN, 1'b1);
+    held[1] = heartbeat_beat(stim.tick(), 1'b0);
+    write_register(ADDR_CTRL, 32'h0);
+    check_mode = CHECK_NONE;
+    stim.add(0, held[0]);
+    stim.add(1, held[1]);
+    while (!taps_idle()) begin
+      @(posedge clk_core);
+    end
+    wait_core(60);
+    check_mode = CHECK_MODEL;
+    core_reset_model(1'b1);
+    pulse_core_reset();
+    wait_core(6);
+  endtask
+
+  task automatic release_held(input beat_t held [2]);
+    model.push(0, held[0]);
+    model.push(1, held[1]);
+  endtask
+
+  task automatic poll_flow_done(input string when, output logic [31:0] status,
+                                output logic [255:0] result);
+    int polls;
+    polls = 0;
+    do begin
+      read_register(ADDR_FLOW_STATUS, status);
+      polls++;
+    end while (status[1] !== 1'b1 && polls < 150);
+    if (polls >= 150) begin
+      fail($sformatf("%s: flow read never done, FLOW_STATUS 0x%0h", when, status));
+    end
+    for (int n = 0; n < 8; n++) begin
+      read_register(ADDR_FLOW_DATA + 12'(4 * n), result[32*n +: 32]);
+    end
+  endtask
+
+  task automatic flow_reads_in_record_clear();
+    logic [255:0] result;
+    logic [255:0] cleared;
+    logic [31:0]  status;
+    logic [31:0]  data;
+    beat_t        held [2];
+    logic         found;
+    string        when;
+
+    // ONE READ SINCE THE LAST REGISTER RESET
+    // A register reset during the clear then finds FLOW_CMD's toggle set with no read in
+    // flight, and must start none.
+    when = "flow read written in the record clear after cfg_rst_n";
+    release_last_head();
+    cfg_reset_pulse();
+    write_register(ADDR_WAIT_LIMIT, 32'd0);
+    check_flow(41, when);
+    hold_syn_through_core_reset(50, held);
+    cleared = model.scoreboard.flow_read(50);
+    cfg_reset_pulse();
+    write_register(ADDR_WAIT_LIMIT, 32'd0);
+    write_register(ADDR_FLOW_CMD, 32'd50);
+    read_register(ADDR_STATUS, data);
+    if (data[0] !== 1'b1) begin
+      fail($sformatf("bench: %s: STATUS 0x%08h shows the record clear over", when, data));
+    end
+
+    // The read was pending when the clear ended, so it goes ahead of the held SYN.
+    poll_flow_done(when, status, result);
+    if (status[2:0] !== 3'b010 || result !== cleared) begin
+      fail($sformatf("%s: expected DONE and 0x%064h, observed %s", when, cleared,
+                     flow_label(status, result)));
+    end
+    release_held(held);
+    write_register(ADDR_WAIT_LIMIT, 32'd0);
+    drain(3000, when);
+    check_flow(50, when);
+
+    // DROPPED READ STILL WAITING
+    // The first command is dropped by cfg_rst_n while the clear holds it in the core domain,
+    // and the second one waits for it, then sees the record before or after the SYN.
+    when = "FLOW_CMD after cfg_rst_n dropped a waiting read";
+    hold_syn_through_core_reset(51, held);
+    watch_flow(51);
+    write_register(ADDR_FLOW_CMD, 32'd51);
+    cfg_reset_pulse();
+    write_register(ADDR_WAIT_LIMIT, 32'd0);
+    write_register(ADDR_FLOW_CMD, 32'd51);
+    read_register(ADDR_STATUS, data);
+    if (data[0] !== 1'b1) begin
+      fail($sformatf("bench: %s: STATUS 0x%08h shows the record clear over", when, data));
+    end
+    expect_register(ADDR_FLOW_STATUS, 32'h7, 32'h1, when);
+    poll_flow_done(when, status, result);
+    release_held(held);
+    found = 1'b0;
+    foreach (model.history[i]) begin
+      found |= model.history[i] === result;
+    end
+    if (status[2:0] !== 3'b010 || !found) begin
+      fail($sformatf("%s: expected DONE and a state of connection 51, observed %s", when,
+                     flow_label(status, result)));
+    end
+    model.watch_conn = -1;
+    write_register(ADDR_WAIT_LIMIT, 32'd0);
+    drain(3000, when);
+    check_flow(51, when);
+    check_counters(when);
   endtask
 
   // RESETS IN TRAFFIC
@@ -1771,6 +2048,7 @@ module bream_ftc_tb;
       wait_core($urandom_range(300, 150));
     end
     $display("first event after a core reset within %0d cycles", slowest);
+    core_edge_sweep();
     stop_id_traffic("reset_core");
   endtask
 
@@ -1817,7 +2095,93 @@ module bream_ftc_tb;
       end
       wait_core($urandom_range(150, 60));
     end
+    tap_edge_sweep();
+    id_source[0] = 1'b0;
+    id_source[1] = 1'b0;
+    drain_ids(6000, "reset_tap");
+    for (int phase = 0; phase < 12; phase++) begin
+      fifo_resume_check(phase);
+    end
     stop_id_traffic("reset_tap");
+  endtask
+
+  // FIFO READS AFTER A TAP RESET
+  // CTRL.ENABLE holds ten beats on each tap, four in its head buffer and the rest in its FIFO,
+  // while a tap reset alone runs. The FIFOs are kept, and the merge drains the head buffers
+  // while the handshake stops the FIFO reads. Ready rises on the clk_tap edge that withdraws
+  // the request, the core domain sees the withdrawal on the second clk_core edge after it, and
+  // reads resume three cycles later, so the first fetch is on the fourth edge. Its beat leaves
+  // ten edges after the fetch: SRAM read, head buffer, early compare, MG, S0 to S4 and the
+  // formatter's output register. Both taps resume on the same edge, so tap A's beat leaves first.
+  localparam int RESUME_EVENT_EDGE = 14;
+
+  task automatic fifo_resume_check(input int phase);
+    int      base [2];
+    int      edge_count;
+    int      taken_at [2];
+    realtime released;
+    string   when;
+    when = $sformatf("FIFO reads after a tap reset, phase %0d", phase);
+    write_register(ADDR_CTRL, 32'h0);
+    for (int t = 0; t < 2; t++) begin
+      base[t] = id_beats[t].size();
+      for (int n = 0; n < 10; n++) begin
+        stim.add_after(t, stim.id_beat(t), 0);
+      end
+    end
+    while (!taps_idle()) begin
+      @(posedge clk_core);
+    end
+    wait_core(60);
+
+    // RESET AND HANDSHAKE
+    repeat (phase) @(posedge clk_tap);
+    tap_reset_request = 40;
+    repeat (12) @(posedge clk_tap);
+    write_register(ADDR_CTRL, 32'h1);
+    @(tap_reset_released);
+    do begin
+      @(posedge clk_tap);
+      released = $realtime;
+      #(SETTLE_NS);
+    end while (tap_ready[0] !== 1'b1);
+
+    // A clk_core edge within the settle time after the ready edge is the first one.
+    if (core_edge_time > released) begin
+      @(posedge clk_core);
+    end else begin
+      repeat (2) @(posedge clk_core);
+    end
+    #(SETTLE_NS);
+    if (last_id[0] != base[0] + 3 || last_id[1] != base[1] + 3) begin
+      fail($sformatf("%s: events up to beats %0d and %0d when the handshake ended, expected %0d and %0d",
+                     when, last_id[0], last_id[1], base[0] + 3, base[1] + 3));
+    end
+
+    // FIRST BEATS FETCHED
+    taken_at = '{-1, -1};
+    edge_count = 0;
+    while ((taken_at[0] < 0 || taken_at[1] < 0) && edge_count < 60) begin
+      @(posedge clk_core);
+      #(SETTLE_NS);
+      edge_count++;
+      for (int t = 0; t < 2; t++) begin
+        if (taken_at[t] < 0 && last_id[t] >= base[t] + 4) begin
+          taken_at[t] = edge_count;
+        end
+      end
+    end
+    $display("%s: ready rose at %0.3f ns, beats %0d of tap A and %0d of tap B left on clk_core edges %0d and %0d after the withdrawal was seen",
+             when, released, base[0] + 4, base[1] + 4, taken_at[0], taken_at[1]);
+    if (taken_at[0] != RESUME_EVENT_EDGE) begin
+      fail($sformatf("%s: tap A's first beat from the FIFO left on clk_core edge %0d after the withdrawal was seen, expected %0d",
+                     when, taken_at[0], RESUME_EVENT_EDGE));
+    end
+    if (taken_at[1] <= taken_at[0]) begin
+      fail($sformatf("%s: tap B's first beat from the FIFO left on edge %0d, not after tap A's on edge %0d",
+                     when, taken_at[1], taken_at[0]));
+    end
+    drain_ids(3000, when);
   endtask
 
   task automatic run_reset_both();
@@ -1885,7 +2249,339 @@ module bream_ftc_tb;
       end
       wait_core($urandom_range(300, 160));
     end
+    handshake_sweep();
     stop_id_traffic("reset_both");
+  endtask
+
+  // RESETS FROM A RANDOM START
+  // The simulator starts every flop and SRAM of the design at a random value with the reset
+  // ports high. The resets are then applied at their minimum lengths in the order that the
+  // plusargs give (+fall_core=NS and so on, from RESET_START_NS), and no output is judged
+  // before its own domain's reset has acted.
+  localparam real RESET_START_NS = 40.0;
+  localparam int  TAP_READY_EDGES = 12;
+
+  realtime reset_fall [3];
+  realtime reset_rise [3];
+  int      tap_ready_edge;
+  int      reset_cycles;           // minimum length, shorter only in a failing case on purpose
+
+  function automatic real reset_length(int domain);
+    case (domain)
+      0: return reset_cycles * core_period;
+      1: return reset_cycles * tap_period;
+      default: return 2.0 * reset_cycles * core_period;
+    endcase
+  endfunction
+
+  task automatic set_reset_port(input int domain, input logic value);
+    case (domain)
+      0: core_rst_n = value;
+      1: tap_rst_n = value;
+      default: cfg_rst_n = value;
+    endcase
+  endtask
+
+  // The port is low for exactly its minimum length, so eight rising edges of its clock see it.
+  task automatic minimum_reset(input int domain, input real delay);
+    #(delay);
+    set_reset_port(domain, 1'b0);
+    reset_fall[domain] = $realtime;
+    #(reset_length(domain));
+    set_reset_port(domain, 1'b1);
+    reset_rise[domain] = $realtime;
+  endtask
+
+  // Counts clk_tap edges from the release of tap_rst_n until both taps are ready.
+  task automatic watch_tap_ready();
+    @(posedge tap_rst_n);
+    tap_ready_edge = -1;
+    for (int n = 1; n <= 4 * TAP_READY_EDGES && tap_ready_edge < 0; n++) begin
+      @(posedge clk_tap);
+      #(SETTLE_NS);
+      if (tap_ready[0] === 1'b1 && tap_ready[1] === 1'b1) begin
+        tap_ready_edge = n;
+      end
+    end
+  endtask
+
+  // Names the resets in time order, with "=" between resets that change together.
+  function automatic string edge_order(realtime times [3], logic used [3]);
+    string names [3];
+    int    order [$];
+    int    swap;
+    string result;
+    names = '{"core", "tap", "cfg"};
+    for (int d = 0; d < 3; d++) begin
+      if (used[d]) begin
+        order.push_back(d);
+      end
+    end
+    for (int i = 0; i < order.size(); i++) begin
+      for (int j = 0; j + 1 < order.size() - i; j++) begin
+        if (times[order[j + 1]] < times[order[j]]) begin
+          swap = order[j];
+          order[j] = order[j + 1];
+          order[j + 1] = swap;
+        end
+      end
+    end
+    result = names[order[0]];
+    for (int i = 1; i < order.size(); i++) begin
+      result = {result, (times[order[i]] - times[order[i - 1]] < 0.001) ? "=" : ",", names[order[i]]};
+    end
+    return result;
+  endfunction
+
+  task automatic run_reset_start();
+    real   fall [3];
+    logic  used [3];
+    string order;
+    string observed;
+
+    used[0] = 1'($value$plusargs("fall_core=%f", fall[0]));
+    used[1] = 1'($value$plusargs("fall_tap=%f", fall[1]));
+    used[2] = 1'($value$plusargs("fall_cfg=%f", fall[2]));
+    if (!$value$plusargs("order=%s", order)) begin
+      order = "";
+    end
+    if (!$value$plusargs("reset_cycles=%d", reset_cycles)) begin
+      reset_cycles = 8;
+    end
+    if (!(used[0] && used[1]) && !(!used[0] && !used[1] && used[2])) begin
+      fail("reset_start: give the core and tap resets together, or the register reset alone");
+      finish_run();
+    end
+
+    // RANDOM START
+    judge = 1'b1;
+    tap_ready_edge = -1;
+    #(RESET_START_NS);
+
+    // FIRST RESETS
+    fork
+      if (used[0]) minimum_reset(0, fall[0]);
+      if (used[1]) minimum_reset(1, fall[1]);
+      if (used[2]) minimum_reset(2, fall[2]);
+      if (used[1]) watch_tap_ready();
+    join
+    observed = {edge_order(reset_fall, used), "/", edge_order(reset_rise, used)};
+    $display("reset_start: resets asserted and released in the order %s", observed);
+    if (order != "" && observed != order) begin
+      fail($sformatf("reset_start: order %s applied, %s asked for", observed, order));
+    end
+
+    // REGISTER RESET ALONE
+    // The other domains still hold their random state, so only the registers are checked
+    // before the core and tap resets follow together.
+    if (!used[0]) begin
+      repeat (4) cfg_step();
+      register_defaults("after cfg_rst_n alone from a random start", 1'b0);
+      used = '{1'b1, 1'b1, 1'b0};
+      fork
+        minimum_reset(0, 0.37);
+        minimum_reset(1, 0.37);
+        watch_tap_ready();
+      join
+      $display("reset_start: then core and tap resets together, released in the order %s",
+               edge_order(reset_rise, used));
+    end
+
+    // READY FOR TRAFFIC
+    $display("reset_start: taps ready on clk_tap edge %0d after tap_rst_n rose", tap_ready_edge);
+    if (tap_ready_edge < 0 || tap_ready_edge > TAP_READY_EDGES) begin
+      fail($sformatf("reset_start: taps ready on clk_tap edge %0d after tap_rst_n rose, expected within %0d",
+                     tap_ready_edge, TAP_READY_EDGES));
+    end
+    while ($realtime < reset_rise[0] + 150.0 * core_period) begin
+      @(posedge clk_core);
+    end
+    register_defaults("after resets from a random start", 1'b1);
+
+    // RECORD CLEAR
+    // The scoreboard SRAMs started with random words, which the record clear must replace.
+    check_mode = CHECK_MODEL;
+    check_flow(0, "record clear");
+    check_flow(37, "record clear");
+    check_flow(127, "record clear");
+
+    // TRAFFIC
+    evt_ready_percent = 80;
+    stim.gap_percent = 20;
+    stim.gap_max = 4;
+    stim.loss_percent = 5;
+    stim.retx_percent = 5;
+    stim.ack_percent = 40;
+    for (int c = 0; c < 12; c++) begin
+      stim.syn(c, 0, $urandom);
+      stim.syn(c, 1, $urandom);
+    end
+    random_traffic(0, 16, 400);
+
+    // REGISTER RESET ALONE IN TRAFFIC
+    wait_core(400);
+    minimum_reset(2, 0.29);
+    repeat (4) cfg_step();
+    register_defaults("after cfg_rst_n alone in traffic", 1'b1);
+    final_heartbeats();
+    write_register(ADDR_WAIT_LIMIT, 32'd0);
+    drain(30000, "reset_start");
+    check_counters("reset_start");
+    for (int c = 0; c < 4; c++) begin
+      check_flow(c, "reset_start");
+    end
+  endtask
+
+  // RESET EDGES ACROSS THE CROSSINGS
+  // With both taps streaming at nearly the merge's rate, a write pointer is nearly always on its
+  // way into clk_core and a read pointer into clk_tap, and the FIFOs never fill. Each sweep places a reset a further step after a beat is
+  // taken, so that its edges fall in every cycle of those two-flop passages and at every phase
+  // of the two clocks. Offsets are an odd number of picoseconds from the beat's clk_tap edge,
+  // which never meets a clock edge.
+  localparam int SWEEP_POINTS = 40;
+
+  task automatic pulse_port(input int domain, input real delay, input real length);
+    #(delay);
+    set_reset_port(domain, 1'b0);
+    #(length);
+    set_reset_port(domain, 1'b1);
+  endtask
+
+  // Counts clk_tap edges after the release of tap_rst_n until both ready outputs are high, and
+  // fails unless that is within the specification's 12 cycles and on one edge for both taps.
+  task automatic check_tap_ready(input string when);
+    int rise [2];
+    rise = '{-1, -1};
+    for (int n = 1; n <= 16 && (rise[0] < 0 || rise[1] < 0); n++) begin
+      @(posedge clk_tap);
+      #(SETTLE_NS);
+      for (int t = 0; t < 2; t++) begin
+        if (rise[t] < 0 && tap_ready[t] === 1'b1) begin
+          rise[t] = n;
+        end
+      end
+    end
+    if (rise[0] < 0 || rise[0] > TAP_READY_EDGES || rise[1] != rise[0]) begin
+      fail($sformatf("%s: tap ready on clk_tap edges %0d and %0d after tap_rst_n rose, expected one edge within %0d",
+                     when, rise[0], rise[1], TAP_READY_EDGES));
+    end
+  endtask
+
+  task automatic core_edge_sweep();
+    int first [2];
+    stim.gap_percent = 60;
+    stim.gap_max = 3;
+    wait_core(100);
+    for (int k = 0; k < SWEEP_POINTS; k++) begin
+      @(beat_accepted);
+      #(0.013 + 0.37 * k);
+      for (int t = 0; t < 2; t++) begin
+        first[t] = last_id[t] + 1;
+      end
+      pulse_port(0, 0.0, reset_length(0));
+      for (int t = 0; t < 2; t++) begin
+        windows.push_back('{tap: t, first: first[t], last: accepted[t], limit: CORE_DROP_LIMIT});
+      end
+      wait_core(200);
+    end
+  endtask
+
+  task automatic tap_edge_sweep();
+    int first [2];
+    stim.gap_percent = 60;
+    stim.gap_max = 3;
+    wait_core(100);
+    for (int k = 0; k < SWEEP_POINTS; k++) begin
+      @(beat_accepted);
+      #(0.013 + 0.31 * k);
+      first = accepted;
+      pulse_port(1, 0.0, reset_length(1));
+      for (int t = 0; t < 2; t++) begin
+        windows.push_back('{tap: t, first: first[t], last: accepted[t], limit: 1});
+      end
+      check_tap_ready($sformatf("tap reset %0.3f ns after a beat", 0.013 + 0.31 * k));
+      wait_core(60);
+    end
+  endtask
+
+  // HANDSHAKE STEPS
+  // A tap reset starts just after a beat is taken, and a core reset falls from 14 ns before it
+  // to 24 ns after it, so that one of the core reset's edges meets each step of the handshake:
+  // request set, seen by the core domain, answered, withdrawn, and the reads resumed. Every
+  // second core reset is twice the minimum, long enough to cover the tap reset. Where the
+  // specification fixes the outcome, it is checked: kept FIFOs lose only the beat in the input
+  // register and the operations in flight, and cleared FIFOs give no beat from before the reset.
+  // The taps send more slowly here, so that the FIFOs do not fill during a record clear.
+  task automatic handshake_sweep();
+    real     offset;
+    real     core_length;
+    realtime tap_fall;
+    realtime tap_rise;
+    realtime core_fall;
+    realtime core_rise;
+    int      at_tap_fall [2];
+    int      at_tap_rise [2];
+    int      first_core [2];
+    int      at_core_fall [2];
+    logic    cleared;
+    logic    kept;
+    int      outcomes [3];
+    outcomes = '{0, 0, 0};
+    stim.gap_percent = 80;
+    stim.gap_max = 6;
+    wait_core(100);
+    for (int k = 0; k < 64; k++) begin
+      offset = -14.0 + 0.6 * k;
+      core_length = (k % 2 == 1) ? 2.0 * reset_length(0) : reset_length(0);
+      @(beat_accepted);
+      #(0.013);
+      tap_fall = $realtime;
+      tap_rise = tap_fall + reset_length(1);
+      core_fall = tap_fall + offset;
+      core_rise = core_fall + core_length;
+      cleared = core_fall <= tap_fall && core_rise >= tap_rise + 3.0 * core_period;
+      kept = core_rise <= tap_fall - 3.0 * core_period || core_fall >= tap_rise + 8.0 * core_period;
+      fork
+        begin
+          if (offset < 0.0) begin
+            #(-offset);
+          end
+          at_tap_fall = accepted;
+          pulse_port(1, 0.0, reset_length(1));
+          at_tap_rise = accepted;
+          check_tap_ready($sformatf("core reset %0.3f ns after the tap reset", offset));
+        end
+        begin
+          if (offset > 0.0) begin
+            #(offset);
+          end
+          for (int t = 0; t < 2; t++) begin
+            first_core[t] = last_id[t] + 1;
+          end
+          at_core_fall = accepted;
+          pulse_port(0, 0.0, core_length);
+        end
+      join
+      if (kept) begin
+        for (int t = 0; t < 2; t++) begin
+          windows.push_back('{tap: t, first: at_tap_fall[t], last: at_tap_rise[t], limit: 1});
+          windows.push_back('{tap: t, first: first_core[t], last: at_core_fall[t], limit: CORE_DROP_LIMIT});
+        end
+      end else begin
+        for (int t = 0; t < 2; t++) begin
+          windows.push_back('{tap: t, first: (first_core[t] < at_tap_fall[t]) ? first_core[t] : at_tap_fall[t],
+                              last: accepted[t], limit: -1});
+        end
+      end
+      if (cleared) begin
+        stale_before = at_tap_fall;
+        stale_from = $realtime + 4.0 * core_period;
+      end
+      outcomes[cleared ? 0 : kept ? 1 : 2]++;
+      wait_core(200);
+    end
+    $display("handshake sweep: %0d resets with the FIFOs cleared, %0d kept and %0d either way",
+             outcomes[0], outcomes[1], outcomes[2]);
   endtask
 
   // DIRECTED CASES
@@ -2275,6 +2971,14 @@ module bream_ftc_tb;
     wait_core(150);
     stim.now = 48'd100;
     silent_episode(1, 53, 64);
+
+    // The same with tap A live. Tap B's last mark, far later than tap A's new headers, is
+    // still in its register, and only the cleared valid flag keeps tap A waiting.
+    core_reset_model();
+    pulse_core_reset();
+    wait_core(150);
+    stim.now = 48'd100;
+    silent_episode(0, 54, 64);
     check_counters("silent");
     open_packet_timeout();
     heartbeat_interval(48, 3000);
@@ -2378,6 +3082,12 @@ module bream_ftc_tb;
     seed = 1;
     failures = 0;
     judge = 1'b0;
+    core_acted = 1'b0;
+    tap_acted = 1'b0;
+    cfg_acted = 1'b0;
+    stale_before = '{0, 0};
+    stale_from = 0.0;
+    reset_cycles = 8;
     manual = 1'b0;
     check_mode = CHECK_NONE;
     core_cycles = 0;
@@ -2445,6 +3155,14 @@ module bream_ftc_tb;
     void'($urandom(seed));
     model = new(HOLES);
     stim = new();
+    if (test_name == "reset_start") begin
+      core_rst_n = 1'b1;
+      tap_rst_n = 1'b1;
+      cfg_rst_n = 1'b1;
+      clocks_on = 1'b1;
+      run_reset_start();
+      finish_run();
+    end
     clocks_on = 1'b1;
 
     reset_all();
@@ -2467,8 +3185,8 @@ module bream_ftc_tb;
 
   // WATCHDOG
   initial begin
-    #60us;
-    fail("watchdog: run did not finish in 60 us");
+    #100us;
+    fail("watchdog: run did not finish in 100 us");
     finish_run();
   end
 
