@@ -11,6 +11,7 @@ module ftc_ingress (
   // CORE SIDE
   input  logic         clk_core,
   input  logic         core_rst,
+  input  logic         sb_clearing,
   output logic         head_valid,
   output logic [127:0] head_data,
   output logic [14:0]  head_type,
@@ -201,7 +202,10 @@ module ftc_ingress (
     .q   ({request_core, finished_core})
   );
 
-  assign clear_read = core_rst && request_core && !(finished_core && decided);
+  // The record clear after a core reset counts as reset here. The merge pops nothing until it
+  // ends, and a tap reset that overlaps a short core reset is often seen only after the reset.
+  // From power-up both pointers hold random values, so that tap reset must clear them.
+  assign clear_read = (core_rst || sb_clearing) && request_core && !(finished_core && decided);
   assign fifo_hold = request_core || (settle != 2'd3);
   assign tap_in_reset = request_core || finished_core || ack_core;
 
@@ -298,7 +302,7 @@ module ftc_ingress (
   end
 
   always_ff @(posedge clk_core) begin
-    if (core_rst) begin
+    if (core_rst || clear_read) begin
       valid <= '0;
     end else if (head_pop) begin
       valid <= valid_above | load;
