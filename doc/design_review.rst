@@ -272,3 +272,17 @@ event, and low where it is a stated limit.
      - The floorplan check in CI (keep-outs and macro placement) at the
        chosen ``HOLES``
      - passed at HOLES = 2 (floorplan check); HOLES = 3 not placed
+   * - DR-20
+     - From a random power-up state, ``core_rst_n`` falls and ``tap_rst_n``
+       falls 6.9 ns later, both at their minimum lengths. The tap's request
+       reaches the core domain one cycle after its reset has ended, so the
+       core answers "keep" and both pointers keep their random values (tap A
+       write 0, read 80). The FIFO then shows 48 stale beats, or a full FIFO
+       that holds tap ready low.
+     - high
+     - The record clear after a core reset counts as reset for the decision,
+       and a clear also empties the head buffer (Resets). At power-up the two
+       resets must overlap.
+     - ``make reset-start`` (19 overlap orders from random starts, four
+       seeds), cases 3 and 11
+     - passed (after the RTL change)

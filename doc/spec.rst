@@ -403,20 +403,29 @@ Reset            Effect when asserted alone
 The FIFO pointers are cleared by a handshake that the core domain decides.
 The tap domain raises a request when its reset is asserted and holds it, and
 both ready outputs low, until the core domain answers. If the core domain is
-in reset in a cycle where it sees the request, it clears its read pointers and
-answers "clear", else it answers "keep". The tap domain clears its write
+in reset or in the record clear that follows it in a cycle where it sees the
+request, it clears its read pointers and its head buffer and answers "clear",
+else it answers "keep". The tap domain clears its write
 pointers on "clear". The core domain stops FIFO reads from its decision until
 the tap domain has withdrawn its request. So both pointers of a FIFO are
 always cleared together, also when one reset ends as the other begins.
 
 The core domain decides once per tap reset. It clears the pointers if it is
-in reset in any cycle from the one in which it first sees the request to the
-one in which it sees that the tap reset has ended, and keeps them otherwise.
-At the ports, the pointers are cleared when ``core_rst_n`` is low from the
-fall of ``tap_rst_n`` until three ``clk_core`` cycles after its rise, and kept
-when ``core_rst_n`` stays high from three ``clk_core`` cycles before the fall
-of ``tap_rst_n`` until eight after its rise. In between, either outcome is
-legal, and both pointers of a FIFO always agree.
+in reset or in the record clear in any cycle from the one in which it first
+sees the request to the one in which it sees that the tap reset has ended, and
+keeps them otherwise. The merge pops nothing before the record clear ends, so
+a clear in it drops no beat that an operation has used. The record clear
+counts because a tap reset that overlaps a minimum core reset is often seen in
+the core domain only after that reset has ended, and from power-up both
+pointers hold random values that only a clear makes agree.
+
+At the ports, the pointers are cleared when ``core_rst_n`` falls while
+``tap_rst_n`` is low, or ``tap_rst_n`` falls while ``core_rst_n`` is low or
+within 120 ``clk_core`` cycles after its rise. They are kept when
+``core_rst_n`` stays high from 135 ``clk_core`` cycles before the fall of
+``tap_rst_n`` until eight after its rise. In between, either outcome is legal,
+and both pointers of a FIFO always agree. At power-up the two resets must
+overlap, so that the first tap reset clears the pointers.
 
 A cleared pointer changes several Gray bits at once, so its synchronized copy
 can show a mix of old and new bits for a cycle. The tap domain clears its
