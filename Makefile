@@ -30,10 +30,13 @@ early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out build/signoff/early
 
 # CONTINUOUS INTEGRATION
-# Each step stops the run on failure: the bench, synthesis and its equivalence proof, placement with
-# its own checks, the floorplan and scan check, and the early constraint check on the placed layout.
+# Each step stops the run on failure: the bench, the resets from random starts, the bench with late
+# synchronizer bits, synthesis and its equivalence proof, placement with its own checks, the floorplan
+# and scan check, and the early constraint check on the placed layout.
 ci:
 	$(MAKE) bench
+	$(MAKE) reset-start
+	$(MAKE) sync-jitter-bench
 	$(MAKE) synth
 	$(MAKE) equiv
 	$(MAKE) place

@@ -7,7 +7,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_LOG_DIR = $(BUILD_DIR)/signoff/logs
 SIGNOFF_SUMMARY = $(BUILD_DIR)/signoff/summary.txt
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -C $(PROJECT_ROOT) -f $(firstword $(MAKEFILE_LIST))
-SIGNOFF_CHECKS := project-checks clock-ctrl-bench mode-timing
+SIGNOFF_CHECKS := project-checks clock-ctrl-bench sync-jitter-bench mode-timing
 
 .PHONY: signoff signoff-build signoff-judge
 
