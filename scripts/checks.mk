@@ -58,6 +58,12 @@ clock-report: check-def-exists
 	done; \
 	exit $$status
 
+# The same report at FF, for the integration notes
+.PHONY: clock-report-fast
+clock-report-fast:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-report CHECKS_DIR=$(CHECKS_DIR)/fast \
+	    CLOCK_REPORT_CORNER=fast CLOCK_REPORT_LIBS="$(CHECK_FAST_LIBS) $(MACRO_LIBS)"
+
 # THRESHOLD VOLTAGE MIX
 vt-share: check-def-exists
 	@mkdir -p $(CHECKS_DIR)
@@ -164,7 +170,7 @@ scan-enable-case: check-def-exists
 # Every check runs even when an earlier one fails, and the summary names those that failed.
 project-checks:
 	@failed=""; \
-	for target in clock-report vt-share outline scan-shift xcheck scan-enable; do \
+	for target in clock-report clock-report-fast vt-share outline scan-shift xcheck scan-enable; do \
 	    echo "== $$target"; \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
 	done; \
