@@ -284,5 +284,6 @@ event, and low where it is a stated limit.
        and a clear also empties the head buffer (Resets). At power-up the two
        resets must overlap.
      - ``make reset-start`` (19 overlap orders from random starts, four
-       seeds), cases 3 and 11
+       seeds), cases 3 and 11; ``test=reset_both`` (reset pairs and the
+       sweep across the 120 and 135 cycle bounds); merge model
      - passed (after the RTL change)

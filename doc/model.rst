@@ -23,7 +23,9 @@ the two clock domains is covered. It contains:
 - synchronized copies of the pointers that lag, and that may pass through any
   value after a pointer is cleared
 - the pointer-clear handshake of tap A, with the tap reset and the core reset
-  asserted and released in any interleaving
+  asserted and released in any interleaving, and the record clear after each
+  core reset, in which the merge pops nothing and the core domain still
+  decides "clear"
 - the merge steps of the specification, with time marks, timed-out flags, the
   wait counter and a core reset at any time
 - a formatter of four entries with two entries reserved per operation in
@@ -40,6 +42,8 @@ properties are:
   dropped it
 - both pointers of a FIFO are cleared in the same handshake, and no read or
   write falls between the two clears
+- a request raised while the core domain is in reset, or waiting when a core
+  reset starts, is answered "clear", and no clear falls under an open packet
 - the formatter never overflows
 - once the front end and the resets stop, every beat written reaches the merge
 
@@ -72,23 +76,27 @@ events or none. The properties are:
 Results
 -------
 
-Runs on three threads:
+``make model`` on three threads, on the working tree after commit 2719fd6:
 
 ==============  ==========  ============  ========
 Model           States      Rules fired   Time
 ==============  ==========  ============  ========
-merge           8,290,453   42,526,053    153 s
-scoreboard      2,775,051   36,075,663    61 s
+merge           9,164,340   46,388,840    180 s
+scoreboard      2,775,051   36,075,663    59 s
 ==============  ==========  ============  ========
 
-About half of the merge model's time is the liveness pass.
+About half of the merge model's time is the liveness pass. The record clear
+in the merge model added 11% to its states (8,290,453 before).
 
 Each check was seen to fail on a model changed to break it. Among those
 changes were a time mark that releases an equal timestamp, orphan beats taken
 ahead of an open packet, no wait limit (the liveness property fails), a core
 reset that skips the head buffer, a core-side handshake cleared by core reset,
 forwarding without the older history register, and forwarding that takes the
-older source first.
+older source first. For the record clear, a decision taken on the core reset
+alone fails the property of the request that met a core reset, a clear that
+keeps the head buffer fails "head buffer inside the FIFO", and a merge that
+pops in the record clear fails "pointers cleared under an open packet".
 
 Findings and decisions
 ----------------------
@@ -126,6 +134,12 @@ We also had to settle points that the specification left open:
 - The timed-out flag stays set until the quiet tap's head fills, so one
   ordering error can release several heads of the other tap.
 - Heartbeats follow the same order as headers, with tap A first on a tie.
+- The record clear counts as reset for the pointer-clear decision, and a
+  clear also empties the head buffer. The random-start runs of the testbench
+  found this, not the model: a tap reset that overlaps a minimum core reset is
+  often seen in the core domain only after that reset has ended, so the
+  pointers kept their power-up values (DR-20 in the design review table). The
+  model now holds the decision to that rule.
 
 What the models leave out
 -------------------------
@@ -145,7 +159,10 @@ In place of clock periods, the merge model assumes that a pointer's
 synchronized copy has settled before the other side acts on the handshake,
 because the pointer last changed two synchronizer crossings earlier. This
 holds while the pointer synchronizers are no deeper than those of the request
-and the answer.
+and the answer. It also assumes that a request which met a core reset is
+answered before the record clear ends, because the request crosses in a few
+cycles and the record clear takes 128. A request raised during the record
+clear may be answered after it, with either outcome.
 
 The scoreboard model leaves out the rules themselves, the hole slots, the
 flow-read result and the one-event operations, since the rules only transform

@@ -24,7 +24,9 @@ Every run checks the ports in every cycle, as well as the traffic.
   each tap, every event must name an accepted beat, and a beat may be missing
   only inside a window that its reset allows.
 * Tap ready is low while ``tap_rst_n`` is low and in the two cycles after it
-  rises, ``evt_valid`` is low while ``core_rst_n`` is low, the AXI ready
+  rises. After a tap reset each tap's ready rises within 12 ``clk_tap``
+  cycles, and the two taps at most one cycle apart, because each tap has its
+  own handshake. ``evt_valid`` is low while ``core_rst_n`` is low, the AXI ready
   outputs are low while ``cfg_rst_n`` is low, an event is held while
   ``evt_ready`` is low, and AXI responses follow their requests as the
   interface document says.
@@ -39,7 +41,7 @@ Bench runs
 ----------
 
 Figures are from the sign-off run of the bench, coverage and mutant checks on
-the working tree after commit d87e6b7 (listed under "Figures").
+the working tree after commit 2719fd6 (listed under "Figures").
 
 ==============================  ============================================================================
 Run                             Covers
@@ -68,8 +70,9 @@ Run                             Covers
                                 taken, the sweep of 40 tap resets across the pointer crossings, and the exact
                                 cycle of the first FIFO read after a tap reset at 12 phases
 ``test=reset_both``             40 combinations of core and tap resets (together, one after the other, a tap
-                                reset inside a core reset, two core resets in one handshake), and the sweep of 64
-                                core resets across the steps of the pointer-clear handshake
+                                reset inside a core reset, two core resets in one handshake), the sweep of 64
+                                core resets across the steps of the pointer-clear handshake, and 15 tap resets
+                                across the end of the record clear
 ``test=directed``               two events from one header, ties at one timestamp at 14 crossing offsets, a core
                                 reset inside a packet, saturating counters, four-beat packets, forwarding from
                                 S3, the history registers and the SRAM, a core reset with beats waiting, a full
@@ -102,6 +105,8 @@ both pointers                          ``tap_rst_n`` fall and rise        ``test
                                                                           0.013 to 12.1 ns after a beat
 pointer-clear handshake, each step     ``core_rst_n`` fall and rise       ``test=reset_both``: 64 core resets from
 below                                                                     14 ns before to 24 ns after the tap reset
+end of the record clear                ``tap_rst_n`` fall                 ``test=reset_both``: 15 tap resets, 117.5 to
+                                                                          140 ``clk_core`` cycles after a core reset
 FIFO reads resumed                     ``tap_rst_n`` rise                 ``test=reset_tap``: exact cycle, 12 phases
 =====================================  =================================  ============================================
 
@@ -126,14 +131,40 @@ FIFO reads resumed                                26.9 to 27.4
 answer withdrawn, handshake over                  28.1 to 32.0
 ================================================  ==============
 
-Where the specification fixes the outcome of the handshake, the sweep checks
-it. Pointers kept (``core_rst_n`` high from three ``clk_core`` cycles before
-the fall of ``tap_rst_n`` until eight after its rise) lose at most the beat
-in the input register and the operations in flight, and pointers cleared
-(``core_rst_n`` low from the fall of ``tap_rst_n`` until three cycles after
-its rise) give no event from a beat accepted before the reset. Of the 64
-resets, 5 give a cleared outcome, 8 a kept one, and 51 fall in between,
-where both pointers of a FIFO must still agree, which the beat ids show.
+The bench takes the outcome of every tap reset that meets a core reset from
+their port edges, by the clear and keep rules of the specification (Resets),
+and checks it where the rules fix it.
+
+Kept pointers lose at most the beat in the input register, and each core
+reset drops at most the 28 beats that it finds in flight. Cleared pointers
+give no event from a beat accepted before the tap reset once the handshake is
+over. Where either outcome is legal, both pointers of a FIFO must still agree.
+A clear loses what was in the FIFO and the head buffer at the decision, which
+is a run of beats ending with the last one accepted before ready fell, so
+every lost beat must belong to such a run or to a core reset's drops. A
+pointer cleared alone shows instead as replayed or skipped beats, which the
+rising ids catch. These checks are made on every tap FIFO once the traffic
+has drained.
+
+==============================  =========  =======  ======
+Cases in ``test=reset_both``    cleared    kept     either
+==============================  =========  =======  ======
+40 reset combinations           32         0        8
+64 handshake steps              41         7        16
+15 record clear gaps            2          3        10
+==============================  =========  =======  ======
+
+The combinations are cleared except where the core reset follows the release
+of the tap reset. In the handshake sweep every core reset that falls before
+the tap reset ends gives a clear, because the record clear after it counts
+as reset. The record clear sweep places the fall of ``tap_rst_n``
+117.5, 119.6, 121.0 and on in steps of 1.4 to 133.6, then 135.2, 136.8 and
+140 ``clk_core`` cycles after the rise of a minimum core reset, so the second
+gap lands just within the 120-cycle clear and the thirteenth just beyond the
+135-cycle keep. In the run under "Figures" the lost beats show the pointers
+cleared at gaps up to 123.8 cycles and kept from 125.2, on both taps. The
+bench also checks that the tap resets of ``test=reset_tap`` are far enough
+from every core reset for its kept windows to hold.
 
 The FIFO resume check holds ten beats on each tap behind ``CTRL.ENABLE``
 during a tap reset, so the FIFOs are kept with beats in them. The core domain
@@ -167,25 +198,23 @@ traffic on 16 connections against the model, with ``cfg_rst_n`` alone at its
 minimum length in the middle of it. A case fails on any bench failure, a
 simulator error, a missing log or a time-out (300 s).
 
-Two cases fail, and stay in the list as a known miss:
+Two cases failed before the record clear counted as reset for the
+pointer-clear decision (DR-20 in the design review table), and stay in the
+list:
 
 ======================================  ======================================================================
-Case                                    Result
+Case                                    Result before the change
 ======================================  ======================================================================
 ``cfg,core,tap/core,cfg,tap``           ``tap_rst_n`` falls 6.9 ns after ``core_rst_n``. The core domain first
-                                        sees the pointer-clear request 1.2 ns after its own reset has ended,
-                                        so it keeps the FIFO pointers, which still hold their random start
+                                        saw the pointer-clear request 1.2 ns after its own reset had ended,
+                                        so it kept the FIFO pointers, which still held their random start
 ``core,cfg,tap/core,cfg,tap``           the same, with ``tap_rst_n`` 8.9 ns after ``core_rst_n``
 ======================================  ======================================================================
 
-In both, seed 1 gives events that the model does not expect and seeds 2 to 4
-leave tap ready low, because the random write and read pointers show a full
-FIFO. The specification allows either outcome of the handshake for these
-overlaps, and its minimum lengths cannot meet its own condition for a
-clear, since ``core_rst_n`` would have to stay low until three ``clk_core``
-cycles after ``tap_rst_n`` rises (13.8 ns against 9.4 ns). From a random
-start, a kept outcome leaves the FIFOs with random pointers. This needs a
-decision in the specification or the RTL. The other 68 runs pass.
+In both, seed 1 gave events that the model did not expect and seeds 2 to 4
+left tap ready low, because the random write and read pointers showed a full
+FIFO. Both request edges now fall in the record clear, so both cases clear
+the pointers, and all 76 runs pass (see "Figures").
 
 A reset that is too short is caught. With
 ``tests/cases/reset_start_short.cases`` (all three resets for two cycles)::
@@ -209,14 +238,31 @@ Check                           Covers
                                 minimum-length resets, with ``scan_clk`` running and held low
 ``make scan-shift``             a shift through every scan chain of a stage's netlist
 ``make model``                  the Murphi models of the merge messages and the scoreboard pipeline
+``make sync-jitter-bench``      every bench run, three times, with a synchronizer model that takes
+                                a pointer bit changing within 0.4 ns of the edge old or new at
+                                random, so that a pointer crossing that is not Gray-coded shows
 ==============================  ====================================================================
+
+The jitter model leaves the one-bit and two-bit synchronizers exact. In a
+trial with the request and answer synchronizers jittered as well, and each
+instance drawing its own sequence, 4 of the 36 runs failed. The first FIFO
+read after a tap reset came one ``clk_core`` cycle later than the bench
+expects (edge 15), or on tap B before tap A, and the two taps' ready
+outputs rose two ``clk_tap`` cycles apart (8 and 10). The specification
+bounds only each tap's ready, and counts the resume from the cycle in which
+the core domain sees the withdrawal, so both are legal with real
+synchronizers. The bench keeps the exact figures of the two-flop model.
 
 Mutants and coverage
 --------------------
 
-The mutant check draws its mutants from a fixed seed. Each survivor of run R05
-(28 of 30 and 17 of 20 caught) has a case aimed at it, or the reason for none.
-Mutants 92, 93 and 108 are now caught by the runs named below.
+The mutant check draws its mutants from a fixed seed, and the draw follows
+the RTL. Each survivor has a case aimed at it, or the reason for none. Of
+two runs on the working tree after commit 2719fd6, the first drew the same
+30 and 20 mutants as the run before the RTL change (only line numbers in
+``ftc_ingress`` moved) and left survivors 9 and 29, with 28 of 30 and 20 of
+20 caught. The second drew the other set described under "Figures" and left
+survivor 9 alone. Mutants 92, 93 and 108 are caught by the runs named below.
 
 =========  ================================================  =====================================================================
 Mutant     Change                                            Case
@@ -238,16 +284,16 @@ first one has ended and before its answer has reached the tap domain. The
 core domain then sees the request low for one or two cycles, in which its
 settle count moves but never reaches three, so the FIFO reads stay held and
 the answer is unchanged. The only outcome it can change is the pointer
-clear, and only if the core domain's reset ends inside those cycles. That
-core reset must start after the first handshake was decided, or the first
-handshake clears the pointers already, and at its minimum length of 8
-``clk_core`` cycles it is still running for more than two cycles after the
-second request arrives. In a trial outside the bench, 2,560 combinations
-of a second tap reset (0 to 9 ns after the first) and a core reset (-6 to
-13.5 ns), both at minimum length, gave the same port trace with and without
-the mutant. With a core reset of 3 cycles, below the minimum, the traces
-differ. We therefore count it as not observable within the specification's
-reset lengths.
+clear, and only if the core domain's reset and record clear end inside those
+cycles. They must start after the first handshake was decided, or the first
+handshake clears the pointers already, and together they last at least 138
+``clk_core`` cycles, so they are still running long after the second request
+arrives. In a trial outside the bench, made before the record clear counted
+for the decision, 2,560 combinations of a second tap reset (0 to 9 ns after
+the first) and a core reset (-6 to 13.5 ns), both at minimum length, gave
+the same port trace with and without the mutant. With a core reset of 3
+cycles, below the minimum, the traces differed. We therefore count it as not
+observable within the specification's reset lengths.
 
 The lines of ``ftc_stats`` that mark a flow read dropped by ``cfg_rst``
 (reached by no run before) are reached by the ``cfg_rst_n`` cases of
@@ -256,25 +302,39 @@ The lines of ``ftc_stats`` that mark a flow read dropped by ``cfg_rst``
 Figures
 -------
 
-The figures below come from ``signoff run signoff/bream_ftc.toml --only
-bench,coverage,mutants`` and ``make reset-start`` on the working tree after
-commit d87e6b7. The gate-level check (``--only gatesim``) passed all 24 of
-its items with the same bench.
+The figures below come from the second ``signoff run signoff/bream_ftc.toml
+--only design,bench,coverage,mutants``, ``--only gatesim``, ``make
+reset-start`` and ``make sync-jitter-bench`` on the working tree after commit
+2719fd6.
 
-=====================================  ===============================================
+=====================================  =====================================================
 Figure                                 Value
-=====================================  ===============================================
+=====================================  =====================================================
 bench runs passing                     12 of 12
-Verilator run time of all 12 runs      0.74 s (limit 40 s)
+Verilator run time of all 12 runs      0.67 s (limit 40 s)
 line coverage                          100% (713 of 713)
 branch coverage                        100% (298 of 298)
-mutants caught, all                    28 of 30 (93.3%), survivors 9 and 29
+mutants caught, all                    29 of 30 (96.7%), survivor 9
 mutants caught, control                20 of 20 (100%)
-random-start runs passing              68 of 76 (the two cases above fail)
-=====================================  ===============================================
+gate-level runs, synthesized netlist   12 of 12, each from three random starts and all ones
+gate-level runs, final netlist         11 of 12, ``test=reset_both`` fails
+random-start runs passing              76 of 76
+jitter bench runs passing              36 of 36, 49,129 late pointer bits taken old
+=====================================  =====================================================
 
-The draw is not the same in every run of one tree. An earlier run of the same
-bench drew a mutant that this one does not (``ftc_ingress`` line 224,
-``settle != 2'd3`` stuck at 0 in tap A's ``clear_core``, caught by
-``test=errors``) as number 0, and every other number moved up by one, so that
-run did not draw mutant 29 above and caught 29 of 30.
+The final netlist comes from a layout made before commit b605d77, so it still
+decides the pointer clear on the core reset alone. It fails
+``test=reset_both`` at the first reset combination in which ``tap_rst_n``
+falls just after the release of ``core_rst_n``, as the RTL before that
+commit does. The layout must be rebuilt from the current RTL.
+
+Before commit b605d77 the RTL fails ``test=reset_both`` in the same place,
+with beats from before the tap reset leaving after the clear, and so does the
+current RTL changed to keep the head buffer through a clear.
+
+The draw is not the same in every run of one tree. The second run drew a
+mutant that the first does not (``ftc_ingress`` line 228, ``settle != 2'd3``
+stuck at 0 in tap A's ``clear_core``, caught by ``test=errors``) as number 0,
+and every other number moved up by one, so it did not draw mutant 29 above
+and caught 29 of 30. The first run caught 28 of 30, with survivors 9 and 29,
+and took 0.85 s for the 12 runs.

@@ -31,6 +31,7 @@ var
   -- RESETS
   tap_rst: boolean;
   core_rst: boolean;
+  core_clearing: boolean;                 -- record clear after the core reset
 
   tap_pulses: 0..PULSES;
   core_pulses: 0..PULSES;
@@ -58,6 +59,7 @@ var
   req_seen: array [tap_t] of boolean;
   ack_seen: array [tap_t] of boolean;
   clear_seen: array [tap_t] of boolean;
+  must_clear: array [tap_t] of boolean;   -- ghost, request that met a core reset
 
   -- MERGE
   open: array [tap_t] of boolean;
@@ -184,6 +186,7 @@ end;
 startstate "power on"
   tap_rst := true;
   core_rst := true;
+  core_clearing := false;
   tap_pulses := 0;
   core_pulses := 0;
   for t: tap_t do
@@ -204,6 +207,7 @@ startstate "power on"
     req_seen[t] := false;
     ack_seen[t] := false;
     undefine clear_seen[t];
+    must_clear[t] := false;
     clear_pending[t] := false;
   endfor;
   clear_merge();
@@ -238,8 +242,14 @@ rule "core reset asserted"
 ==>
 begin
   core_rst := true;
+  core_clearing := false;
   core_pulses := core_pulses + 1;
   clear_merge();
+  for t: tap_t do
+    if tap_state[t] = TAP_REQUEST & core_state[t] = CORE_IDLE then
+      must_clear[t] := true;
+    endif;
+  endfor;
 end;
 
 rule "core reset released"
@@ -247,6 +257,16 @@ rule "core reset released"
 ==>
 begin
   core_rst := false;
+  core_clearing := true;
+end;
+
+-- A request that met the core reset crosses in a few cycles, far less
+-- than the 128 of the record clear, so it is answered before the clear ends.
+rule "record clear ends"
+  core_clearing & forall t: tap_t do !must_clear[t] end
+==>
+begin
+  core_clearing := false;
 end;
 
 ruleset t: tap_t do
@@ -353,6 +373,7 @@ ruleset t: tap_t do
   begin
     assert !ack_seen[t] "answer with no request";
     tap_state[t] := TAP_REQUEST;
+    must_clear[t] := core_rst;
   end;
 
   -- A pointer copy settles before the other side acts on the handshake,
@@ -387,13 +408,17 @@ ruleset t: tap_t do
 
   -- CLEAR HANDSHAKE, CORE SIDE
 
+  -- The record clear counts as reset. The merge pops nothing in it, so the
+  -- head buffer holds only fetched beats, and the clear empties it.
   rule "core answers"
     core_state[t] = CORE_IDLE & req_seen[t]
   ==>
   begin
-    decision_clear[t] := core_rst;
-    if core_rst then
-      assert fptr[t] = rptr[t] "head buffer kept through a clear";
+    decision_clear[t] := core_rst | core_clearing;
+    assert !must_clear[t] | decision_clear[t] "request that met a core reset answered keep";
+    must_clear[t] := false;
+    if decision_clear[t] then
+      assert !open[t] "pointers cleared under an open packet";
       clear_pending[t] := true;
       rptr_jump[t] := rptr[t] != 0;
       rptr[t] := 0;
@@ -430,7 +455,7 @@ end;
 -- MERGE
 
 rule "merge cycle"
-  !core_rst & fmt_count + 2 * in_flight + 2 <= FMT_SIZE
+  !core_rst & !core_clearing & fmt_count + 2 * in_flight + 2 <= FMT_SIZE
 ==>
 var
   acted: boolean;

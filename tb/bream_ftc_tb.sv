@@ -36,6 +36,19 @@ module bream_ftc_tb;
   // pipeline and the formatter.
   localparam int FIRST_EVENT_AGE = 138;
 
+  localparam int TAP_READY_EDGES = 12;
+
+  // POINTER-CLEAR WINDOWS
+  // In clk_core cycles at the ports: a clear when tap_rst_n falls up to CLEAR_AFTER_CORE after
+  // core_rst_n rises, pointers kept when core_rst_n stays high from KEEP_BEFORE_TAP before the
+  // fall of tap_rst_n until KEEP_AFTER_TAP after its rise.
+  localparam int CLEAR_AFTER_CORE = 120;
+  localparam int KEEP_BEFORE_TAP  = 135;
+  localparam int KEEP_AFTER_TAP   = 8;
+  localparam int OUTCOME_CLEAR    = 0;
+  localparam int OUTCOME_KEEP     = 1;
+  localparam int OUTCOME_EITHER   = 2;
+
   // CLOCKS AND RESETS
   real  core_period;
   real  tap_period;
@@ -197,6 +210,32 @@ module bream_ftc_tb;
   window_t      windows [$];
   int           stale_before [2];   // beats of a cleared FIFO, which must give no event
   realtime      stale_from;
+
+  // reset edges at the ports
+  realtime      core_fall_at [$];
+  realtime      core_rise_at [$];
+  int           core_first [2][$];  // oldest beat that each core reset may drop
+  int           core_last [2][$];   // beats accepted when it fell
+  realtime      tap_fall_at;
+  realtime      tap_rise_at;
+  int           at_tap_fall [2];
+  int           at_tap_rise [2];
+
+  // tap resets beside core resets, judged once the traffic has drained
+  typedef struct {
+    int    tap;
+    int    outcome;
+    int    first;       // oldest beat that the resets may drop
+    int    tap_fall;    // beats accepted before tap_rst_n fell
+    int    tap_rise;    // beats accepted before tap_rst_n rose, the last one before ready fell
+    int    core_first;
+    int    core_last;
+    int    core_count;  // core resets in the record
+    int    last;        // exclusive
+    string when;
+  } handshake_t;
+
+  handshake_t   handshakes [$];
 
   // REPORTING
   function automatic void finish_run();
@@ -461,6 +500,36 @@ module bream_ftc_tb;
     if (!manual) begin
       evt_ready <= evt_ready_percent >= 100 || $urandom_range(99) < evt_ready_percent;
     end
+  end
+
+  // RESET EDGES
+  always @(negedge core_rst_n) begin
+    core_fall_at.push_back($realtime);
+    for (int t = 0; t < 2; t++) begin
+      core_first[t].push_back(last_id[t] + 1);
+      core_last[t].push_back(accepted[t]);
+    end
+  end
+
+  always @(posedge core_rst_n) begin
+    if (core_fall_at.size() == core_rise_at.size()) begin
+      core_fall_at.push_back(0.0);
+      for (int t = 0; t < 2; t++) begin
+        core_first[t].push_back(0);
+        core_last[t].push_back(0);
+      end
+    end
+    core_rise_at.push_back($realtime);
+  end
+
+  always @(negedge tap_rst_n) begin
+    tap_fall_at = $realtime;
+    at_tap_fall = accepted;
+  end
+
+  always @(posedge tap_rst_n) begin
+    tap_rise_at = $realtime;
+    at_tap_rise = accepted;
   end
 
   // REGISTER PORT CHECKS
@@ -850,6 +919,183 @@ module bream_ftc_tb;
                        when, windows[w].tap, lost_in[w], windows[w].first, windows[w].last - 1,
                        windows[w].limit));
       end
+    end
+  endfunction
+
+  // POINTER-CLEAR OUTCOME
+  // The outcome that the specification fixes for the last tap reset, from its port edges and
+  // those of every core reset so far. It is known from KEEP_AFTER_TAP cycles after the rise.
+  function automatic int pointer_outcome();
+    realtime rise;
+    logic    kept;
+    kept = 1'b1;
+    for (int n = 0; n < core_fall_at.size(); n++) begin
+      rise = (n < core_rise_at.size()) ? core_rise_at[n] : $realtime + 1.0e6;
+      if ((core_fall_at[n] >= tap_fall_at && core_fall_at[n] < tap_rise_at)
+          || (tap_fall_at >= core_fall_at[n] && tap_fall_at <= rise + CLEAR_AFTER_CORE * core_period)) begin
+        return OUTCOME_CLEAR;
+      end
+      if (rise > tap_fall_at - KEEP_BEFORE_TAP * core_period
+          && core_fall_at[n] < tap_rise_at + KEEP_AFTER_TAP * core_period) begin
+        kept = 1'b0;
+      end
+    end
+    return kept ? OUTCOME_KEEP : OUTCOME_EITHER;
+  endfunction
+
+  // Takes the last tap reset and the core resets that fell from since on. A kept outcome gets
+  // the windows of a tap reset and of each core reset alone. A clear, or either outcome, may
+  // lose any beat from first on as far as check_ids goes, and check_handshakes judges the
+  // pattern once the traffic has drained.
+  function automatic int record_handshake(string when, int first [2], realtime since);
+    int         outcome;
+    handshake_t record;
+    outcome = pointer_outcome();
+    for (int t = 0; t < 2; t++) begin
+      record.tap = t;
+      record.outcome = outcome;
+      record.first = first[t];
+      record.tap_fall = at_tap_fall[t];
+      record.tap_rise = at_tap_rise[t];
+      record.core_first = accepted[t];
+      record.core_last = first[t];
+      record.core_count = 0;
+      record.last = accepted[t];
+      record.when = when;
+      for (int n = 0; n < core_fall_at.size(); n++) begin
+        if (core_fall_at[n] >= since) begin
+          if (core_first[t][n] < record.core_first) begin
+            record.core_first = core_first[t][n];
+          end
+          if (core_last[t][n] > record.core_last) begin
+            record.core_last = core_last[t][n];
+          end
+          record.core_count++;
+          if (outcome == OUTCOME_KEEP) begin
+            windows.push_back('{tap: t, first: core_first[t][n], last: core_last[t][n],
+                                limit: CORE_DROP_LIMIT});
+          end
+        end
+      end
+      if (outcome == OUTCOME_KEEP) begin
+        windows.push_back('{tap: t, first: record.tap_fall, last: record.tap_rise, limit: 1});
+      end else begin
+        windows.push_back('{tap: t, first: record.first, last: record.last, limit: -1});
+      end
+      handshakes.push_back(record);
+    end
+    if (outcome == OUTCOME_CLEAR) begin
+      stale_before = at_tap_fall;
+      stale_from = $realtime + 4.0 * core_period;
+    end
+    return outcome;
+  endfunction
+
+  // A tap reset far from every core reset, whose windows presume kept pointers.
+  function automatic void expect_kept(string when);
+    if (pointer_outcome() != OUTCOME_KEEP) begin
+      fail($sformatf("bench: %s is near a core reset, so its FIFO pointers may be cleared", when));
+    end
+  endfunction
+
+  // Every beat lost around these tap resets must be explained, and each reset's part is checked
+  // as check_ids does, by the first record that can explain it. A clear loses what was still
+  // in the FIFO or the head buffer at the decision, a run of beats that ends with the last one
+  // accepted before ready fell. A core reset drops at most CORE_DROP_LIMIT beats that it finds
+  // in flight, and kept pointers lose at most the beat in the input register. A kept outcome
+  // has no run of its own.
+  function automatic void check_handshakes(string when);
+    int   run_first [$];
+    int   core_lost [$];
+    int   tap_lost [$];
+    logic covered [];
+    logic in_run [];
+    logic explained;
+    int   free_checked;
+    int   free_runs;
+    int   cleared_checked;
+    free_checked = 0;
+    free_runs = 0;
+    cleared_checked = 0;
+    for (int t = 0; t < 2; t++) begin
+      run_first.delete();
+      core_lost.delete();
+      tap_lost.delete();
+      foreach (handshakes[h]) begin
+        run_first.push_back(handshakes[h].tap_rise);
+        core_lost.push_back(0);
+        tap_lost.push_back(0);
+        if (handshakes[h].tap == t && handshakes[h].outcome != OUTCOME_KEEP) begin
+          while (run_first[h] > handshakes[h].first && !id_seen[t][run_first[h] - 1]) begin
+            run_first[h]--;
+          end
+          if (handshakes[h].outcome == OUTCOME_CLEAR) begin
+            cleared_checked++;
+          end else begin
+            free_checked++;
+            if (handshakes[h].tap_rise - run_first[h] > 1) begin
+              free_runs++;
+            end
+          end
+        end
+      end
+
+      covered = new[id_seen[t].size()];
+      in_run = new[id_seen[t].size()];
+      foreach (covered[id]) begin
+        covered[id] = 1'b0;
+        in_run[id] = 1'b0;
+      end
+      foreach (handshakes[h]) begin
+        if (handshakes[h].tap == t && handshakes[h].outcome != OUTCOME_KEEP) begin
+          for (int id = handshakes[h].first; id < handshakes[h].last; id++) begin
+            covered[id] = 1'b1;
+          end
+          for (int id = run_first[h]; id < handshakes[h].tap_rise; id++) begin
+            in_run[id] = 1'b1;
+          end
+        end
+      end
+
+      for (int id = 0; id < id_seen[t].size(); id++) begin
+        if (covered[id] && !in_run[id] && !id_seen[t][id]) begin
+          explained = 1'b0;
+          foreach (handshakes[h]) begin
+            if (!explained && handshakes[h].tap == t && id >= handshakes[h].core_first
+                && id < handshakes[h].core_last) begin
+              core_lost[h]++;
+              explained = 1'b1;
+            end
+          end
+          foreach (handshakes[h]) begin
+            if (!explained && handshakes[h].tap == t && id >= handshakes[h].tap_fall
+                && id < handshakes[h].tap_rise) begin
+              tap_lost[h]++;
+              explained = 1'b1;
+            end
+          end
+          if (!explained) begin
+            fail($sformatf("%s: tap %0d beat %0d was lost, which neither a pointer clear nor the resets' drops explain",
+                           when, t, id));
+          end
+        end
+      end
+
+      foreach (handshakes[h]) begin
+        if (handshakes[h].tap == t && core_lost[h] > handshakes[h].core_count * CORE_DROP_LIMIT) begin
+          fail($sformatf("%s: %s: tap %0d lost %0d beats to %0d core resets outside a pointer clear, at most %0d each",
+                         when, handshakes[h].when, t, core_lost[h], handshakes[h].core_count,
+                         CORE_DROP_LIMIT));
+        end
+        if (handshakes[h].tap == t && tap_lost[h] > 1) begin
+          fail($sformatf("%s: %s: tap %0d lost %0d beats to the tap reset outside a pointer clear, at most 1",
+                         when, handshakes[h].when, t, tap_lost[h]));
+        end
+      end
+    end
+    if (handshakes.size() != 0) begin
+      $display("%s: %0d tap FIFOs checked for a clear, %0d with either outcome, %0d of these lost a run of beats up to the reset",
+               when, cleared_checked, free_checked, free_runs);
     end
   endfunction
 
@@ -1989,6 +2235,7 @@ module bream_ftc_tb;
     id_source[1] = 1'b0;
     drain_ids(6000, when);
     check_ids(when);
+    check_handshakes(when);
     $display("%s: %0d and %0d beats accepted, %0d events", when, accepted[0], accepted[1],
              events_seen);
   endtask
@@ -2088,10 +2335,19 @@ module bream_ftc_tb;
           fail($sformatf("tap %0d not ready 16 cycles after tap_rst_n rose", t));
         end
       end
+      expect_kept($sformatf("tap reset %0d", k));
 
-      // Both taps see one reset through alike synchronizers, and their FIFOs are far from full.
-      if (rise[0] != rise[1]) begin
-        fail($sformatf("tap ready rose %0d and %0d cycles after tap_rst_n", rise[0], rise[1]));
+      // The FIFOs are far from full, so each tap's ready follows its own handshake, and one
+      // handshake may see a crossing resolve a cycle later than the other.
+      for (int t = 0; t < 2; t++) begin
+        if (rise[t] > TAP_READY_EDGES) begin
+          fail($sformatf("tap %0d ready rose %0d cycles after tap_rst_n, expected within %0d", t,
+                         rise[t], TAP_READY_EDGES));
+        end
+      end
+      if (seen_ready[0] && seen_ready[1] && (rise[0] > rise[1] + 1 || rise[1] > rise[0] + 1)) begin
+        fail($sformatf("tap ready rose %0d and %0d cycles after tap_rst_n, expected at most one apart",
+                       rise[0], rise[1]));
       end
       wait_core($urandom_range(150, 60));
     end
@@ -2145,6 +2401,7 @@ module bream_ftc_tb;
       released = $realtime;
       #(SETTLE_NS);
     end while (tap_ready[0] !== 1'b1);
+    expect_kept(when);
 
     // A clk_core edge within the settle time after the ready edge is the first one.
     if (core_edge_time > released) begin
@@ -2185,7 +2442,10 @@ module bream_ftc_tb;
   endtask
 
   task automatic run_reset_both();
-    int first [2];
+    int      first [2];
+    realtime since;
+    int      outcomes [3];
+    outcomes = '{0, 0, 0};
     start_id_traffic();
     wait_core(300);
     for (int k = 0; k < 40; k++) begin
@@ -2194,6 +2454,7 @@ module bream_ftc_tb;
       for (int t = 0; t < 2; t++) begin
         first[t] = last_id[t] + 1;
       end
+      since = $realtime;
       case (k % 5)
         0: begin
           core_reset_request = 8;
@@ -2244,12 +2505,14 @@ module bream_ftc_tb;
           join
         end
       endcase
-      for (int t = 0; t < 2; t++) begin
-        windows.push_back('{tap: t, first: first[t], last: accepted[t], limit: -1});
-      end
+      wait_core(KEEP_AFTER_TAP);
+      outcomes[record_handshake($sformatf("reset pair %0d", k), first, since)]++;
       wait_core($urandom_range(300, 160));
     end
+    $display("reset pairs: %0d with the FIFOs cleared, %0d kept and %0d either way",
+             outcomes[OUTCOME_CLEAR], outcomes[OUTCOME_KEEP], outcomes[OUTCOME_EITHER]);
     handshake_sweep();
+    record_clear_sweep();
     stop_id_traffic("reset_both");
   endtask
 
@@ -2259,7 +2522,6 @@ module bream_ftc_tb;
   // plusargs give (+fall_core=NS and so on, from RESET_START_NS), and no output is judged
   // before its own domain's reset has acted.
   localparam real RESET_START_NS = 40.0;
-  localparam int  TAP_READY_EDGES = 12;
 
   realtime reset_fall [3];
   realtime reset_rise [3];
@@ -2448,7 +2710,8 @@ module bream_ftc_tb;
   endtask
 
   // Counts clk_tap edges after the release of tap_rst_n until both ready outputs are high, and
-  // fails unless that is within the specification's 12 cycles and on one edge for both taps.
+  // fails unless each rises within 12 cycles. Each tap has its own handshake, so one tap may
+  // see a crossing resolve a cycle later than the other, and the two may rise one edge apart.
   task automatic check_tap_ready(input string when);
     int rise [2];
     rise = '{-1, -1};
@@ -2461,8 +2724,9 @@ module bream_ftc_tb;
         end
       end
     end
-    if (rise[0] < 0 || rise[0] > TAP_READY_EDGES || rise[1] != rise[0]) begin
-      fail($sformatf("%s: tap ready on clk_tap edges %0d and %0d after tap_rst_n rose, expected one edge within %0d",
+    if (rise[0] < 0 || rise[0] > TAP_READY_EDGES || rise[1] < 0 || rise[1] > TAP_READY_EDGES
+        || rise[1] > rise[0] + 1 || rise[0] > rise[1] + 1) begin
+      fail($sformatf("%s: tap ready on clk_tap edges %0d and %0d after tap_rst_n rose, expected each within %0d and at most one edge apart",
                      when, rise[0], rise[1], TAP_READY_EDGES));
     end
   endtask
@@ -2500,6 +2764,7 @@ module bream_ftc_tb;
         windows.push_back('{tap: t, first: first[t], last: accepted[t], limit: 1});
       end
       check_tap_ready($sformatf("tap reset %0.3f ns after a beat", 0.013 + 0.31 * k));
+      expect_kept($sformatf("tap reset %0.3f ns after a beat", 0.013 + 0.31 * k));
       wait_core(60);
     end
   endtask
@@ -2515,16 +2780,8 @@ module bream_ftc_tb;
   task automatic handshake_sweep();
     real     offset;
     real     core_length;
-    realtime tap_fall;
-    realtime tap_rise;
-    realtime core_fall;
-    realtime core_rise;
-    int      at_tap_fall [2];
-    int      at_tap_rise [2];
-    int      first_core [2];
-    int      at_core_fall [2];
-    logic    cleared;
-    logic    kept;
+    int      first [2];
+    realtime since;
     int      outcomes [3];
     outcomes = '{0, 0, 0};
     stim.gap_percent = 80;
@@ -2535,53 +2792,67 @@ module bream_ftc_tb;
       core_length = (k % 2 == 1) ? 2.0 * reset_length(0) : reset_length(0);
       @(beat_accepted);
       #(0.013);
-      tap_fall = $realtime;
-      tap_rise = tap_fall + reset_length(1);
-      core_fall = tap_fall + offset;
-      core_rise = core_fall + core_length;
-      cleared = core_fall <= tap_fall && core_rise >= tap_rise + 3.0 * core_period;
-      kept = core_rise <= tap_fall - 3.0 * core_period || core_fall >= tap_rise + 8.0 * core_period;
+      for (int t = 0; t < 2; t++) begin
+        first[t] = last_id[t] + 1;
+      end
+      since = $realtime;
       fork
         begin
           if (offset < 0.0) begin
             #(-offset);
           end
-          at_tap_fall = accepted;
           pulse_port(1, 0.0, reset_length(1));
-          at_tap_rise = accepted;
           check_tap_ready($sformatf("core reset %0.3f ns after the tap reset", offset));
         end
         begin
           if (offset > 0.0) begin
             #(offset);
           end
-          for (int t = 0; t < 2; t++) begin
-            first_core[t] = last_id[t] + 1;
-          end
-          at_core_fall = accepted;
           pulse_port(0, 0.0, core_length);
         end
       join
-      if (kept) begin
-        for (int t = 0; t < 2; t++) begin
-          windows.push_back('{tap: t, first: at_tap_fall[t], last: at_tap_rise[t], limit: 1});
-          windows.push_back('{tap: t, first: first_core[t], last: at_core_fall[t], limit: CORE_DROP_LIMIT});
-        end
-      end else begin
-        for (int t = 0; t < 2; t++) begin
-          windows.push_back('{tap: t, first: (first_core[t] < at_tap_fall[t]) ? first_core[t] : at_tap_fall[t],
-                              last: accepted[t], limit: -1});
-        end
-      end
-      if (cleared) begin
-        stale_before = at_tap_fall;
-        stale_from = $realtime + 4.0 * core_period;
-      end
-      outcomes[cleared ? 0 : kept ? 1 : 2]++;
+      outcomes[record_handshake($sformatf("core reset %0.3f ns after the tap reset", offset), first,
+                                since)]++;
       wait_core(200);
     end
     $display("handshake sweep: %0d resets with the FIFOs cleared, %0d kept and %0d either way",
-             outcomes[0], outcomes[1], outcomes[2]);
+             outcomes[OUTCOME_CLEAR], outcomes[OUTCOME_KEEP], outcomes[OUTCOME_EITHER]);
+  endtask
+
+  // RECORD CLEAR BOUNDARY
+  // A core reset of minimum length, then a tap reset that falls from 117.5 to 140 clk_core
+  // cycles after core_rst_n rises, across the end of the record clear and both limits of the
+  // specification. Each gap is an even number of picoseconds, so no reset edge meets a clock edge.
+  localparam int RECORD_CLEAR_POINTS = 15;
+  localparam real RECORD_CLEAR_GAPS [RECORD_CLEAR_POINTS] = '{
+      117.5, 119.6, 121.0, 122.4, 123.8, 125.2, 126.6, 128.0, 129.4, 130.8, 132.2, 133.6, 135.2,
+      136.8, 140.0};
+
+  task automatic record_clear_sweep();
+    real     gap;
+    int      first [2];
+    realtime since;
+    int      outcomes [3];
+    outcomes = '{0, 0, 0};
+    wait_core(100);
+    for (int k = 0; k < RECORD_CLEAR_POINTS; k++) begin
+      gap = 0.002 * $floor(RECORD_CLEAR_GAPS[k] * core_period * 500.0);
+      @(beat_accepted);
+      #(0.013);
+      for (int t = 0; t < 2; t++) begin
+        first[t] = last_id[t] + 1;
+      end
+      since = $realtime;
+      pulse_port(0, 0.0, reset_length(0));
+      pulse_port(1, gap, reset_length(1));
+      check_tap_ready($sformatf("tap reset %0.1f cycles after a core reset", RECORD_CLEAR_GAPS[k]));
+      wait_core(KEEP_AFTER_TAP);
+      outcomes[record_handshake($sformatf("tap reset %0.1f cycles after a core reset", RECORD_CLEAR_GAPS[k]),
+                                first, since)]++;
+      wait_core(200);
+    end
+    $display("record clear sweep: %0d resets with the FIFOs cleared, %0d kept and %0d either way",
+             outcomes[OUTCOME_CLEAR], outcomes[OUTCOME_KEEP], outcomes[OUTCOME_EITHER]);
   endtask
 
   // DIRECTED CASES
