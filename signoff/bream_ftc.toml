@@ -126,6 +126,11 @@ command = "make clock-ctrl-bench THREADS=1"
 says = "controller: 3 pulses"
 
 [[fault]]
+name = "clear_ignores_record_clear"
+patch = "tests/cases/faults/clear_ignores_record_clear.patch"
+fails = "bench:run/test=reset_both"
+
+[[fault]]
 name = "write_pointer_clear_alone"
 patch = "tests/cases/faults/write_pointer_clear_alone.patch"
 fails = "bench:run/test=reset_tap"
