@@ -36,12 +36,20 @@ export PDN_TCL        = $(BREAM_FLOW_DIR)/pdn.tcl
 # Keep-out around each register file, on the pin side and elsewhere
 export MACRO_KEEPOUT_PIN_SIDE = 1.0
 export MACRO_KEEPOUT_OTHER    = 2.0
-export MACRO_PIN_CHANNEL      = 10.0
+# A channel holds the registers and gates of both directions of one 64-bit entry slice with their
+# hold cells, up to about 260 um2, which needs some 14 um at the placement density. The width is
+# 10 um plus nine steps of 0.432 um, the track phase of the macros, so that the facing macro's pins
+# keep their M5 tracks (at 14.0 um the router leaves M4 corner spacing faults at the supply bars).
+export MACRO_PIN_CHANNEL      = 13.888
 
 # PLACEMENT
-export PLACE_DENSITY       = 0.62
+# The scoreboard and the merge fill the channels and the strip below the row at 0.7, which keeps
+# them from spilling beside the row. The placer makes room for wires until its estimate falls to
+# 0.9, because the tree, hold and repair cells come after it.
+export PLACE_DENSITY       = 0.70
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BREAM_FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS         = 16
 

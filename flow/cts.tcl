@@ -25,3 +25,40 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 930 "Took [llength $::sram_clock_pins] register file clock pins off the clock nets."
+
+# CLOCK ENTRY
+# The cells from each clock port to its tree root, and the controller flops on the port, are moved
+# beside the port before the tree is built. Placement sees ideal clocks and can leave a controller
+# tens of microns away, and the capture clock then runs out to its gate and back ahead of the tree.
+set block [ord::get_db_block]
+set core_bottom [[$block getCoreArea] yMin]
+set entry_cells {}
+foreach port {clk_core clk_tap clk_cfg scan_clk} {
+  set bterm [$block findBTerm $port]
+  set port_box [$bterm getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set frontier [list [$bterm getNet]]
+  while { [llength $frontier] > 0 } {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if { ![$iterm isInputSignal] || [lsearch -exact $entry_cells $inst] >= 0 } {
+          continue
+        }
+        lappend entry_cells $inst
+        $inst setLocation $port_x $core_bottom
+        if { [is_register $inst] } {
+          continue
+        }
+        set output [[output_iterm $inst] getNet]
+        if { [llength [$output getITerms]] <= 8 } {
+          lappend next $output
+        }
+      }
+    }
+    set frontier $next
+  }
+}
+detailed_placement
+utl::info FLW 934 "Moved [llength $entry_cells] clock entry cells beside their ports."

@@ -66,6 +66,39 @@ proc tap_of_macro { inst } {
   utl::error FLW 901 "No tap port found behind [$inst getName]."
 }
 
+# Registers a few cells behind the macro's write data.
+proc write_registers { inst } {
+  set frontier {}
+  foreach iterm [$inst getITerms] {
+    if { [string match wdata_in* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL" } {
+      lappend frontier [$iterm getNet]
+    }
+  }
+  set registers {}
+  for { set depth 0 } { $depth < 4 && [llength $frontier] > 0 } { incr depth } {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isOutputSignal] } {
+          continue
+        }
+        set driver [$iterm getInst]
+        if { [regexp {^(DFF|SDF)} [[$driver getMaster] getName]] } {
+          dict set registers [$driver getName] 1
+          continue
+        }
+        foreach input [$driver getITerms] {
+          if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set frontier [lsort -unique $next]
+  }
+  return [lsort [dict keys $registers]]
+}
+
 # A facing pair: the left macro mirrored so that both pin edges face the channel.
 proc place_pair { left right x y channel } {
   # Macros start on the M5 track phase, or the router leaves M4 spacing faults at their supply bars.
@@ -94,15 +127,48 @@ set row_width [expr {$pair_count * $pair_width + ($pair_count - 1) * 2 * $keepou
 set row_left [snap [expr {$core_left + ($core_width - $row_width) / 2}] $site_width]
 set row_y [expr {$core_top - $row_macro_height}]
 
+# Each register file shares a channel with the one written from the same entry registers, which
+# holds the other direction of the same record half or hole slot. The direction swap then stays
+# inside the channel instead of crossing a macro, where M6 is the only horizontal layer. Pairs
+# follow the order of their first member, so the record pairs lie west, nearest the flow read
+# register, and the hole pairs, whose slots are all compared together, lie side by side.
+foreach inst $row_macros {
+  set registers([$inst getName]) [write_registers $inst]
+}
+set unpaired $row_macros
+set row_pairs {}
+while { [llength $unpaired] > 0 } {
+  set first [lindex $unpaired 0]
+  set unpaired [lrange $unpaired 1 end]
+  set partner ""
+  set most -1
+  foreach inst $unpaired {
+    set shared 0
+    foreach register $registers([$inst getName]) {
+      if { [lsearch -exact -sorted $registers([$first getName]) $register] >= 0 } {
+        incr shared
+      }
+    }
+    if { $shared > $most } {
+      set partner $inst
+      set most $shared
+    }
+  }
+  set unpaired [lsearch -all -inline -not -exact $unpaired $partner]
+  lappend row_pairs [list $first $partner]
+  utl::info FLW 905 "[$first getName] faces [$partner getName], $most write registers shared."
+}
+
 set x $row_left
-foreach {left right} $row_macros {
-  place_pair $left $right $x $row_y $channel
+foreach pair $row_pairs {
+  place_pair {*}$pair $x $row_y $channel
   set x [snap [expr {$x + $pair_width + 2 * $keepout}] $site_width]
 }
 set row_right [expr {$x - 2 * $keepout}]
 
 # INGRESS PAIRS
-# Tap A sits near a quarter of the width and tap B near three quarters, clear of the row above.
+# Tap A sits near a quarter of the width and tap B near three quarters, at least 8 um clear of the
+# row above in x, or a north and a south macro at one x would close the strip.
 set fifo_macros [macros_of fakeregfile_64x64]
 set fifo_width [expr {2 * [[[lindex $fifo_macros 0] getMaster] getWidth] / double($dbu) + $channel}]
 foreach tap {a b} {
@@ -111,7 +177,7 @@ foreach tap {a b} {
 foreach inst $fifo_macros {
   lappend pair_macros([tap_of_macro $inst]) $inst
 }
-set gap [expr {2 * $keepout}]
+set gap 8.0
 set center_a [expr {min($core_left + $core_width / 4, $row_left - $gap - $fifo_width / 2)}]
 set center_b [expr {max($core_left + 3 * $core_width / 4, $row_right + $gap + $fifo_width / 2)}]
 foreach tap {a b} center [list $center_a $center_b] {

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] hold_cells.tcl]
 
 # LAYERS
-# The platform's adjustment of 0.25 on every layer stays. Global routing then used a quarter of the
-# tracks, with M4 and M6 at 40%, and left no gcell edge without a free track.
+# The platform's adjustment of 0.25 on every layer stays. Less on M6, the only horizontal layer
+# over the register files, hides overflow there but fills those gcells past what detailed routing
+# can use.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

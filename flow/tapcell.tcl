@@ -5,7 +5,20 @@ set other_side [expr {round($::env(MACRO_KEEPOUT_OTHER) * $dbu)}]
 
 # MACRO KEEP-OUTS
 # The keep-out is narrower on the side that carries the macro's pins, so that the channel
-# between a facing pair keeps rows for tie and hold cells.
+# between a facing pair keeps rows for tie and hold cells. The outer sides of the north row's two
+# end macros keep 10 um more, because cells placed there reach the channel behind the macro only
+# over it, where M6 is the only horizontal layer.
+set row_end_extra [expr {round(10.0 * $dbu)}]
+set core_top [[$block getCoreArea] yMax]
+set row_ends {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] && [[$inst getBBox] yMax] == $core_top } {
+    lappend row_ends [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+  }
+}
+set row_west [tcl::mathfunc::min {*}$row_ends]
+set row_east [tcl::mathfunc::max {*}$row_ends]
+
 set keepouts {}
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
@@ -28,6 +41,12 @@ foreach inst [$block getInsts] {
   }
   set west [expr {$pins_west > $pins_east ? $pin_side : $other_side}]
   set east [expr {$pins_east > $pins_west ? $pin_side : $other_side}]
+  if { [$box yMax] == $core_top && [$box xMin] == $row_west } {
+    set west [expr {$west + $row_end_extra}]
+  }
+  if { [$box yMax] == $core_top && [$box xMax] == $row_east } {
+    set east [expr {$east + $row_end_extra}]
+  }
   lappend keepouts [list [expr {[$box xMin] - $west}] [expr {[$box yMin] - $other_side}] \
     [expr {[$box xMax] + $east}] [expr {[$box yMax] + $other_side}]]
 }
