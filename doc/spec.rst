@@ -549,8 +549,14 @@ into the scoreboard below the SRAM row. Events leave on the north edge.
 
 * The flow and hole SRAMs form one row flush with the north edge and centred,
   in facing pairs (``MY`` and ``R0``) so that the pin sides of a pair share a
-  10 um channel. The flow SRAMs are the two middle pairs and the hole SRAMs
-  lie outside them, so the S2 loop spans about 60 um.
+  13.9 um channel. Each SRAM faces the one that is written from the same
+  entry registers, which holds the other direction of the same record half or
+  hole slot, so the direction swap stays inside the channel. The two record
+  pairs lie west, nearest the flow read register, and the two hole pairs east
+  of them. The row is 134.3 um wide. The channel width is 10 um plus nine
+  steps of the macros' 0.432 um track phase, so that the facing pins keep
+  their M5 tracks, and holds a slice of entry logic at the placement density
+  of 0.70 (run R06).
 * The scoreboard logic is placed below the row and in the channels.
 * Each tap's two FIFO SRAMs are a facing pair flush with the south edge, tap A
   centred at a quarter of the width and tap B at three quarters. A pair is
@@ -559,7 +565,11 @@ into the scoreboard below the SRAM row. Events leave on the north edge.
   plus halos) would close the strip.
 * Every macro has a halo of 1 um on its pin side and 2 um elsewhere. The
   channel of a facing pair holds the hold cells and tie cells of its SRAM
-  inputs.
+  inputs. The outer sides of the row's two end macros keep 10 um more,
+  because cells there could reach their channel only over the macro, where
+  M6 is the only horizontal layer.
+* The cells from each clock port to its tree root, with the clock
+  controllers, are placed beside the clock pins before the trees are built.
 
 =====  ========================  ==================================================
 Edge   Place                     Pins
