@@ -7,7 +7,7 @@ the capture front end, on its south edge, and the trace memory controller,
 on its north edge. The outline is frozen at 334.80 x 66.96 um. Pin edges and the power grid are given in the specification under
 Floorplan.
 
-.. |build| replace:: R06 build (``build/flow`` at commit ``d87e6b7``)
+.. |build| replace:: run R07 (commit ``ffd2521``)
 
 Placement and orientation
 -------------------------
@@ -59,22 +59,22 @@ Power and supply current
 
 The sign-off power check ran the testbench's sustained workload
 (``test=workload``, 5,163 ns with every clock at its functional period) on
-the final netlist of the |build|, with extracted parasitics, at the typical
-corner (0.7 V, 25 C). All 222,029 pins were annotated, and glitches are not
+the final netlist of |build|, with extracted parasitics, at the typical
+corner (0.7 V, 25 C). All 219,958 pins were annotated, and glitches are not
 counted. Other corners were not run.
 
 =======================================  ==========  ==========================
 Part                                     Power (mW)  Note
 =======================================  ==========  ==========================
-clock network                            4.7
+clock network                            4.6
 sequential cells                         11.4
-combinational cells                      5.2
+combinational cells                      4.7
 SRAMs, from their abstract Liberty       55.9        4.5 to 4.7 mW each
 SRAMs, the specification's estimate      24.0        2.0 mW each, added
-total                                    101.3       144.7 mA on each rail
+total                                    100.7       143.8 mA on each rail
 =======================================  ==========  ==========================
 
-The block has one supply, so ``VDD`` and ``VSS`` each carry 144.7 mA. The
+The block has one supply, so ``VDD`` and ``VSS`` each carry 143.8 mA. The
 sign-off configuration adds the specification's 2.0 mW to each SRAM's own
 Liberty power, so 79.9 mW rest on the abstract views and are an estimate.
 
@@ -86,28 +86,27 @@ east of it, with positions as placed in R0.
 =====  ==============  ==============  ===========  ===========
 Group  ``VSS`` x (um)  ``VDD`` x (um)  ``VSS`` mA   ``VDD`` mA
 =====  ==============  ==============  ===========  ===========
-0      6.76            9.36            0.4          0.6
-1      28.36           30.96           1.6          1.8
-2      49.96           52.56           2.3          2.6
-3      71.56           74.16           10.9         12.0
-4      93.16           95.76           13.8         14.0
-5      114.76          117.36          14.0         13.7
-6      136.36          138.96          16.2         16.4
-7      157.96          160.56          16.1         16.2
-8      179.56          182.16          14.3         14.0
-9      201.16          203.76          16.2         16.1
-10     222.76          225.36          13.4         13.6
-11     244.36          246.96          12.9         12.8
-12     265.96          268.56          8.3          6.9
-13     287.56          290.16          2.1          2.2
+0      6.76            9.36            0.3          0.4
+1      28.36           30.96           1.7          1.9
+2      49.96           52.56           5.3          6.3
+3      71.56           74.16           11.6         11.6
+4      93.16           95.76           13.5         13.5
+5      114.76          117.36          12.3         12.6
+6      136.36          138.96          15.8         15.2
+7      157.96          160.56          14.8         15.6
+8      179.56          182.16          12.4         11.8
+9      201.16          203.76          15.7         15.8
+10     222.76          225.36          11.4         11.8
+11     244.36          246.96          12.5         11.7
+12     265.96          268.56          11.3         11.1
+13     287.56          290.16          3.2          2.6
 14     309.16          311.76          1.7          1.8
 15     330.76          none            0.4          none
-total                                  144.7        144.7
+total                                  143.8        143.8
 =====  ==============  ==============  ===========  ===========
 
-Groups 3 to 12, over the FIFO pairs and the SRAM row, carry 89% of the
-``VDD`` current and 94% of the ``VSS`` current. No strap carries more than
-16.4 mA.
+Groups 3 to 12, over the FIFO pairs and the SRAM row, carry 91% of the
+current on each rail. No strap carries more than 15.8 mA.
 
 Static drop
 ~~~~~~~~~~~
@@ -120,13 +119,13 @@ every strap of every copy within the rest at the currents above.
 =====  ====================  ================  =========================
 Rail   Block (|build|)       Limit             Left for the top's grid
 =====  ====================  ================  =========================
-VDD    10.3 mV (1.47%)       14 mV (2%)        3.7 mV (0.53%)
-VSS    9.1 mV (1.30%)        14 mV (2%)        4.9 mV (0.70%)
+VDD    9.5 mV (1.35%)        14 mV (2%)        4.5 mV (0.65%)
+VSS    8.5 mV (1.22%)        14 mV (2%)        5.5 mV (0.78%)
 =====  ====================  ================  =========================
 
-The worst ``VDD`` drop is at a buffer among the north SRAMs (209.9, 62.9 um),
-and the worst ``VSS`` drop at the FIFO SRAM of tap B that holds data bits
-63:0 (259.4, 16.1 um). Both rest on the SRAM power estimate above.
+The worst ``VDD`` drop and the worst ``VSS`` drop are both at the FIFO SRAM
+of tap A that holds data bits 127:64 (65.7, 16.1 um). Both rest on the SRAM
+power estimate above.
 
 Front end
 ---------
@@ -177,10 +176,10 @@ Clock insertion and skew
 
 The top balances its trees against the insertion below. Each figure is the
 late arrival of the rising edge at a tree's sinks, counted from the block's
-clock pin, with the extracted parasitics of the |build| and without the
+clock pin, with the extracted parasitics of |build| and without the
 on-chip variation derate. The project's clock report (``make clock-report``)
-gave them at SS as it stands, and at FF with ``CLOCK_REPORT_LIBS`` set to the
-kit's FF Liberty files and the SRAMs' typical views. The kit's extraction
+gave them at SS, and ``make clock-report-fast`` at FF with the kit's FF
+Liberty files and the SRAMs' typical views. The kit's extraction
 rules have one corner, so both corners use one set of parasitics. The trees
 reach 8,141 sinks on ``clk_core`` (20 of them SRAM clock pins), 2,298 on
 ``clk_tap`` (4 SRAM clock pins) and 70 on ``clk_cfg``. In capture,
@@ -189,23 +188,23 @@ reach 8,141 sinks on ``clk_core`` (20 of them SRAM clock pins), 2,298 on
 ==========================  =======  ========================  =====  ========================  =====
 Clock                       Mode     SS min, mean, max (ps)    Skew   FF min, mean, max (ps)    Skew
 ==========================  =======  ========================  =====  ========================  =====
-``clk_core``                func     224.6, 244.4, 253.9       29.3   125.9, 146.0, 158.6       32.7
-``clk_tap``                 func     260.8, 274.6, 290.7       29.9   155.3, 167.6, 180.5       25.3
-``clk_cfg``                 func     218.8, 224.6, 225.6       6.8    139.9, 144.2, 145.5       5.6
-``clk_core``, ``clk_cfg``   func     218.8, 244.3, 253.9       35.1   125.9, 146.0, 158.6       32.7
-``clk_core``                capture  274.8, 294.6, 304.1       29.3   148.4, 168.5, 181.1       32.7
-``clk_tap``                 capture  255.2, 268.9, 285.1       29.9   146.1, 158.5, 171.4       25.3
-``scan_clk``                capture  258.8, 264.6, 265.6       6.8    163.4, 167.7, 169.0       5.6
+``clk_core``                func     245.3, 265.6, 272.2       26.9   138.7, 159.0, 164.9       26.2
+``clk_tap``                 func     214.5, 229.0, 231.1       16.6   127.3, 140.7, 143.0       15.7
+``clk_cfg``                 func     227.6, 233.4, 235.1       7.5    143.6, 147.6, 149.0       5.4
+``clk_core``, ``clk_cfg``   func     227.6, 265.3, 272.2       44.6   138.7, 158.9, 164.9       26.2
+``clk_core``                capture  260.6, 280.9, 287.5       26.9   143.0, 163.3, 169.2       26.2
+``clk_tap``                 capture  263.9, 278.4, 280.6       16.6   149.6, 162.9, 165.3       15.7
+``scan_clk``                capture  274.5, 280.3, 282.0       7.5    170.4, 174.3, 175.7       5.4
 ==========================  =======  ========================  =====  ========================  =====
 
 The five flops of each clock controller take the clock before its tree
-(243.6 ps on ``clk_core`` and 264.7 ps on ``clk_tap`` at SS) and are left out
+(263.6 ps on ``clk_core`` and 221.3 ps on ``clk_tap`` at SS) and are left out
 above. Where the top's tree takes each clock pin as a sink with the mean
 insertion as its pin latency, the block's sinks line up with the top's own
 registers. The port delays under Port timing stay relative to the clock at
 the pin, so the top then counts that insertion into its paths to the ports.
 ``clk_cfg`` must reach its pin edge-aligned with ``clk_core``. Any skew
-between the two pins adds to the 35.1 ps between the trees (SS), against the
+between the two pins adds to the 44.6 ps between the trees (SS), against the
 specification's 80 ps.
 
 Test
@@ -232,8 +231,8 @@ kit's scan flop (``SDFH``) after the floorplan, and stitches the chains by
 location after a first global placement. The flops of each clock tree are
 walked in turn over the strip, and the sequence is cut into 16 chains whose
 lengths differ by at most one. Where a chain passes from one tree to the next
-it goes through a lockup latch. Run R02 placed 16 chains of 655 or 656 flops
-with two lockup latches.
+it goes through a lockup latch. Run R07 placed 16 chains of 655 or 656 flops
+(10,483 in all) with two lockup latches.
 
 Chain definition
 ~~~~~~~~~~~~~~~~
@@ -278,18 +277,17 @@ Line                                            Meaning
 
 Instance names are those of the layout database, with brackets escaped as in
 the DEF. A chain that crosses from the ``clk_core`` tree to the ``clk_tap``
-tree reads as follows (chain 12 of a placement of commit d87e6b7 with the
-stitch that writes segment lines).
+tree reads as follows (chain 12 of run R07, commit ffd2521).
 
 ::
 
    chain 12 scan_in[12] scan_out[12] length 655
      segment clk_core 326
-     flop u_stats.count\[116\]$_DFF_P_ inverting
+     flop u_stats.snapshot\[74\]$_DFFE_PP_ inverting
      ...
      latch scan_lockup_12_1
      segment clk_tap 329
-     flop u_ingress_a.type_mem\[26\]\[10\]$_DFFE_PP_ inverting
+     flop u_ingress_a.type_mem\[26\]\[4\]$_DFFE_PP_ inverting
      ...
    end u_scan_out_gate_12.u_and
 
@@ -407,7 +405,7 @@ What the abstract views give         Figures that rest on it        What the top
 read delay 218 ps typical, 240 ps    setup of the read paths into   the block's Liberty views, and
 with the derate, at every corner     S1 (about 875 ps of wire)      flat setup at SS
 setup and hold of 50 ps on every     FF hold at the SRAM inputs     the hold margin for flat timing
-input, at every corner               (14.2 ps), the 0 to 30 ps
+input, at every corner               (15.1 ps), the 0 to 30 ps
                                      clock lead
 clock pin load and clock delay       insertion and skew of          the clock insertion table, and
                                      ``clk_core`` and ``clk_tap``   its own tree balance
@@ -445,29 +443,31 @@ against the outputs. The specification derives the internal budgets under
 Hold margin for flat timing
 ---------------------------
 
-The sign-off timing of the |build| gives the worst hold slack below at FF,
+The sign-off timing of |build| gives the worst hold slack below at FF,
 with 5% on-chip variation and extracted parasitics. The SRAM row rests on the
 typical views.
 
 ====================================  =====  =======  ==============
 Paths, FF hold slack (ps)             func   capture  shift
 ====================================  =====  =======  ==============
-register to register, data input      16.8   16.8     18.5
-register to register, scan input      13.5   13.5     13.5
-register to SRAM input                14.2   14.2     14.2
-tap inputs to their first flops       91.0   100.9    no hold check
-outputs                               717.5  737.7    no hold check
+register to register, data input      20.2   20.2     13.1
+register to register, scan input      12.1   12.1     12.1
+register to SRAM input                15.1   15.1     15.1
+tap inputs to their first flops       51.3   28.2     no hold check
+outputs                               726.6  730.0    no hold check
 ====================================  =====  =======  ==============
 
 * The sign-off command's notes for ASAP7 report hold inside a block 4 to
   6 ps worse in flat timing than in the block alone. The worst slack of
-  13.5 ps leaves 7.5 ps after 6 ps. In func at FF 94 endpoints have less than
-  16 ps and 1,533 less than 20 ps, so a flat run that reads more than about
-  13 ps worse shows its first misses on scan inputs all over the block and
-  at the write address of one of tap A's FIFO SRAMs.
-* The tap inputs keep 91.0 ps at FF beyond the specification's 60 ps minimum
-  input delay, which the top must still meet.
-* In func the paths from ``clk_cfg`` to ``clk_core`` keep 21.3 ps at FF. A
+  12.1 ps leaves 6.1 ps after 6 ps. In func at FF 100 endpoints have less
+  than 16 ps and 1,445 less than 20 ps, so a flat run that reads more than
+  about 12 ps worse shows its first misses on scan inputs all over the block
+  and at a write data input of one of tap A's FIFO SRAMs.
+* The tap inputs keep 51.3 ps in func and 28.2 ps in capture at FF beyond the
+  specification's 60 ps minimum input delay, which the top must still meet.
+  Capture keeps less because ``clk_tap`` reaches those flops about 22 ps
+  later in that mode, as the clock insertion table shows.
+* In func the paths from ``clk_cfg`` to ``clk_core`` keep 37.0 ps at FF. A
   ``clk_core`` pin that lags the ``clk_cfg`` pin takes its lag from this.
 * In shift the ports are bounded for setup only (5 ns), so they have no hold
   check.
