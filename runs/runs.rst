@@ -14,4 +14,5 @@ and before it at the slow corner with ideal clocks.
    R04, 1a49e4b, full sign-off (failed on drop), passed, 0, passed, 0 after detailed route, 0, "20,701", r04_static_drop.rst
    R05, cb121c9, full sign-off: SIGNOFF PASS, +48.1, 0, +13.5, "1,200 at global route, 0 after", 0, "20,701", r05_signoff_pass.rst
    R06, a4a7a21, final layout, +67.8, 0, +12.1, "69 at global route, 46 handed to detailed routing, 0 after", not run, "20,701", r06_global_route.rst
-   R07, ffd2521, full sign-off: SIGNOFF PASS (release build), +67.8, 0, +12.1, "46 handed to detailed routing, 0 after", 0, "20,701", r07_release.rst
+   R07, ffd2521, full sign-off: SIGNOFF PASS (release build), +67.8, 0, +12.1, "46 handed to detailed routing, 0 after", "0 (5 draws of 48 windows)", "20,701", r07_release.rst
+   R08, 4e0242a, "release 1.0 from a clean checkout: SIGNOFF PASS with --release", +67.8, 0, +12.1, "46 handed to detailed routing, 0 after", 0, "20,701", r08_release_check.rst
