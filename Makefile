@@ -20,6 +20,7 @@ include tb/clock_ctrl.mk
 include tb/sync_jitter.mk
 include tb/reset_start.mk
 include scripts/checks.mk
+include eco/eco1.mk
 
 # TESTS AND SPECIFICATION CHECKS
 bench:

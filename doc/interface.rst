@@ -163,7 +163,8 @@ Address     Name             Type  Reset       Fields
 0x000       ``ID``           RO    0x46544301  block identifier
 0x004       ``CTRL``         RW    0x00000001  [0] ``ENABLE``: the merge issues operations
 0x008       ``WAIT_LIMIT``   RW    0x00000400  [15:0] merge wait limit in clk_core cycles, 0 disables it
-0x00C       ``STATUS``       RO                [0] core domain in reset or record clear, [1] tap domain in reset or handshake
+0x00C       ``STATUS``       RO                [0] core domain in reset or record clear, [1] tap domain in reset or handshake, [2] ``EVENTS_WAITING`` (release 1.1)
+0x010       ``EVENT_MASK``   RW    0x00000000  [9:1] bit n set: events of code n are not sent (release 1.1)
 0x020       ``FLOW_CMD``     RW    0x00000000  [6:0] connection, a write starts a flow read
 0x024       ``FLOW_STATUS``  RO    0x00000000  [0] ``BUSY``, [1] ``DONE``, [2] ``ERROR``
 0x040 + 4n  ``FLOW_DATAn``   RO    0x00000000  n = 0 to 3: record 0 bits 32n+31:32n, n = 4 to 7: record 1
@@ -176,6 +177,32 @@ Commands act only on bytes that ``axi_wstrb`` enables, so ``FLOW_CMD`` and
 ``OKAY`` and changes nothing. The snapshot copies, ``FLOW_STATUS`` and
 ``FLOW_DATAn`` are reset by ``cfg_rst_n``. A core reset clears the live
 counters and keeps the last snapshot.
+
+Event mask
+~~~~~~~~~~
+
+``EVENT_MASK`` and ``STATUS.EVENTS_WAITING`` are added in release 1.1. Bits
+7:1 of ``EVENT_MASK`` are written with ``axi_wstrb[0]`` and bits 9:8 with
+``axi_wstrb[1]``. The other bits read 0 and ignore writes. The register is
+reset to 0 by ``cfg_rst_n`` alone.
+
+An event of code n whose bit stays the same from the acceptance of the beat
+that caused it until the event reaches the formatter is sent exactly when the
+bit is 0. An event whose bit changes in that time may be sent or dropped.
+Either way the events sent keep their order. A write takes effect one
+``clk_cfg`` cycle after it is accepted, and the Bream-FTC specification gives
+the exact edge under "Event mask". How long a beat's events take to reach the
+formatter depends on the other tap and on the wait limit, so software that
+must know the outcome changes the mask while the taps are idle.
+
+``STATUS.EVENTS_WAITING`` is 1 while an event waits in the formatter's FIFO
+(16 entries) or in the output register. Counters 5 to 13 count every event
+raised, masked or not, and counter 4 counts the events sent. To count the
+dropped events, software stops traffic (idle taps, or ``CTRL.ENABLE`` at 0),
+waits until ``EVENTS_WAITING`` reads 0, and takes a snapshot. The sum of
+``COUNT5`` to ``COUNT13`` less ``COUNT4``, modulo 2^32, is then the number of
+events dropped since the counters were last cleared. While events wait, the
+difference also includes those waiting, up to 17.
 
 Counters count in ``clk_core`` and wrap at 2^32:
 
@@ -223,6 +250,10 @@ Both taps' heads at one timestamp                                               
 Heartbeat and header at one timestamp on A, header at that timestamp on B                         A's header, then B's header
 Core reset while a flow read is outstanding                                                       the read completes with ``DONE`` and ``ERROR``, data 0
 ``FLOW_CMD`` written after a ``cfg_rst_n`` reset while the dropped read is still in the pipeline  ``BUSY`` is set and the new read waits until the dropped one has left
+``EVENT_MASK`` write in the cycle an event of that code reaches the formatter (release 1.1)       the event is sent or dropped (the new bit applies from the second ``clk_core`` edge after the write), order kept
+Event of a code masked while it waits in the FIFO or the output register (release 1.1)            sent, since the mask applies at the FIFO's entry
+``cfg_rst_n`` during traffic with codes masked (release 1.1)                                      the mask clears with the reset, events entering the FIFO one ``clk_cfg`` cycle later are sent, order kept
+Core reset with codes masked (release 1.1)                                                        the mask is kept and applies to the traffic after the reset, the waiting events are dropped by the reset
 ================================================================================================  ==========================================================================================
 
 A write to ``SNAPSHOT`` cannot meet a snapshot in progress. The counters are

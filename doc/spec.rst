@@ -287,6 +287,37 @@ stalls once an operation has issued. When every operation gives two events,
 the event port (one event per cycle) limits the block to one operation every
 two cycles. Ordinary traffic gives far fewer events than operations.
 
+Event mask (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Software can stop events of chosen codes at the source with ``EVENT_MASK``,
+so that an RTT event on every header or a retransmit storm does not back up
+the event port. The register lies in ``clk_cfg`` beside the other control
+registers, and a ``clk_core`` copy beside the formatter takes its value on
+every ``clk_core`` edge, as ``CTRL.ENABLE`` is copied for the merge. The copy
+has no reset of its own.
+
+The formatter applies the copy at the FIFO's entry. In S4 each event whose
+code bit is set is left out, and the events that remain are written in their
+order, so that an ACK event whose data event is masked takes the first
+entry. A masked event takes no entry, so the free count falls only by the
+events written. The merge still reserves two entries for every operation in
+flight, and the mask adds nothing to that decision, which is one of the
+block's slowest paths. With every code masked the FIFO stays empty, and the
+merge issues one operation per cycle even while ``evt_ready`` is low.
+
+The scoreboard's event counts (counters 5 to 13) are taken from S4 before
+the mask, so they count every event raised. Counter 4 counts the events
+that leave on the port.
+
+A write accepted on a ``clk_cfg`` edge reaches the copy one ``clk_core``
+cycle later, and applies to every event that enters the FIFO on the second
+``clk_core`` edge after the write's edge or later. An event that enters on
+the first ``clk_core`` edge after it still sees the old value. The same holds
+for a ``cfg_rst_n`` reset, which clears the register on the edge on which the
+``clk_cfg`` domain enters reset. A core reset leaves the register and the
+copy as they are.
+
 Pipeline
 --------
 
@@ -298,7 +329,7 @@ S0          SRAM read address ``c``, connection compared against S1, S2 and S3
 S1          SRAM read data registered
 S2          entry select (forwarded or read), rules, new entry, event codes
 S3          SRAM write of the new entry, events built
-S4          events into the formatter FIFO
+S4          events into the formatter FIFO, masked codes left out (release 1.1)
 ==========  ==================================================================
 
 The read of an operation in S0 is sampled on the same edge as the write of
