@@ -20,7 +20,9 @@ include tb/clock_ctrl.mk
 include tb/sync_jitter.mk
 include tb/reset_start.mk
 include scripts/checks.mk
+include scripts/worst_paths.mk
 include eco/eco1.mk
+include tools/eco1_tools.mk
 
 # TESTS AND SPECIFICATION CHECKS
 bench:
@@ -31,11 +33,14 @@ early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out build/signoff/early
 
 # CONTINUOUS INTEGRATION
-# Each step stops the run on failure: the bench, the resets from random starts, the bench with late
-# synchronizer bits, synthesis and its equivalence proof, placement with its own checks, the floorplan
-# and scan check, and the early constraint check on the placed layout.
+# Each step stops the run on failure: the bench, release 1.1's patched bench, the resets from
+# random starts, the bench with late synchronizer bits, synthesis and its equivalence proof,
+# placement with its own checks, the floorplan and scan check, and the early constraint check on
+# the placed layout.
 ci:
 	$(MAKE) bench
+	$(MAKE) eco1-src
+	$(MAKE) eco1-ci-bench
 	$(MAKE) reset-start
 	$(MAKE) sync-jitter-bench
 	$(MAKE) synth

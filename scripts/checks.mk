@@ -101,9 +101,12 @@ scan-shift: check-def-exists
 	grep -q '^PASS scan shift' $(CHECKS_DIR)/scan_shift.rpt
 
 # FOUR-STATE RESET
+# The design description names the RTL files, from the project's root.
+XCHECK_DESIGN ?= $(PROJECT_ROOT)/design.json
+
 xcheck:
 	@mkdir -p $(CHECKS_DIR)/xcheck
-	@SIM_RUN="$(SIM_RUN)" CELL_MODEL_DIR=$(CELL_MODEL_DIR) \
+	@SIM_RUN="$(SIM_RUN)" CELL_MODEL_DIR=$(CELL_MODEL_DIR) DESIGN_JSON=$(XCHECK_DESIGN) \
 	    $(CHECK_TIMEOUT) $(PROJECT_ROOT)/scripts/xcheck.sh $(CHECKS_DIR)/xcheck | tee $(CHECKS_DIR)/xcheck.rpt; \
 	grep -q '^PASS four-state check' $(CHECKS_DIR)/xcheck.rpt
 

@@ -21,7 +21,7 @@ fail() {
     echo "$project/models/fakeregfile_64x64.sv"
     echo "$project/models/fakeregfile_128x64.sv"
     python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
-        "$project/design.json" | sed "s|^|$project/|"
+        "${DESIGN_JSON:-$project/design.json}" | sed "s|^|$project/|"
     echo "$project/tb/xcheck_tb.sv"
 } > "$work/files.f"
 grep -q 'rtl/bream_ftc.sv' "$work/files.f" || fail "no RTL file list in design.json"

@@ -105,3 +105,30 @@ max = 66.97
 figure = "core_area_um2"
 min = 20701.0
 max = 20701.6
+
+# FROZEN RELEASE 1.0 LAYOUT
+# The ECO adds cells in free sites and moves or removes no cell of the release. The fill cells
+# under the new cells are taken out and new fill closes the gaps beside them. The check leaves
+# fill out of its comparison.
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# ECO TARGETS
+# From the plan: 250 cells of the change (19 flops among them) and up to 70 repair buffers, 618
+# nets whose pins change, and up to 140 more that the router rips up beside them.
+[[goal]]
+figure = "cells_added"
+max = 320
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 760

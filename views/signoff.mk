@@ -16,31 +16,47 @@ signoff:
 	$(SIGNOFF_MAKE) signoff-judge
 
 # CLEAN BUILD
+# Release 1.0 is built first, then the release 1.1 ECO on its final database. The hand-off views
+# are release 1.1's.
 signoff-build:
-	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(FLOW_WORK_DIR) $(VIEWS_DIR) $(CHECKS_DIR) $(CLOCK_CTRL_BUILD) $(BUILD_DIR)/signoff
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(FLOW_WORK_DIR) $(VIEWS_DIR) $(CHECKS_DIR) $(CLOCK_CTRL_BUILD) $(BUILD_DIR)/signoff $(ECO1_DIR)
 	$(SIGNOFF_MAKE) synth
 	$(SIGNOFF_MAKE) equiv
 	$(SIGNOFF_MAKE) place
 	$(SIGNOFF_MAKE) final
+	$(SIGNOFF_MAKE) eco1-src
+	$(SIGNOFF_MAKE) eco1-synth
+	$(SIGNOFF_MAKE) eco1-final
 	$(SIGNOFF_MAKE) views
 
 # SIGN-OFF AND PROJECT CHECKS
+# Each configuration is judged by the sign-off command and by the project's checks on its own
+# layout, one after the other.
+ECO1_CHECKS := project-checks
+ECO1_CHECK_ARGS = CHECK_DEF=$(ECO1_DEF) CHECKS_DIR=$(ECO1_DIR)/checks XCHECK_DESIGN=$(ECO1_SRC)/design.json
+
+signoff_level = \
+	$(SIGNOFF) run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG_DIR)/$(2).log 2>&1; \
+	status=$$?; \
+	verdict=$$(tail -1 $(SIGNOFF_LOG_DIR)/$(2).log); \
+	echo "$(2): sign-off command exit $$status, $$verdict" >> $(SIGNOFF_SUMMARY); \
+	case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed="$$failed $(2):signoff";; esac; \
+	for check in $(3); do \
+	    if $(SIGNOFF_MAKE) $$check $(4) > $(SIGNOFF_LOG_DIR)/$(2)_$$check.log 2>&1; then \
+	        echo "$(2): PASS $$check" >> $(SIGNOFF_SUMMARY); \
+	    else \
+	        echo "$(2): FAIL $$check (see $(SIGNOFF_LOG_DIR)/$(2)_$$check.log)" >> $(SIGNOFF_SUMMARY); \
+	        failed="$$failed $(2):$$check"; \
+	    fi; \
+	done;
+
 signoff-judge:
 	@mkdir -p $(SIGNOFF_LOG_DIR)
+	@rm -f $(SIGNOFF_SUMMARY)
 	@failed=""; \
-	cd $(PROJECT_ROOT) && $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG_DIR)/signoff.log 2>&1; \
-	status=$$?; \
-	verdict=$$(tail -1 $(SIGNOFF_LOG_DIR)/signoff.log); \
-	echo "sign-off command: exit $$status, $$verdict" > $(SIGNOFF_SUMMARY); \
-	case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed="signoff";; esac; \
-	for check in $(SIGNOFF_CHECKS); do \
-	    if $(SIGNOFF_MAKE) $$check > $(SIGNOFF_LOG_DIR)/$$check.log 2>&1; then \
-	        echo "PASS $$check" >> $(SIGNOFF_SUMMARY); \
-	    else \
-	        echo "FAIL $$check (see $(SIGNOFF_LOG_DIR)/$$check.log)" >> $(SIGNOFF_SUMMARY); \
-	        failed="$$failed $$check"; \
-	    fi; \
-	done; \
+	cd $(PROJECT_ROOT) && \
+	$(call signoff_level,$(SIGNOFF_CONFIG),bream_ftc,$(SIGNOFF_CHECKS),) \
+	$(call signoff_level,$(ECO1_CONFIG),bream_ftc_eco1,$(ECO1_CHECKS),$(ECO1_CHECK_ARGS)) \
 	if [ -n "$$failed" ]; then echo "NOT SIGNED OFF:$$failed" >> $(SIGNOFF_SUMMARY); \
 	else echo "SIGNED OFF" >> $(SIGNOFF_SUMMARY); fi; \
 	cat $(SIGNOFF_SUMMARY); \

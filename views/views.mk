@@ -1,13 +1,14 @@
 # HAND-OFF VIEWS
 # Every view is written from the final layout in VIEWS_FLOW_DIR, which can name another run's
-# folder, for example VIEWS_FLOW_DIR=build/flow_route/rel.
+# folder. They are release 1.1's, from the ECO's layout. The target views-1.0 writes release 1.0's.
 VIEWS_DIR ?= $(BUILD_DIR)/views
 VIEWS_LOG_DIR ?= $(VIEWS_DIR)/logs
-VIEWS_FLOW_DIR ?= $(FLOW_WORK_DIR)
+VIEWS_FLOW_DIR ?= $(ECO1_FLOW_DIR)
 VIEWS_DEF ?= $(VIEWS_FLOW_DIR)/final.def
 VIEWS_GDS ?= $(VIEWS_FLOW_DIR)/final.gds
-VIEWS_CHAINS ?= $(VIEWS_FLOW_DIR)/results/asap7/bream_ftc/base/bream_ftc.scan_chains
+VIEWS_CHAINS ?= $(ECO1_RESULTS_DIR)/bream_ftc.scan_chains
 VIEWS_CORNERS := ss tt ff
+VIEWS_RELEASE ?= 1.1
 
 # PLATFORM
 VIEWS_PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -44,11 +45,15 @@ VIEWS_FILES := $(addprefix $(VIEWS_DIR)/,bream_ftc.gds bream_ftc.lef bream_ftc.v
     $(foreach corner,$(VIEWS_CORNERS),bream_ftc_$(corner).spef) $(foreach model,$(VIEWS_MODELS),bream_ftc_$(model).lib) \
     $(addsuffix .sdc,$(VIEWS_MODES)) README)
 
-.PHONY: views views-check
+.PHONY: views views-check views-1.0
 views: $(VIEWS_FILES)
 	@cat $(VIEWS_DIR)/README
 	@ls -l $(VIEWS_FILES)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-check
+
+views-1.0:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views VIEWS_DIR=$(BUILD_DIR)/views_1_0 \
+	    VIEWS_FLOW_DIR=$(FLOW_WORK_DIR) VIEWS_CHAINS=$(FLOW_RESULTS_DIR)/bream_ftc.scan_chains VIEWS_RELEASE=1.0
 
 $(VIEWS_DIR) $(VIEWS_LOG_DIR):
 	mkdir -p $@
@@ -165,7 +170,7 @@ views-check-cases: | $(VIEWS_LOG_DIR)
 
 # NOTES FOR THE TOP
 define VIEWS_README
-Bream-FTC hand-off views
+Bream-FTC hand-off views, release $(VIEWS_RELEASE)
 
 The register file macros (fakeregfile_64x64 and fakeregfile_128x64) have no layout in the PDK, so
 their cells in bream_ftc.gds are empty. Their layout must be merged at the top.

@@ -1,0 +1,81 @@
+# WORST PATHS
+WORST_PATHS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+WORST_PATHS_RUN ?= $(or $(BUILD_DIR),$(WORST_PATHS_ROOT)/build)/signoff/bream_ftc
+WORST_PATHS_OUT ?= $(or $(BUILD_DIR),$(WORST_PATHS_ROOT)/build)/worst_paths/worst_paths.rst
+WORST_PATHS_COUNT ?= 5
+WORST_PATHS_TITLE ?= Worst timing paths
+TCLSH ?= tclsh
+
+.PHONY: worst-paths worst-paths-cases
+
+# A table of an earlier run is removed first, so that a failed run leaves none behind.
+worst-paths:
+	@rm -f $(WORST_PATHS_OUT)
+	@mkdir -p $(dir $(WORST_PATHS_OUT))
+	@$(TCLSH) $(WORST_PATHS_ROOT)/scripts/worst_paths.tcl -count $(WORST_PATHS_COUNT) -title "$(WORST_PATHS_TITLE)" \
+	    $(WORST_PATHS_RUN) > $(WORST_PATHS_OUT).part || { rm -f $(WORST_PATHS_OUT).part; exit 1; }
+	@mv $(WORST_PATHS_OUT).part $(WORST_PATHS_OUT)
+	@echo "PASS worst paths: $(WORST_PATHS_OUT)"
+
+# BAD INPUTS
+# Each case damages one file of a copy of the run and names the failure that must follow. The copy
+# links every file that it leaves as it is.
+WORST_PATHS_CASE_DIR ?= $(dir $(WORST_PATHS_OUT))cases
+WORST_PATHS_CASE_INPUTS := $(WORST_PATHS_ROOT)/tests/cases/worst_paths
+WORST_PATHS_CASE_COUNT := 5
+WORST_PATHS_CASES := unparsed_line unreadable_slack short_report endpoint_not_in_report missing_report
+
+worst_paths_file.unparsed_line := timing/func/SS/setup.rpt
+worst_paths_fail.unparsed_line := unparsed line
+worst_paths_file.unreadable_slack := timing/capture/SS/sta.tsv
+worst_paths_fail.unreadable_slack := cannot read slack line
+worst_paths_file.short_report := timing/shift/FF/hold.rpt
+worst_paths_fail.short_report := paths, fewer than $(WORST_PATHS_CASE_COUNT)
+worst_paths_file.endpoint_not_in_report := timing/func/FF/sta.tsv
+worst_paths_fail.endpoint_not_in_report := holds no path to u_case.unreported
+worst_paths_fail.missing_report := cannot read
+
+WORST_PATHS_LINK = \
+	rm -rf $$copy; \
+	for mode in func shift capture; do \
+	    mkdir -p $$copy/timing/$$mode/SS $$copy/timing/$$mode/FF; \
+	    for file in SS/setup.rpt SS/sta.tsv FF/hold.rpt FF/sta.tsv; do \
+	        ln -s $(abspath $(WORST_PATHS_RUN))/timing/$$mode/$$file $$copy/timing/$$mode/$$file; \
+	    done; \
+	done
+
+worst-paths-cases:
+	@mkdir -p $(WORST_PATHS_CASE_DIR)
+	@copy=$(WORST_PATHS_CASE_DIR)/intact; $(WORST_PATHS_LINK); \
+	$(TCLSH) $(WORST_PATHS_ROOT)/scripts/worst_paths.tcl -count $(WORST_PATHS_CASE_COUNT) $$copy > $$copy.rst 2> $$copy.log \
+	|| { cat $$copy.log; echo "FAIL worst paths cases: the undamaged copy fails"; exit 1; }
+	@failed=""; \
+	for case in $(WORST_PATHS_CASES); do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) worst-paths-case-$$case || failed="$$failed $$case"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL worst paths cases:$$failed"; exit 1; fi; \
+	echo "PASS worst paths cases: every damaged copy fails as it should"
+
+worst-paths-case-%:
+	@copy=$(WORST_PATHS_CASE_DIR)/$*; $(WORST_PATHS_LINK); \
+	removed=""; \
+	if [ -f $(WORST_PATHS_CASE_INPUTS)/$*.remove ]; then \
+	    for file in $$(cat $(WORST_PATHS_CASE_INPUTS)/$*.remove); do \
+	        test -L $$copy/$$file || { echo "FAIL worst paths case $*: the copy has no $$file"; exit 1; }; \
+	        rm $$copy/$$file; \
+	        removed="$$removed $$file"; \
+	    done; \
+	else \
+	    file=$$copy/$(worst_paths_file.$*); \
+	    test -L $$file || { echo "FAIL worst paths case $*: the copy has no $(worst_paths_file.$*)"; exit 1; }; \
+	    sed -f $(WORST_PATHS_CASE_INPUTS)/$*.sed $$file > $$file.damaged || exit 1; \
+	    ! cmp -s $$file $$file.damaged || { echo "FAIL worst paths case $*: the edit changed nothing"; exit 1; }; \
+	    mv $$file.damaged $$file; \
+	fi; \
+	if $(TCLSH) $(WORST_PATHS_ROOT)/scripts/worst_paths.tcl -count $(WORST_PATHS_CASE_COUNT) $$copy > $$copy.rst 2> $$copy.log; then \
+	    echo "FAIL worst paths case $*: the damaged copy passed"; exit 1; \
+	fi; \
+	for text in "$(worst_paths_fail.$*)" $$removed; do \
+	    grep -qF -- "$$text" $$copy.log || { cat $$copy.log; echo "FAIL worst paths case $*: the failure does not name '$$text'"; exit 1; }; \
+	done; \
+	echo "PASS worst paths case $*: $$(cat $$copy.log)"
