@@ -287,3 +287,86 @@ event, and low where it is a stated limit.
        seeds), cases 3 and 11; ``test=reset_both`` (reset pairs and the
        sweep across the 120 and 135 cycle bounds); merge model
      - passed (after the RTL change)
+
+Release 1.1 change
+------------------
+
+We reviewed the event mask change against the interface, the specification and the released RTL
+and layout in the same way, before the patch was written. The rows below are its findings and
+those that the ECO itself found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 34 7 27 19 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - EC-01
+     - ``clk_cfg`` is one segment of 69 flops at the head of chain 0 and no
+       other chain has one, so nine mask bits cannot go one to a chain.
+     - low
+     - The ``clk_cfg`` bits join chain 0's ``clk_cfg`` segment, the
+       ``clk_core`` copies go one to a chain (3 to 12). Chain 0 grows to 665
+       flops, ten more than the shortest.
+     - scan shift through all 16 chains on the ECO layout, new lengths in
+       ``runs/r09_eco1.rst``
+     - passed (R09, R10)
+   * - EC-02
+     - The bench already has the twelve runs that the sign-off command
+       allows, and the released ``test=axi`` expects ``SLVERR`` from 0x010.
+     - medium
+     - The mask cases are phases of existing runs, and the patch moves 0x010
+       off the unmapped list.
+     - the patched bench in ``signoff/bream_ftc_eco1.toml`` and in CI
+     - passed (R10)
+   * - EC-03
+     - With the mask clear and ``evt_ready`` low, eight headers raise 16
+       events and none is sent, yet none was dropped: per-code counters minus
+       counter 4 is not the masked count while events wait.
+     - medium
+     - ``STATUS.EVENTS_WAITING``, and the dropped-count procedure in the
+       interface.
+     - formatter-full phases with the mask clear and with codes masked
+     - passed (R10)
+   * - EC-04
+     - The ``clk_cfg`` leaves lie at x = 42 to 71 um and the formatter near
+       x = 220 um, so a flop near its loads would need a 160 um clock stub
+       against the ``clk_core``/``clk_cfg`` skew.
+     - medium
+     - The mask bits stay in ``u_regs`` by the ``clk_cfg`` leaves, and a
+       ``clk_core`` copy sits beside the formatter.
+     - clock report and setup at SS on the ECO layout
+     - passed (R09, R10)
+   * - EC-05
+     - The effect of a write was defined by an operation's issue cycle, which
+       no port shows. A header can issue 12 to 1,024 core cycles after its
+       beat is accepted, so a random-mask run had no exact expected stream.
+     - medium
+     - The rule is per event at the ports. An event whose code bit changed
+       between its beat's acceptance and the formatter may be sent or
+       dropped, order kept, and the reference model marks it optional.
+     - random masks changed during traffic
+     - passed (R10)
+   * - EC-06
+     - The first ECO layout missed setup by 181.6 ps at SS: mask copy,
+       inverter, four select levels, keep gate with 128 data selects on it,
+       then the release's write-enable decode into the formatter storage.
+     - high
+     - The lookup reads the copies' inverted outputs, the data selects have
+       their own keep gate, each valid polarity has its own gate, and the
+       path's cells are SLVT.
+     - sign-off timing on the ECO layout
+     - passed (R09, R10)
+   * - EC-07
+     - The waiting flag's gate, placed half way to ``u_regs``, loaded
+       ``evt_valid``'s output path, and its port slack fell from 99.5 to
+       41.7 ps.
+     - medium
+     - The flag's gates sit by ``evt_valid`` and the new net carries the
+       distance.
+     - sign-off timing on the ECO layout
+     - passed (R09, R10)

@@ -9,6 +9,26 @@ Floorplan.
 
 .. |build| replace:: run R07 (commit ``ffd2521``)
 
+Changes from release 1.0 to 1.1
+-------------------------------
+
+Release 1.1 adds the ``EVENT_MASK`` register and ``STATUS.EVENTS_WAITING`` (``doc/interface.rst``)
+as an ECO on release 1.0's routed layout. For the top:
+
+* No port, pin, pin layer, outline, obstruction or supply strap changes, so the LEF is the same
+  and the block drops into the same place.
+* The GDS, the scan-inserted netlist, the SPEF and every timing model are renewed. The netlist
+  has 283 more cells, 19 of them flops, and the timing models differ from release 1.0's by a few
+  picoseconds at most (setup at SS +67.6 against +67.8 ps, hold at FF +11.8 against +12.1 ps
+  inside the block).
+* The chain definition is renewed. Chain 0 has 665 flops (69 to 78 in its ``clk_cfg`` segment),
+  chains 1 to 12 have 656 and chains 13 to 15 have 655, so a pattern takes 665 shift cycles
+  instead of 656. The test program must read the new file.
+* Power at the workload and the static drop are renewed with the views (run R10).
+
+The rest of these notes gives release 1.0's figures from |build| where a figure is named, and
+the hand-off views from ``make views`` are release 1.1's.
+
 Placement and orientation
 -------------------------
 

@@ -1,7 +1,7 @@
 R08 Release 1.0 from a clean checkout
 =====================================
 
-Commit ``4e0242a`` (tag ``v1.0``) was checked out into a new folder with an empty ``build/``,
+Commit ``4e0242a``, the release commit, was checked out into a new folder with an empty ``build/``,
 and built and judged with ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` and then
 ``make views THREADS=8``, on eight threads, in 24 min 48 s together: 2 min 15 s from synthesis to the GDS, 1 min of
 views, 15 min 39 s of the sign-off command and 5 min 48 s of the project's own checks (file
@@ -29,3 +29,6 @@ need renewing.
 
 Not run or not judged here: the four further DRC draws ran on R07's GDS, which is this one; the
 antenna check has no rules in ASAP7; the SRAM figures rest on abstract views.
+
+The repository keeps no tag for the release. Release 1.0 is named by its commit, ``4e0242a``,
+alone.

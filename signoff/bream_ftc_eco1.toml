@@ -132,3 +132,44 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 760
+
+# FAULTS
+# The change's own faults are planted in the patched copy, and the patched bench must catch them.
+[[fault]]
+name = "mask_ignored"
+patch = "tests/cases/faults/eco1_mask_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name = "mask_clears_valid"
+patch = "tests/cases/faults/eco1_mask_clears_valid.patch"
+fails = "bench"
+
+[[fault]]
+name = "mask_at_output"
+patch = "tests/cases/faults/eco1_mask_at_output.patch"
+fails = "bench"
+
+[[fault]]
+name = "mask_one_cycle_late"
+patch = "tests/cases/faults/eco1_mask_one_cycle_late.patch"
+fails = "bench"
+
+[[fault]]
+name = "mask_high_bits_low_strobe"
+patch = "tests/cases/faults/eco1_mask_high_bits_low_strobe.patch"
+fails = "bench"
+
+[[fault]]
+name = "waiting_without_output"
+patch = "tests/cases/faults/eco1_waiting_without_output.patch"
+fails = "bench"
+
+# The layout fault damages the ECO's own results, and the scan shift check reads them there with
+# the rewritten chain definition.
+[[fault]]
+name = "flop_off_chain"
+build = "python3 tests/cases/faults/flop_off_chain.py $flow/results/asap7/bream_ftc/eco1/6_final.v $flow/results/asap7/bream_ftc/eco1/bream_ftc.scan_chains"
+command = "make scan-shift THREADS=1 CHECK_DEF=$flow/results/asap7/bream_ftc/eco1/6_final.def CHECKS_DIR=build/eco1/checks"
+says = "1 of 16 chains failed to shift"
+needs = ["$flow/results/asap7/bream_ftc/eco1/6_final.def", "$flow/results/asap7/bream_ftc/eco1/6_final.v"]
