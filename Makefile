@@ -13,6 +13,7 @@ include tools/tools.mk
 include tools/route_tools.mk
 include flow/flow.mk
 include flow/route.mk
+include eco/eco1.mk
 include views/views.mk
 include views/signoff.mk
 include model/model.mk
@@ -21,7 +22,6 @@ include tb/sync_jitter.mk
 include tb/reset_start.mk
 include scripts/checks.mk
 include scripts/worst_paths.mk
-include eco/eco1.mk
 include tools/eco1_tools.mk
 
 # TESTS AND SPECIFICATION CHECKS
