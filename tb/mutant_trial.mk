@@ -1,0 +1,24 @@
+MUTANT_TRIAL_BUILD ?= $(or $(BUILD_DIR),build)/mutant_trial
+MUTANT_TRIAL_TAP_POINTS ?= 32
+MUTANT_TRIAL_START_SEEDS ?= 100
+MUTANT_TRIAL_ORDER_SEEDS ?= 8
+MUTANT_TRIAL_CONTROL_POINTS ?= 0 10 20
+MUTANT_TRIAL_TIMEOUT ?= 600
+MUTANT_TRIAL_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+.PHONY: mutant-trial
+
+# The original design and a renamed copy, with the mutant of tests/cases/mutant_request_b.patch
+# in its u_ingress_b, run side by side from one random start, and then the same with the copy
+# unchanged. Both designs draw their own random start and the bench gives the copy that of the
+# original before the first clock edge.
+mutant-trial:
+	@mkdir -p $(MUTANT_TRIAL_BUILD)
+	@SIM_RUN="$(SIM_RUN)" \
+	    SIM_RANDOM="$(call SIM_RANDOM_START_UNCHECKED,@SEED@,bream_ftc) $(call SIM_RANDOM_START_UNCHECKED,@SEED@,bream_ftc_trial)" \
+	    CELL_MODEL_DIR=$(MUTANT_TRIAL_CELLS) THREADS=$(or $(THREADS),1) TIMEOUT_S=$(MUTANT_TRIAL_TIMEOUT) \
+	    TAP_POINTS=$(MUTANT_TRIAL_TAP_POINTS) START_SEEDS=$(MUTANT_TRIAL_START_SEEDS) \
+	    ORDER_SEEDS=$(MUTANT_TRIAL_ORDER_SEEDS) CONTROL_POINTS="$(MUTANT_TRIAL_CONTROL_POINTS)" \
+	    $(PROJECT_ROOT)/scripts/mutant_trial.sh $(MUTANT_TRIAL_BUILD) \
+	    | tee $(MUTANT_TRIAL_BUILD)/mutant_trial.rpt; \
+	grep -q '^PASS mutant trial' $(MUTANT_TRIAL_BUILD)/mutant_trial.rpt
