@@ -81,6 +81,12 @@ modes = ["capture"]
 reason = "in capture the register domain runs on scan_clk, which is held low while the fast domains take their two pulses, so what passes between them is static during the capture"
 
 [[crossing]]
+scheme = "other"
+from = ["u_formatter.empty_copy", "u_formatter.evt_valid"]
+modes = ["capture"]
+reason = "STATUS.EVENTS_WAITING is read into the read data register, which runs on scan_clk in capture, and scan_clk is held low while the fast domains take their two pulses, so the flag is static when it is captured"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ingress_*.write_gray", "u_ingress_*.read_gray", "u_ingress_*.request", "u_ingress_*.finished", "u_ingress_*.ack_core", "u_ingress_*.clear_core"]
 reason = "FIFO pointers in Gray code and the pointer-clear handshake, each through a two-flop synchronizer"
