@@ -288,12 +288,24 @@ clear, and only if the core domain's reset and record clear end inside those
 cycles. They must start after the first handshake was decided, or the first
 handshake clears the pointers already, and together they last at least 138
 ``clk_core`` cycles, so they are still running long after the second request
-arrives. In a trial outside the bench, made before the record clear counted
-for the decision, 2,560 combinations of a second tap reset (0 to 9 ns after
-the first) and a core reset (-6 to 13.5 ns), both at minimum length, gave
-the same port trace with and without the mutant. With a core reset of 3
-cycles, below the minimum, the traces differed. We therefore count it as not
-observable within the specification's reset lengths.
+arrives.
+
+``make mutant-trial`` (``tb/mutant_trial.sv``, ``scripts/mutant_trial.sh``) tries this on the
+released RTL, with the record clear counting for the decision. The original design and a renamed
+copy with the mutant in its ``u_ingress_b`` (``tests/cases/mutant_request_b.patch``) run side by
+side from the same random start, and every port is compared in every cycle. The trial sweeps a
+second tap reset 0 to 9 ns after the first (32 steps) against a core reset from -6 to 13.75 ns
+(80 steps), both at minimum length, once with the core reset's own edge and once with the end of
+the record clear after it in that window. Eight seeds of other reset orders (core first, tap
+first, overlapping, back to back) and 100 random starts follow, with traffic on both taps and
+``STATUS`` read back to back throughout. In 4,876 episodes the mutated line computed a different
+value. In all 6,204 episodes within the
+specification's reset lengths the mutant gave the original trace, and the copy without the
+mutant gave it too. A tap reset of one ``clk_tap`` cycle, below the minimum, changed the trace in
+24 of 33 episodes (tap ready differs 5.6 ns after the second reset falls), so the comparison is
+seen to fail. A core reset of 3 cycles, the old trial's control, changed none, because it still
+starts the record clear, which now counts for the pointer-clear decision. We therefore count the mutant as not observable within the
+specification's reset lengths, and no directed test can kill it.
 
 The lines of ``ftc_stats`` that mark a flow read dropped by ``cfg_rst``
 (reached by no run before) are reached by the ``cfg_rst_n`` cases of
@@ -338,3 +350,67 @@ stuck at 0 in tap A's ``clear_core``, caught by ``test=errors``) as number 0,
 and every other number moved up by one, so it did not draw mutant 29 above
 and caught 29 of 30. The first run caught 28 of 30, with survivors 9 and 29,
 and took 0.85 s for the 12 runs.
+
+Release 1.1
+-----------
+
+The event mask is checked by ``eco/tb.patch``, which make applies with the RTL patch to a copy in
+``build/eco1/src``. The reference model learns the mask: an event whose code bit did not change
+between its beat's acceptance and the formatter is sent exactly when the bit is clear, and any
+other event is optional, so the model takes it sent or dropped and keeps the order either way.
+Per-code counters still count every event raised, and counter 4 the events sent. The cases are
+phases of the existing runs, because the sign-off command allows twelve.
+
+=================  ==========================================================================
+Run                Release 1.1 phases
+=================  ==========================================================================
+``test=axi``       ``EVENT_MASK`` reset value, each bit alone, bits 0 and 31:10 reading 0, the
+                   byte strobes (bits 7:1 with strobe 0, 9:8 with strobe 1), 0x014 in place of
+                   0x010 on the unmapped list, ``EVENTS_WAITING`` with one event in the output
+                   register and then a second in the FIFO, the mask kept through a core reset,
+                   and ``cfg_rst_n`` during traffic with codes masked
+``test=random``    random ``EVENT_MASK`` writes during traffic (24 and 25 writes in the two
+                   seeds), with optional events marked by the model
+``test=errors``    a mask write against a stream of one event per ``clk_core`` cycle, on 12
+                   points: the last event kept is taken on the third ``clk_core`` edge after the
+                   write, and the first after a clear on the fourth
+``test=directed``  the formatter full with the mask clear (16 events wait, none dropped), both
+                   codes masked while they wait (all 16 still sent), the formatter full with
+                   RTT masked (the dropped count reads 20 once ``EVENTS_WAITING`` is 0), and an
+                   ACK event behind a masked data event for codes 1, 2, 3, 4 and 7 (sent)
+``test=learned``   a core reset with codes masked (the waiting events go, the mask is kept),
+                   and every code masked from reset with ``evt_ready`` low: 3,126 operations in
+                   3,126 cycles, and ``evt_valid`` never rises
+=================  ==========================================================================
+
+Six faults of the change are planted in the patched copy by ``signoff/bream_ftc_eco1.toml``, and
+the patched bench catches each:
+
+==================================================  =================  ==============================
+Fault                                               Run                Seen as
+==================================================  =================  ==============================
+mask applied by clearing each event's valid         ``test=directed``  a stale entry sent in place of
+                                                                       the ACK's RTT event
+mask applied at the FIFO's output                   ``test=directed``  formatter full not drained
+``EVENTS_WAITING`` blind to the output register     ``test=axi``       ``STATUS`` reads 0 with one
+                                                                       event waiting
+copy one ``clk_core`` cycle late                    ``test=errors``    last event on edge 4, not 3
+bits 9:8 written with strobe 0                      ``test=axi``       ``EVENT_MASK`` reads 0x3FE
+mask ignored                                        ``test=random``    a masked event sent
+==================================================  =================  ==============================
+
+Weak points of these phases:
+
+- The edge check takes an event to leave the formatter two edges after it enters the FIFO, as
+  the release 1.0 bench does.
+- Events of beats accepted while a mask write or ``cfg_rst_n`` is under way are optional, so the
+  exact edge at which ``cfg_rst_n`` clears the mask is not measured.
+- The every-code-masked phase raises few events and alone could not tell a mask at the FIFO's
+  entry from one at its output. The formatter-full phases do.
+- The gate-level runs, ``make reset-start`` and ``make sync-jitter-bench`` were not run on the
+  patched copy.
+
+In run R11 the patched bench passed all 12 runs with 100% of lines and branches covered, and
+caught 28 of 30 drawn mutants and 20 of 20 control mutants. The survivors are 10, the scan output
+gate's input that the RTL ties low, and 25, tap B's request mutant, which the trial above finds
+not observable.

@@ -138,4 +138,5 @@ sinks (70 before) with 9.2 ps skew (7.5), ``clk_core`` 8,151 (8,141) with 27.7 p
 Not run here
 ------------
 
-Power, drop, DRC, LVS, the bench with coverage and mutants, and the faults ran in R10 only.
+Power, drop, DRC, LVS, the bench with coverage and mutants, and the faults ran in R10 and R11
+only (``r10_release11.rst``).

@@ -16,3 +16,6 @@ and before it at the slow corner with ideal clocks.
    R06, a4a7a21, final layout, +67.8, 0, +12.1, "69 at global route, 46 handed to detailed routing, 0 after", not run, "20,701", r06_global_route.rst
    R07, ffd2521, full sign-off: SIGNOFF PASS (release build), +67.8, 0, +12.1, "46 handed to detailed routing, 0 after", "0 (5 draws of 48 windows)", "20,701", r07_release.rst
    R08, 4e0242a, "release 1.0 from a clean checkout: SIGNOFF PASS with --release", +67.8, 0, +12.1, "46 handed to detailed routing, 0 after", 0, "20,701", r08_release_check.rst
+   R09, 8d57de5, "release 1.1 ECO on the release 1.0 layout: timing, frozen, goals and equivalence pass", +67.6, 0, +11.8, "2 gcell edges over adjusted capacity with free tracks, 0 after", not run, "20,701", r09_eco1.rst
+   R10, 5199a20, "make signoff from a clean checkout: release 1.0 SIGNOFF PASS and SIGNED OFF, release 1.1 failed on two unlisted crossings", "+67.8, +67.6", 0, "+12.1, +11.8", "46 handed on, 0 after (1.0); 0 after (1.1)", 0, "20,701", r10_release11.rst
+   R11, ce2f3b1, "release 1.1 --release on R10's build: SIGNOFF PASS, nothing open", +67.6, 0, +11.8, 0 after detailed route, 0, "20,701", r10_release11.rst

@@ -17,3 +17,21 @@ bream_ftc,setup_slack_ns,0.06777
 bream_ftc,synth_cells,44321
 bream_ftc,timed_endpoints,66300
 bream_ftc,wire_length_um,371008
+bream_ftc_eco1,bench_cycles,4391
+bream_ftc_eco1,bench_ops_per_cycle,1
+bream_ftc_eco1,bench_window_cycles,3690
+bream_ftc_eco1,bench_window_end_ns,4784.6
+bream_ftc_eco1,bench_window_start_ns,445.2
+bream_ftc_eco1,cell_area_um2,7782.95
+bream_ftc_eco1,core_area_um2,20701.3
+bream_ftc_eco1,die_area_um2,22418.2
+bream_ftc_eco1,excepted_endpoints,12672
+bream_ftc_eco1,exceptions,31
+bream_ftc_eco1,hold_slack_ns,0.011751
+bream_ftc_eco1,max_delays_ns,9.808
+bream_ftc_eco1,period_ns,1.176
+bream_ftc_eco1,power_mw,100.736
+bream_ftc_eco1,setup_slack_ns,0.067595
+bream_ftc_eco1,synth_cells,44478
+bream_ftc_eco1,timed_endpoints,66414
+bream_ftc_eco1,wire_length_um,379503
