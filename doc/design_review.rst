@@ -310,11 +310,14 @@ those that the ECO itself found.
        other chain has one, so nine mask bits cannot go one to a chain.
      - low
      - The ``clk_cfg`` bits join chain 0's ``clk_cfg`` segment, the
-       ``clk_core`` copies go one to a chain (3 to 12). Chain 0 grows to 665
-       flops, ten more than the shortest.
+       ``clk_core`` copies go one to a chain (3 to 12). Chain 0 grew to 665
+       flops, ten more than the shortest (R09, R10). The ECO script then
+       balances the chains: 22 ``clk_core`` flops change chain, each staying
+       where it is, until the chains that hold ``clk_core`` flops have 656
+       or 657 flops. The three ``clk_tap`` chains keep 655.
      - scan shift through all 16 chains on the ECO layout, new lengths in
-       ``runs/r09_eco1.rst``
-     - passed (R09, R10)
+       ``runs/r13_chain_balance.rst``
+     - passed (R09, R10 unbalanced; R13 balanced)
    * - EC-02
      - The bench already has the twelve runs that the sign-off command
        allows, and the released ``test=axi`` expects ``SLVERR`` from 0x010.

@@ -588,6 +588,273 @@ foreach line $chain_lines {
 }
 close_segment
 close_chain
+
+# CHAIN BALANCE
+# The clk_cfg bits can only join chain 0's clk_cfg segment, which leaves chain 0 the longest.
+# clk_core flops then leave a longer chain for another until the chains that hold clk_core flops
+# differ by one flop at most, since the longest chain sets the shift cycles of every pattern. A
+# flop that moves keeps its place and its clock leaf: it leaves the chain from between its
+# neighbours, which then join, and goes in ahead of a flop of the other chain. A move is chosen by
+# the wire that it adds, and only between flops within reach, so a chain hands flops on through
+# its neighbours where the chain with room lies far away; each round takes the cheapest such path
+# from the longest chain to a shortest one. A flop moves once at most; the first and last flop of
+# a segment, the new flops and a flop whose successor takes its output through a buffer stay.
+set chain_head {}
+set chain_items {}
+set chain_order {}
+foreach line $lines {
+  if { [regexp {^chain (\d+) (\S+) (\S+) length \d+$} $line -> chain scan_in scan_out] } {
+    lappend chain_order $chain
+    dict set chain_head $chain [list $scan_in $scan_out]
+    dict set chain_items $chain {}
+  } elseif { [regexp {^\s+segment (\S+) \d+$} $line -> domain] } {
+    dict lappend chain_items $chain [list segment $domain]
+  } elseif { [regexp {^\s+latch (\S+)$} $line -> name] } {
+    dict lappend chain_items $chain [list latch $name]
+  } elseif { [regexp {^\s+flop (\S+) inverting$} $line -> name] } {
+    dict lappend chain_items $chain [list flop $name]
+  } elseif { [regexp {^end (\S+)$} $line -> name] } {
+    dict lappend chain_items $chain [list end $name]
+  } else {
+    utl::error ECO 12 "chain definition: cannot read '$line'"
+  }
+}
+# The clk_core segment of each chain, in order.
+set core_segment {}
+foreach chain $chain_order {
+  set domain {}
+  set flops {}
+  foreach item [dict get $chain_items $chain] {
+    lassign $item kind name
+    if { $kind eq "segment" } {
+      set domain $name
+    } elseif { $kind eq "latch" } {
+      set domain {}
+    } elseif { $kind eq "flop" && $domain eq "clk_core" } {
+      lappend flops $name
+    }
+  }
+  if { [llength $flops] } {
+    dict set core_segment $chain $flops
+  }
+}
+proc chain_length { chain } {
+  set count 0
+  foreach item [dict get $::chain_items $chain] {
+    if { [lindex $item 0] eq "flop" } {
+      incr count
+    }
+  }
+  return $count
+}
+set core_chains [dict keys $core_segment]
+set fixed_flops {}
+foreach inst $new_insts {
+  dict set fixed_flops [$inst getName] 1
+}
+set flop_at {}
+foreach chain $core_chains {
+  foreach name [dict get $core_segment $chain] {
+    lassign [[find_inst $name] getLocation] x y
+    dict set flop_at $name [list $x $y]
+  }
+}
+proc flop_distance { a b } {
+  lassign [dict get $::flop_at $a] ax ay
+  lassign [dict get $::flop_at $b] bx by
+  return [expr { abs($ax - $bx) + abs($ay - $by) }]
+}
+# Reach: flops in tiles of 8 um, searched two tiles around.
+set tile [expr { 8 * [$block getDbUnitsPerMicron] }]
+proc tile_of { name } {
+  lassign [dict get $::flop_at $name] x y
+  return [list [expr { $x / $::tile }] [expr { $y / $::tile }]]
+}
+# The places in a chain's clk_core segment, by tile: a flop goes in ahead of the flop at each.
+proc chain_tiles { chain } {
+  set tiles {}
+  set flops [dict get $::core_segment $chain]
+  for {set k 1} {$k < [llength $flops]} {incr k} {
+    dict lappend tiles [tile_of [lindex $flops $k]] $k
+  }
+  return $tiles
+}
+# The cheapest move from chain 'from' into chain 'to': {cost flop next} or {}. Its cost is the
+# wire that it adds, plus 20 um for the three nets that every move reroutes, so that a path of
+# fewer moves wins.
+set move_penalty [expr { 20 * [$block getDbUnitsPerMicron] }]
+proc best_move { from to tiles } {
+  set flops [dict get $::core_segment $from]
+  set targets [dict get $::core_segment $to]
+  set best {}
+  for {set k 1} {$k < [llength $flops] - 1} {incr k} {
+    set name [lindex $flops $k]
+    if { [dict exists $::fixed_flops $name] } {
+      continue
+    }
+    set inst [find_inst $name]
+    set next [find_inst [lindex $flops [expr { $k + 1 }]]]
+    if { [pin_net $next SI] ne [pin_net $inst QN] } {
+      continue
+    }
+    lassign [tile_of $name] tx ty
+    for {set dx -2} {$dx <= 2} {incr dx} {
+      for {set dy -2} {$dy <= 2} {incr dy} {
+        set key [list [expr { $tx + $dx }] [expr { $ty + $dy }]]
+        if { ![dict exists $tiles $key] } {
+          continue
+        }
+        foreach at [dict get $tiles $key] {
+          set ahead [lindex $targets [expr { $at - 1 }]]
+          set behind [lindex $targets $at]
+          set cost [expr { $::move_penalty + [flop_distance $ahead $name] + [flop_distance $name $behind] - [flop_distance $ahead $behind] }]
+          if { $best eq {} || $cost < [lindex $best 0] } {
+            set best [list $cost $name $behind]
+          }
+        }
+      }
+    }
+  }
+  return $best
+}
+proc move_flop { name from to behind } {
+  set flops [dict get $::core_segment $from]
+  set k [lsearch -exact $flops $name]
+  set inst [find_inst $name]
+  set next [find_inst [lindex $flops [expr { $k + 1 }]]]
+  connect $next SI [pin_net $inst SI]
+  set target [find_inst $behind]
+  connect $inst SI [pin_net $target SI]
+  connect $target SI [pin_net $inst QN]
+  dict set ::core_segment $from [lreplace $flops $k $k]
+  set targets [dict get $::core_segment $to]
+  set at [lsearch -exact $targets $behind]
+  dict set ::core_segment $to [linsert $targets $at $name]
+  dict set ::fixed_flops $name 1
+  foreach chain [list $from $to] {
+    set items [dict get $::chain_items $chain]
+    if { $chain eq $from } {
+      set k [lsearch -exact $items [list flop $name]]
+      set items [lreplace $items $k $k]
+    } else {
+      set k [lsearch -exact $items [list flop $behind]]
+      set items [linsert $items $k [list flop $name]]
+    }
+    dict set ::chain_items $chain $items
+  }
+  lappend ::chain_moves [list $name $from $to $behind]
+}
+set chain_moves {}
+for {set round 0} {$round < 64} {incr round} {
+  set longest {}
+  set shortest {}
+  foreach chain $core_chains {
+    set length [chain_length $chain]
+    if { $longest eq {} || $length > [chain_length $longest] } {
+      set longest $chain
+    }
+    if { $shortest eq {} || $length < [chain_length $shortest] } {
+      set shortest $chain
+    }
+  }
+  set short_length [chain_length $shortest]
+  if { [chain_length $longest] - $short_length <= 1 } {
+    break
+  }
+  set tiles {}
+  foreach chain $core_chains {
+    dict set tiles $chain [chain_tiles $chain]
+  }
+  set edges {}
+  foreach from $core_chains {
+    foreach to $core_chains {
+      if { $from ne $to } {
+        set move [best_move $from $to [dict get $tiles $to]]
+        if { $move ne {} } {
+          dict set edges [list $from $to] $move
+        }
+      }
+    }
+  }
+  # Cheapest path from the longest chain to any shortest chain.
+  set cost [dict create $longest 0]
+  set via [dict create $longest {}]
+  set open [list $longest]
+  set done {}
+  while { [llength $open] } {
+    set here [lindex $open 0]
+    foreach chain $open {
+      if { [dict get $cost $chain] < [dict get $cost $here] } {
+        set here $chain
+      }
+    }
+    set open [lsearch -all -inline -not -exact $open $here]
+    dict set done $here 1
+    foreach there $core_chains {
+      if { [dict exists $done $there] || ![dict exists $edges [list $here $there]] } {
+        continue
+      }
+      set total [expr { [dict get $cost $here] + [lindex [dict get $edges [list $here $there]] 0] }]
+      if { ![dict exists $cost $there] || $total < [dict get $cost $there] } {
+        dict set cost $there $total
+        dict set via $there $here
+        if { [lsearch -exact $open $there] < 0 } {
+          lappend open $there
+        }
+      }
+    }
+  }
+  set sink {}
+  foreach chain $core_chains {
+    if { [chain_length $chain] == $short_length && [dict exists $cost $chain]
+         && ($sink eq {} || [dict get $cost $chain] < [dict get $cost $sink]) } {
+      set sink $chain
+    }
+  }
+  if { $sink eq {} } {
+    utl::error ECO 13 "chain balance: no chain of $short_length flops within reach of chain $longest"
+  }
+  set path [list $sink]
+  while { [lindex $path 0] ne $longest } {
+    set path [linsert $path 0 [dict get $via [lindex $path 0]]]
+  }
+  # The moves along the path are made from its end, so that each flop that a chain passes on
+  # was there before the round. Each move is found again on the chains as they then stand.
+  for {set k [expr { [llength $path] - 2 }]} {$k >= 0} {incr k -1} {
+    set from [lindex $path $k]
+    set to [lindex $path [expr { $k + 1 }]]
+    set move [best_move $from $to [chain_tiles $to]]
+    if { $move eq {} } {
+      utl::error ECO 15 "chain balance: no move left from chain $from to chain $to"
+    }
+    lassign $move move_cost name behind
+    move_flop $name $from $to $behind
+    utl::report "ECO chain balance: [lindex $chain_moves end], [expr { ($move_cost - $move_penalty) / double([$block getDbUnitsPerMicron]) }] um more wire"
+  }
+}
+if { $round == 64 } {
+  utl::error ECO 14 "chain balance did not end"
+}
+set lines {}
+foreach chain $chain_order {
+  lassign [dict get $chain_head $chain] scan_in scan_out
+  lappend lines "chain $chain $scan_in $scan_out length [chain_length $chain]"
+  set items [dict get $chain_items $chain]
+  for {set k 0} {$k < [llength $items]} {incr k} {
+    lassign [lindex $items $k] kind name
+    if { $kind eq "segment" } {
+      set count 0
+      for {set m [expr { $k + 1 }]} {$m < [llength $items] && [lindex $items $m 0] eq "flop"} {incr m} {
+        incr count
+      }
+      lappend lines "  segment $name $count"
+    } elseif { $kind eq "end" } {
+      lappend lines "end $name"
+    } else {
+      lappend lines "  $kind $name[expr { $kind eq "flop" ? " inverting" : "" }]"
+    }
+  }
+}
 set chain_file [open $::env(ECO1_CHAINS_OUT) w]
 puts $chain_file [join $lines \n]
 close $chain_file
