@@ -19,13 +19,13 @@ as an ECO on release 1.0's routed layout. For the top:
   and the block drops into the same place.
 * The GDS, the scan-inserted netlist, the SPEF and every timing model are renewed. The netlist
   has 283 more cells, 19 of them flops, and the timing models differ from release 1.0's by a few
-  picoseconds at most (setup at SS +67.6 against +67.8 ps, hold at FF +11.8 against +12.1 ps
+  picoseconds at most (setup at SS +67.7 against +67.8 ps, hold at FF +11.7 against +12.1 ps
   inside the block).
 * The chain definition is renewed. The nine mask bits join chain 0's ``clk_cfg`` segment
   (69 to 78 flops), and 22 ``clk_core`` flops change chain so that the lengths stay balanced:
   chains 0 to 8 have 657 flops, chains 9 to 12 have 656 and chains 13 to 15 have 655, so a
   pattern takes 657 shift cycles instead of 656. The test program must read the new file.
-* Power at the workload and the static drop are renewed with the views (run R10).
+* Power at the workload and the static drop are renewed with the views (runs R10 and R14).
 
 The rest of these notes gives release 1.0's figures from |build| where a figure is named, and
 the hand-off views from ``make views`` are release 1.1's.

@@ -19,3 +19,6 @@ and before it at the slow corner with ideal clocks.
    R09, 8d57de5, "release 1.1 ECO on the release 1.0 layout: timing, frozen, goals and equivalence pass", +67.6, 0, +11.8, "2 gcell edges over adjusted capacity with free tracks, 0 after", not run, "20,701", r09_eco1.rst
    R10, 5199a20, "make signoff from a clean checkout: release 1.0 SIGNOFF PASS and SIGNED OFF, release 1.1 failed on two unlisted crossings", "+67.8, +67.6", 0, "+12.1, +11.8", "46 handed on, 0 after (1.0); 0 after (1.1)", 0, "20,701", r10_release11.rst
    R11, ce2f3b1, "release 1.1 --release on R10's build: SIGNOFF PASS, nothing open", +67.6, 0, +11.8, 0 after detailed route, 0, "20,701", r10_release11.rst
+   R12, 045af6f, "make signoff from a clean checkout beside the lock: both SIGNOFF PASS and SIGNED OFF", "+67.8, +67.6", 0, "+12.1, +11.8", "46 handed on, 0 after (1.0); 0 after (1.1)", 0, "20,701", r12_clean_signoff.rst
+   R13, b3e24e2, "release 1.1 ECO with balanced chains: layout checks pass (bench not run)", +67.7, 0, +11.7, 0 after detailed route, 0, "20,701", r13_chain_balance.rst
+   R14, b3e24e2, "make signoff from a clean checkout beside the lock: both SIGNOFF PASS and SIGNED OFF; release 1.1 --release: SIGNOFF PASS, nothing open", "+67.8, +67.7", 0, "+12.1, +11.7", "46 handed on, 0 after (1.0); 0 after (1.1)", 0, "20,701", r13_chain_balance.rst
