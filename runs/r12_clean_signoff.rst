@@ -1,5 +1,5 @@
 R12: both releases from a clean checkout at the completed crossing list
-======================================================================
+=======================================================================
 
 R12 cloned commit ``045af6f`` into a folder beside the lock folder, with ``build/`` linked to an
 empty folder, and ran ``make signoff THREADS=8``. It repeats R10 at the commit whose crossing
