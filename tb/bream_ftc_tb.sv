@@ -202,6 +202,7 @@ module bream_ftc_tb;
     int first;
     int last;      // exclusive
     int limit;     // beats that may be missing in the window, -1 for any number
+    realtime at;   // fall of the reset port, which names the reset
   } window_t;
 
   beat_t        id_beats [2][$];
@@ -354,7 +355,8 @@ module bream_ftc_tb;
       tap_reset_request = 0;
       if (check_mode == CHECK_IDS) begin
         for (int t = 0; t < 2; t++) begin
-          windows.push_back('{tap: t, first: accepted[t] - 2, last: accepted[t], limit: 1});
+          windows.push_back('{tap: t, first: accepted[t] - 2, last: accepted[t], limit: 1,
+                              at: $realtime});
         end
       end
     end
@@ -487,7 +489,7 @@ module bream_ftc_tb;
       if (check_mode == CHECK_IDS) begin
         for (int t = 0; t < 2; t++) begin
           windows.push_back('{tap: t, first: last_id[t] + 1, last: accepted[t],
-                              limit: CORE_DROP_LIMIT});
+                              limit: CORE_DROP_LIMIT, at: $realtime});
         end
       end
     end
@@ -877,48 +879,116 @@ module bream_ftc_tb;
   endtask
 
   // Every beat accepted must have given its event, unless a reset window allows it to be lost.
-  function automatic void check_ids(string when);
-    int lost_in [$];
-    int allowed;
-    int lost;
-    for (int w = 0; w < windows.size(); w++) begin
-      lost_in.push_back(0);
+  // A beat lies in the window of every reset that fell before its tap sent a later event, so a
+  // tap that sends nothing between resets has one beat in several windows. Each lost beat is
+  // charged, in id order, to the window that holds it and ends first among those with room
+  // left. That finds a charge within every reset's limit whenever one exists. core_limit stands
+  // for CORE_DROP_LIMIT, so that the least limit which explains the losses can be found.
+  window_t resets [$];
+
+  function automatic int charge_lost(int core_limit, logic report, string when);
+    int   charged [$];
+    int   limit;
+    int   pick;
+    int   held;
+    int   held_first;
+    int   held_last;
+    int   left;
+    logic free;
+    foreach (resets[r]) begin
+      charged.push_back(0);
     end
+    left = 0;
     for (int t = 0; t < 2; t++) begin
       for (int id = 0; id < id_seen[t].size(); id++) begin
         if (!id_seen[t][id]) begin
-          allowed = -1;
-          for (int w = 0; w < windows.size(); w++) begin
-            if (windows[w].tap == t && id >= windows[w].first && id < windows[w].last) begin
-              if (windows[w].limit < 0) begin
-                allowed = w;
-                break;
+          free = 1'b0;
+          pick = -1;
+          held = 0;
+          held_first = id;
+          held_last = id;
+          foreach (resets[r]) begin
+            if (resets[r].tap == t && id >= resets[r].first && id < resets[r].last) begin
+              held++;
+              if (resets[r].first < held_first) begin
+                held_first = resets[r].first;
               end
-              if (allowed < 0) begin
-                allowed = w;
+              if (resets[r].last - 1 > held_last) begin
+                held_last = resets[r].last - 1;
+              end
+              limit = (resets[r].limit == CORE_DROP_LIMIT) ? core_limit : resets[r].limit;
+              if (limit < 0) begin
+                free = 1'b1;
+              end else if (charged[r] < limit && (pick < 0 || resets[r].last < resets[pick].last)) begin
+                pick = r;
               end
             end
           end
-          if (allowed < 0) begin
+          if (free) begin
+            continue;
+          end
+          if (pick >= 0) begin
+            charged[pick]++;
+            continue;
+          end
+          left++;
+          if (report && held == 0) begin
             fail($sformatf("%s: tap %0d beat %0d was accepted and never gave its event: %s", when,
                            t, id, describe_beat(id_beats[t][id])));
-          end else begin
-            lost_in[allowed]++;
+          end else if (report) begin
+            fail($sformatf("%s: tap %0d beat %0d is lost beyond the limits of the reset windows that hold it (%0d windows, beats %0d to %0d)",
+                           when, t, id, held, held_first, held_last));
           end
         end
       end
     end
-    lost = 0;
-    foreach (lost_in[w]) begin
-      lost += lost_in[w];
-    end
-    $display("%s: %0d beats lost inside %0d reset windows", when, lost, windows.size());
-    for (int w = 0; w < windows.size(); w++) begin
-      if (windows[w].limit >= 0 && lost_in[w] > windows[w].limit) begin
-        fail($sformatf("%s: tap %0d lost %0d beats of %0d to %0d in one reset, at most %0d allowed",
-                       when, windows[w].tap, lost_in[w], windows[w].first, windows[w].last - 1,
-                       windows[w].limit));
+    return left;
+  endfunction
+
+  function automatic void check_ids(string when);
+    int   pick;
+    int   lost;
+    int   least;
+
+    // One window per reset, since a reset may be recorded twice.
+    resets.delete();
+    foreach (windows[w]) begin
+      pick = -1;
+      foreach (resets[r]) begin
+        if (resets[r].tap == windows[w].tap && resets[r].at == windows[w].at
+            && resets[r].limit == windows[w].limit) begin
+          pick = r;
+        end
       end
+      if (pick < 0) begin
+        resets.push_back(windows[w]);
+      end else begin
+        if (windows[w].first < resets[pick].first) begin
+          resets[pick].first = windows[w].first;
+        end
+        if (windows[w].last > resets[pick].last) begin
+          resets[pick].last = windows[w].last;
+        end
+      end
+    end
+
+    lost = 0;
+    for (int t = 0; t < 2; t++) begin
+      for (int id = 0; id < id_seen[t].size(); id++) begin
+        if (!id_seen[t][id]) begin
+          lost++;
+        end
+      end
+    end
+    if (charge_lost(CORE_DROP_LIMIT, 1'b1, when) == 0) begin
+      least = 0;
+      while (least < CORE_DROP_LIMIT && charge_lost(least, 1'b0, when) != 0) begin
+        least++;
+      end
+      $display("%s: %0d beats lost inside %0d reset windows, explained with at most %0d for each core reset",
+               when, lost, resets.size(), least);
+    end else begin
+      $display("%s: %0d beats lost inside %0d reset windows", when, lost, resets.size());
     end
   endfunction
 
@@ -973,14 +1043,16 @@ module bream_ftc_tb;
           record.core_count++;
           if (outcome == OUTCOME_KEEP) begin
             windows.push_back('{tap: t, first: core_first[t][n], last: core_last[t][n],
-                                limit: CORE_DROP_LIMIT});
+                                limit: CORE_DROP_LIMIT, at: core_fall_at[n]});
           end
         end
       end
       if (outcome == OUTCOME_KEEP) begin
-        windows.push_back('{tap: t, first: record.tap_fall, last: record.tap_rise, limit: 1});
+        windows.push_back('{tap: t, first: record.tap_fall, last: record.tap_rise, limit: 1,
+                            at: tap_fall_at});
       end else begin
-        windows.push_back('{tap: t, first: record.first, last: record.last, limit: -1});
+        windows.push_back('{tap: t, first: record.first, last: record.last, limit: -1,
+                            at: tap_fall_at});
       end
       handshakes.push_back(record);
     end
@@ -998,8 +1070,8 @@ module bream_ftc_tb;
     end
   endfunction
 
-  // Every beat lost around these tap resets must be explained, and each reset's part is checked
-  // as check_ids does, by the first record that can explain it. A clear loses what was still
+  // Every beat lost around these tap resets must be explained, and each reset's part is charged
+  // and checked as in check_ids. A clear loses what was still
   // in the FIFO or the head buffer at the decision, a run of beats that ends with the last one
   // accepted before ready fell. A core reset drops at most CORE_DROP_LIMIT beats that it finds
   // in flight, and kept pointers lose at most the beat in the input register. A kept outcome
@@ -1011,6 +1083,8 @@ module bream_ftc_tb;
     logic covered [];
     logic in_run [];
     logic explained;
+    int   held;
+    int   pick;
     int   free_checked;
     int   free_runs;
     int   cleared_checked;
@@ -1057,39 +1131,48 @@ module bream_ftc_tb;
         end
       end
 
+      // Charged as in check_ids: to the core resets of the record that ends first with room
+      // left, else to its tap reset.
       for (int id = 0; id < id_seen[t].size(); id++) begin
         if (covered[id] && !in_run[id] && !id_seen[t][id]) begin
           explained = 1'b0;
+          held = 0;
+          pick = -1;
           foreach (handshakes[h]) begin
-            if (!explained && handshakes[h].tap == t && id >= handshakes[h].core_first
+            if (handshakes[h].tap == t && id >= handshakes[h].core_first
                 && id < handshakes[h].core_last) begin
-              core_lost[h]++;
-              explained = 1'b1;
+              held++;
+              if (core_lost[h] < handshakes[h].core_count * CORE_DROP_LIMIT
+                  && (pick < 0 || handshakes[h].core_last < handshakes[pick].core_last)) begin
+                pick = h;
+              end
             end
           end
+          if (pick >= 0) begin
+            core_lost[pick]++;
+            explained = 1'b1;
+          end
+          pick = -1;
           foreach (handshakes[h]) begin
             if (!explained && handshakes[h].tap == t && id >= handshakes[h].tap_fall
                 && id < handshakes[h].tap_rise) begin
-              tap_lost[h]++;
-              explained = 1'b1;
+              held++;
+              if (tap_lost[h] < 1 && (pick < 0 || handshakes[h].tap_rise < handshakes[pick].tap_rise)) begin
+                pick = h;
+              end
             end
           end
-          if (!explained) begin
+          if (!explained && pick >= 0) begin
+            tap_lost[pick]++;
+            explained = 1'b1;
+          end
+          if (!explained && held == 0) begin
             fail($sformatf("%s: tap %0d beat %0d was lost, which neither a pointer clear nor the resets' drops explain",
                            when, t, id));
+          end else if (!explained) begin
+            fail($sformatf("%s: tap %0d beat %0d was lost outside a pointer clear, beyond the limits of the reset records that hold it (%0d records, at most %0d for each core reset and 1 for a tap reset)",
+                           when, t, id, held, CORE_DROP_LIMIT));
           end
-        end
-      end
-
-      foreach (handshakes[h]) begin
-        if (handshakes[h].tap == t && core_lost[h] > handshakes[h].core_count * CORE_DROP_LIMIT) begin
-          fail($sformatf("%s: %s: tap %0d lost %0d beats to %0d core resets outside a pointer clear, at most %0d each",
-                         when, handshakes[h].when, t, core_lost[h], handshakes[h].core_count,
-                         CORE_DROP_LIMIT));
-        end
-        if (handshakes[h].tap == t && tap_lost[h] > 1) begin
-          fail($sformatf("%s: %s: tap %0d lost %0d beats to the tap reset outside a pointer clear, at most 1",
-                         when, handshakes[h].when, t, tap_lost[h]));
         end
       end
     end
@@ -2246,11 +2329,14 @@ module bream_ftc_tb;
     int          slowest;
     logic [31:0] data;
     start_id_traffic();
-    wait_core(300);
 
     // EVENT PORT RATE
-    // Every beat gives one event and the merge has a head in nearly every cycle, so the port
+    // Every beat gives one event, and both taps send a beat in every clk_tap cycle, which is
+    // more than one beat per core cycle at every core period that the block is built for. The
+    // FIFOs fill in the first 300 cycles, the merge then has a head in every cycle, and the port
     // must send close to one event per cycle.
+    stim.gap_percent = 0;
+    wait_core(300);
     seen = events_seen;
     wait_core(256);
     $display("event port: %0d events in 256 cycles", events_seen - seen);
@@ -2258,6 +2344,7 @@ module bream_ftc_tb;
       fail($sformatf("event port sent %0d events in 256 cycles of back-to-back errors, expected at least 240",
                      events_seen - seen));
     end
+    stim.gap_percent = 50;
 
     slowest = 0;
     for (int k = 0; k < 16; k++) begin
@@ -2744,7 +2831,8 @@ module bream_ftc_tb;
       end
       pulse_port(0, 0.0, reset_length(0));
       for (int t = 0; t < 2; t++) begin
-        windows.push_back('{tap: t, first: first[t], last: accepted[t], limit: CORE_DROP_LIMIT});
+        windows.push_back('{tap: t, first: first[t], last: accepted[t], limit: CORE_DROP_LIMIT,
+                            at: core_fall_at[core_fall_at.size() - 1]});
       end
       wait_core(200);
     end
@@ -2761,7 +2849,8 @@ module bream_ftc_tb;
       first = accepted;
       pulse_port(1, 0.0, reset_length(1));
       for (int t = 0; t < 2; t++) begin
-        windows.push_back('{tap: t, first: first[t], last: accepted[t], limit: 1});
+        windows.push_back('{tap: t, first: first[t], last: accepted[t], limit: 1,
+                            at: tap_fall_at});
       end
       check_tap_ready($sformatf("tap reset %0.3f ns after a beat", 0.013 + 0.31 * k));
       expect_kept($sformatf("tap reset %0.3f ns after a beat", 0.013 + 0.31 * k));
@@ -2941,6 +3030,7 @@ module bream_ftc_tb;
 
     retransmit_past_nxt();
     forwarding_cases();
+    history_ack_case();
     core_reset_with_heads();
     formatter_full();
     scan_capture();
@@ -2979,6 +3069,31 @@ module bream_ftc_tb;
     drain(3000, "forwarding");
     final_heartbeats();
     drain(3000, "forwarding end");
+  endtask
+
+  // ACK FROM THE SECOND HISTORY ENTRY
+  // All beats wait on tap A behind tap B's heartbeat and then issue one per cycle. The ACK
+  // short of the RTT sample's end issues three cycles after the data segment, so its entry comes
+  // from the second history register. It must leave the sample for the next ACK, which
+  // completes it with an RTT event.
+  task automatic history_ack_case();
+    logic [47:0] ts;
+    stim.add(0, header_beat(stim.tick(), 8'h27, 32'd1000, 32'd0, 16'd0, FLAG_SYN, 1'b1));
+    stim.add(0, header_beat(stim.tick(), 8'hA7, 32'd5000, 32'd1001, 16'd0, FLAG_SYN | FLAG_ACK, 1'b1));
+    stim.add(0, header_beat(stim.tick(), 8'h27, 32'd1001, 32'd5001, 16'd100, FLAG_ACK, 1'b1));
+    for (int n = 0; n < 2; n++) begin
+      stim.add(0, heartbeat_beat(stim.tick(), 1'b0));
+    end
+    stim.add(0, header_beat(stim.tick(), 8'hA7, 32'd5001, 32'd1051, 16'd0, FLAG_ACK, 1'b1));
+    for (int n = 0; n < 4; n++) begin
+      stim.add(0, heartbeat_beat(stim.tick(), 1'b0));
+    end
+    stim.add(0, header_beat(stim.tick(), 8'hA7, 32'd5001, 32'd1101, 16'd0, FLAG_ACK, 1'b1));
+    ts = stim.tick();
+    stim.add_after(1, heartbeat_beat(ts, 1'b0), 60);
+    drain(3000, "ACK from the second history entry");
+    final_heartbeats();
+    drain(3000, "ACK from the second history entry, end");
   endtask
 
   // CORE RESET WITH BEATS WAITING
