@@ -17,7 +17,7 @@
  
    // CHECK MODES
    localparam int CHECK_NONE  = 0;
-@@ -194,8 +197,17 @@
+@@ -195,8 +198,17 @@
    logic         write_open;         // a write was accepted and its response has not left
    logic         read_open;
    realtime      last_write_time;
@@ -35,7 +35,7 @@
    // id checks
    typedef struct {
      int tap;
-@@ -429,6 +441,10 @@
+@@ -431,6 +443,10 @@
      end
      events_seen++;
      events_from_tap[word[4]]++;
@@ -46,7 +46,7 @@
      if (check_mode == CHECK_MODEL) begin
        if (!model.check_event(word, message)) begin
          fail(message);
-@@ -472,6 +488,9 @@
+@@ -474,6 +490,9 @@
          -> event_taken;
        end
      end
@@ -56,7 +56,7 @@
      held_valid = judge && core_acted && evt_valid === 1'b1 && !evt_ready && core_low_edges == 0;
      held_data = evt_data;
  
-@@ -534,6 +553,23 @@
+@@ -536,6 +555,23 @@
      at_tap_rise = accepted;
    end
  
@@ -80,7 +80,7 @@
    // REGISTER PORT CHECKS
    always @(posedge clk_cfg) begin
      if (cfg_rst_n !== 1'b1) begin
-@@ -627,6 +663,7 @@
+@@ -629,6 +665,7 @@
      end
      cfg_step();
      last_write_time = $realtime;
@@ -88,7 +88,7 @@
      axi_awvalid = 1'b0;
      axi_wvalid = 1'b0;
      if (waited >= 100) begin
-@@ -719,6 +756,7 @@
+@@ -721,6 +758,7 @@
      if (with_status) begin
        expect_register(ADDR_STATUS, 32'h3, 32'h0, when);
      end
@@ -96,7 +96,7 @@
      expect_register(ADDR_FLOW_CMD, 32'h7F, 32'h0, when);
      expect_register(ADDR_FLOW_STATUS, 32'h7, 32'h0, when);
      for (int n = 0; n < 8; n++) begin
-@@ -730,6 +768,40 @@
+@@ -732,6 +770,40 @@
      end
    endtask
  
@@ -137,7 +137,7 @@
    // COUNTERS
    task automatic snapshot(input logic clear);
      logic [31:0] status;
-@@ -853,6 +925,29 @@
+@@ -855,6 +927,29 @@
        finish_run();
      end
      wait_core(24);
@@ -167,7 +167,7 @@
    endtask
  
    // Waits until the taps have sent everything and no event has come for a while.
-@@ -1205,10 +1300,10 @@
+@@ -1207,10 +1302,10 @@
      end
    endtask
  
@@ -180,7 +180,7 @@
        fail($sformatf("bench: core reset with %0d events still expected", left));
      end
      for (int n = 0; n < 16; n++) begin
-@@ -1556,6 +1651,33 @@
+@@ -1558,6 +1653,33 @@
      check_counters("workload");
    endtask
  
@@ -214,7 +214,7 @@
    // RANDOM TRAFFIC
    task automatic run_random();
      check_mode = CHECK_MODEL;
-@@ -1578,9 +1700,13 @@
+@@ -1580,9 +1702,13 @@
      watch_flow(0);
      random_traffic(0, 24, 2400);
      final_heartbeats();
@@ -228,7 +228,7 @@
      check_counters("random");
      for (int c = 0; c < 4; c++) begin
        check_flow(c, "random");
-@@ -1667,6 +1793,66 @@
+@@ -1669,6 +1795,66 @@
      final_heartbeats();
      drain(20000, "errors");
      check_counters("errors");
@@ -295,7 +295,7 @@
    endtask
  
    // TIMESTAMP AND SEQUENCE WRAP
-@@ -1799,6 +1985,124 @@
+@@ -1801,6 +1987,124 @@
      check_counters("learned");
      check_flow(20, "learned");
      check_flow(21, "learned");
@@ -420,7 +420,7 @@
    endtask
  
    // REGISTERS
-@@ -1820,6 +2124,7 @@
+@@ -1822,6 +2126,7 @@
      evt_ready_percent = 100;
  
      register_defaults("reset value", 1'b1);
@@ -428,7 +428,7 @@
      expect_register(ADDR_ID | 12'h3, 32'hFFFF_FFFF, ID_VALUE, "address bits 1:0 ignored");
  
      // READ-ONLY REGISTERS
-@@ -1848,9 +2153,11 @@
+@@ -1850,9 +2155,11 @@
      expect_register(ADDR_CTRL, 32'h1, 32'h0, "strobe 0001");
      axi_write(ADDR_CTRL, 32'h1, 4'b0001, response);
      expect_register(ADDR_CTRL, 32'h1, 32'h1, "strobe 0001");
@@ -441,7 +441,7 @@
                   12'h140, 12'h800, 12'hFFC};
      foreach (unmapped[i]) begin
        axi_read(unmapped[i], data, response);
-@@ -2023,12 +2330,14 @@
+@@ -2025,12 +2332,14 @@
      snapshot_back_to_back();
  
      // CORE RESET DURING A FLOW READ
@@ -457,7 +457,7 @@
      while (core_reset_left > 0 || core_reset_request > 0) begin
        @(posedge clk_core);
      end
-@@ -2047,11 +2356,124 @@
+@@ -2049,11 +2358,124 @@
      end
      wait_core(160);
      expect_register(ADDR_STATUS, 32'h3, 32'h0, "after core reset");
@@ -582,7 +582,7 @@
    endtask
  
    // Two SNAPSHOT writes as fast as AXI allows, the second with a clear. The second write is
-@@ -3033,6 +3455,8 @@
+@@ -3071,6 +3493,8 @@
      history_ack_case();
      core_reset_with_heads();
      formatter_full();
@@ -591,7 +591,7 @@
      scan_capture();
    endtask
  
-@@ -3123,24 +3547,24 @@
+@@ -3161,24 +3585,24 @@
  
    // FORMATTER FULL
    // Every header of the burst gives a retransmit and an RTT sample. With evt_ready low the
@@ -626,7 +626,7 @@
        stim.add(0, header_beat(stim.tick(), 8'(c), 32'd1000, 32'd5100, 16'd50, FLAG_ACK, 1'b1));
      end
      stim.add_after(1, heartbeat_beat(stim.tick(), 1'b0), 40);
-@@ -3148,19 +3572,176 @@
+@@ -3186,19 +3610,176 @@
        @(posedge clk_core);
      end
      wait_core(60);
@@ -805,7 +805,7 @@
    // TEST MODE
    // An orphan SACK beat on tap A whose event carries the tag as its timestamp.
    function automatic beat_t tagged_beat(logic [47:0] tag);
-@@ -3521,6 +4102,15 @@
+@@ -3559,6 +4140,15 @@
      write_open = 1'b0;
      read_open = 1'b0;
      last_write_time = 0.0;

@@ -82,6 +82,11 @@ outline: check-def-exists
 	sed -n '/^Outline/,$$p' $(CHECKS_DIR)/outline.log | tee $(CHECKS_DIR)/outline.rpt; \
 	[ $$result -eq 0 ] || { grep -q '^FAIL' $(CHECKS_DIR)/outline.rpt || { tail -5 $(CHECKS_DIR)/outline.log; echo "FAIL outline: exit $$result"; }; exit 1; }
 
+# FUNCTIONAL CLOCK PERIODS
+# In ps, for the scan shift, four-state and scan enable checks. clk_cfg is clk_core divided by two.
+CORE_CLK_PERIOD ?= 1176
+TAP_CLK_PERIOD ?= 1280
+
 # SCAN SHIFT
 # The flow's netlist of the same stage is simulated where there is one, and otherwise a netlist
 # is written from the DEF. Either way it matches the chain definition of its run.
@@ -96,6 +101,7 @@ scan-shift: check-def-exists
 	    || { tail -5 $(CHECKS_DIR)/scan_shift/netlist.log; echo "FAIL scan shift: no netlist written from $(CHECK_DEF)"; exit 1; }; \
 	fi
 	@SIM_RUN="$(SIM_RUN)" SIM_NETLIST_ARGS="$(SIM_NETLIST_ARGS)" CELL_MODEL_DIR=$(CELL_MODEL_DIR) \
+	    CORE_PERIOD_PS=$(CORE_CLK_PERIOD) TAP_PERIOD_PS=$(TAP_CLK_PERIOD) \
 	    $(CHECK_TIMEOUT) $(PROJECT_ROOT)/scripts/scan_shift.sh $(SCAN_NETLIST) "$(CHECK_CHAINS)" $(CHECKS_DIR)/scan_shift \
 	    | tee $(CHECKS_DIR)/scan_shift.rpt; \
 	grep -q '^PASS scan shift' $(CHECKS_DIR)/scan_shift.rpt
@@ -107,6 +113,7 @@ XCHECK_DESIGN ?= $(PROJECT_ROOT)/design.json
 xcheck:
 	@mkdir -p $(CHECKS_DIR)/xcheck
 	@SIM_RUN="$(SIM_RUN)" CELL_MODEL_DIR=$(CELL_MODEL_DIR) DESIGN_JSON=$(XCHECK_DESIGN) \
+	    CORE_PERIOD_PS=$(CORE_CLK_PERIOD) TAP_PERIOD_PS=$(TAP_CLK_PERIOD) \
 	    $(CHECK_TIMEOUT) $(PROJECT_ROOT)/scripts/xcheck.sh $(CHECKS_DIR)/xcheck | tee $(CHECKS_DIR)/xcheck.rpt; \
 	grep -q '^PASS four-state check' $(CHECKS_DIR)/xcheck.rpt
 
@@ -118,8 +125,6 @@ xcheck:
 SCAN_ENABLE_SPEF ?= $(or $(CHECK_SPEF),$(wildcard $(VIEWS_DIR)/bream_ftc_ss.spef))
 SCAN_ENABLE_CORNERS ?= ss ff
 SCAN_CLK_PERIOD ?= 10000
-CORE_CLK_PERIOD ?= 1176
-TAP_CLK_PERIOD ?= 1280
 # The tester leaves out the first scan_clk rise after scan_en falls.
 SCAN_ENABLE_CAPTURE_GAP ?= 15000
 # Setup or hold time at a sink, above the largest SE setup in the kit's tables (122 ps)

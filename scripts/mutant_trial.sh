@@ -3,7 +3,9 @@ set -u
 
 work=$(mkdir -p "$1" && cd "$1" && pwd) || exit 1
 project=$(cd "$(dirname "$0")/.." && pwd)
-mutant=$project/tests/cases/mutant_request_b.patch
+mutant=${MUTANT_PATCH:-$project/tests/cases/mutant_request_b.patch}
+design=${DESIGN_JSON:-$project/design.json}
+period=${PERIOD_NS:-1.176}
 
 fail() {
     echo "FAIL mutant trial: $*"
@@ -14,6 +16,8 @@ fail() {
 [ -n "${SIM_RANDOM:-}" ] || fail "no random start options in SIM_RANDOM"
 [ -n "${CELL_MODEL_DIR:-}" ] || fail "no cell model folder in CELL_MODEL_DIR"
 [ -f "$mutant" ] || fail "no mutant patch $mutant"
+[ -f "$design" ] || fail "no design description $design"
+echo "$period" | grep -Eq '^[0-9]+\.[0-9]+$' || fail "clk_core period '$period' is not a number of ns"
 TAP_POINTS=${TAP_POINTS:-32}
 START_SEEDS=${START_SEEDS:-100}
 ORDER_SEEDS=${ORDER_SEEDS:-8}
@@ -22,10 +26,19 @@ TIMEOUT_S=${TIMEOUT_S:-600}
 started=$(date +%s)
 
 # SOURCES
+# The design and its bench packages come from the design description.
 "$project/scripts/cell_models.sh" "$CELL_MODEL_DIR" R > "$work/cells.v" || fail "cell models not built"
 python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"]))' \
-    "$project/design.json" | sed "s|^|$project/|" > "$work/rtl.f" || fail "no file list from design.json"
-grep -q 'rtl/ftc_ingress.sv' "$work/rtl.f" || fail "no ftc_ingress in design.json"
+    "$design" | sed "s|^|$project/|" > "$work/rtl.f" || fail "no file list from $design"
+python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["bench"]["files"]))' \
+    "$design" | sed "s|^|$project/|" > "$work/bench.f" || fail "no bench file list from $design"
+ingress=$(grep '/rtl/ftc_ingress.sv$' "$work/rtl.f")
+top=$(grep '/rtl/bream_ftc.sv$' "$work/rtl.f")
+reference=$(grep '/tb/ftc_ref_pkg.sv$' "$work/bench.f")
+stimulus=$(grep '/tb/ftc_stim_pkg.sv$' "$work/bench.f")
+for file in "$ingress" "$top" "$reference" "$stimulus"; do
+    [ -n "$file" ] && [ -f "$file" ] || fail "ftc_ingress, bream_ftc, ftc_ref_pkg or ftc_stim_pkg missing from $design"
+done
 {
     echo "$work/cells.v"
     echo "$project/models/fakeregfile_64x64.sv"
@@ -40,7 +53,7 @@ grep -q 'rtl/ftc_ingress.sv' "$work/rtl.f" || fail "no ftc_ingress in design.jso
 for variant in copy mutant; do
     rm -rf "$work/$variant"
     mkdir -p "$work/$variant/rtl"
-    cp "$project/rtl/ftc_ingress.sv" "$project/rtl/bream_ftc.sv" "$work/$variant/rtl/"
+    cp "$ingress" "$top" "$work/$variant/rtl/"
     if [ "$variant" = mutant ]; then
         patch -d "$work/$variant" -p1 --forward --quiet --no-backup-if-mismatch < "$mutant" \
             || fail "mutant patch does not apply to rtl/ftc_ingress.sv"
@@ -219,19 +232,19 @@ for variant in copy mutant; do
         echo "$work/$variant/ftc_ingress_trial.sv"
         echo "$work/$variant/bream_ftc_trial.sv"
         echo "$work/mutant_trial_state.sv"
-        echo "$project/tb/ftc_ref_pkg.sv"
-        echo "$project/tb/ftc_stim_pkg.sv"
+        echo "$reference"
+        echo "$stimulus"
         echo "$project/tb/mutant_trial.sv"
     } > "$work/$variant.f"
 done
 
 rm -f "$work"/run_*.log "$work"/run_*.status
-export SIM_RUN SIM_RANDOM TIMEOUT_S work
+export SIM_RUN SIM_RANDOM TIMEOUT_S work period
 < "$rows" xargs -P "${THREADS:-1}" -L 1 sh -c '
     name="run_$0_$1_$2"
     random=$(echo "$SIM_RANDOM" | sed "s/@SEED@/$2/g")
     timeout "$TIMEOUT_S" $SIM_RUN -f "$work/$0.f" --top mutant_trial --seed "$2" $random \
-        +plan="$1" +seed="$2" +point="$3" > "$work/$name.log" 2>&1
+        +plan="$1" +seed="$2" +point="$3" +period_ns="$period" > "$work/$name.log" 2>&1
     echo $? > "$work/$name.status"
 '
 
@@ -303,7 +316,7 @@ elapsed=$(( $(date +%s) - started ))
 awk '{ key = $1 " " $2; runs[key]++; count[key] += $3; met[key] += $4; differ[key] += $5 }
      END { for (key in runs) printf "TALLY %s: %d runs, %d episodes, %d with the condition met, %d differ\n",
                                     key, runs[key], count[key], met[key], differ[key] }' "$work/tally" | sort
-echo "mutant trial: $registers registers and memories copied between the designs, $(wc -l < "$rows") runs in $elapsed s"
+echo "mutant trial: $registers registers and memories copied between the designs, $(wc -l < "$rows") runs in $elapsed s at a clk_core period of $period ns"
 echo "mutant trial: $episodes episodes of the mutant within the specification, $mutant_differs differ"
 echo "mutant trial: controls below the minimum lengths, $control_tap tap and $control_core core episodes differ"
 [ $broken -eq 0 ] || fail "$broken runs did not finish, logs in $work"

@@ -15,6 +15,10 @@ fail() {
 [ -n "${CELL_MODEL_DIR:-}" ] || fail "no cell model folder in CELL_MODEL_DIR"
 [ -n "${SEEDS:-}" ] || fail "no seeds in SEEDS"
 [ $# -gt 0 ] || fail "no reset cases given"
+design=${DESIGN_JSON:-$project/design.json}
+period=${PERIOD_NS:-1.176}
+[ -f "$design" ] || fail "no design description $design"
+echo "$period" | grep -Eq '^[0-9]+\.[0-9]+$' || fail "clk_core period '$period' is not a number of ns"
 
 # SOURCES
 # The design's own files in the order of the design description, the kit cells that the
@@ -25,25 +29,26 @@ fail() {
     echo "$project/models/fakeregfile_64x64.sv"
     echo "$project/models/fakeregfile_128x64.sv"
     python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' \
-        "$project/design.json" | sed "s|^|$project/|"
-} > "$work/files.f" || fail "no file list from design.json"
-grep -q 'tb/bream_ftc_tb.sv' "$work/files.f" || fail "no testbench in design.json"
+        "$design" | sed "s|^|$project/|"
+} > "$work/files.f" || fail "no file list from $design"
+grep -q 'tb/bream_ftc_tb.sv' "$work/files.f" || fail "no testbench in $design"
 
 # RUNS
 # A case is ORDER:FALL_CORE:FALL_TAP:FALL_CFG[:PLUSARG], with - for a reset that is not applied.
-# Each case runs once per seed, THREADS at a time, and leaves its log and exit status.
+# Each case runs once per seed, THREADS at a time, and leaves its log and exit status. The
+# clk_core period comes last, as the bench's other runs take it.
 rm -f "$work"/run_*.log "$work"/run_*.status "$work/jobs"
 number=0
 for case in "$@"; do
     number=$((number + 1))
     echo "$case" | awk -F: 'NF < 4 || NF > 5 { exit 1 }' || fail "case $case is not ORDER:CORE:TAP:CFG[:PLUSARG]"
-    plusargs=$(echo "$case" | awk -F: '{
+    plusargs=$(echo "$case" | awk -F: -v period="$period" '{
         line = "+test=reset_start +order=" $1
         if ($2 != "-") line = line " +fall_core=" $2
         if ($3 != "-") line = line " +fall_tap=" $3
         if ($4 != "-") line = line " +fall_cfg=" $4
         if (NF == 5) line = line " " $5
-        print line }')
+        print line " +period_ns=" period }')
     for seed in $SEEDS; do
         random=$(echo "$SIM_RANDOM" | sed "s/@SEED@/$seed/g")
         echo "$number $seed $plusargs $random" >> "$work/jobs"
@@ -96,4 +101,4 @@ for case in "$@"; do
 done
 
 [ $failed -eq 0 ] || fail "$failed of $total runs failed, logs in $work"
-echo "PASS reset start: $total runs from random starts, $# reset cases and seeds $SEEDS"
+echo "PASS reset start: $total runs from random starts, $# reset cases and seeds $SEEDS at a clk_core period of $period ns"

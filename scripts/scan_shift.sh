@@ -16,6 +16,11 @@ for file in "$netlist" "$chain_file"; do
 done
 [ -n "${SIM_RUN:-}" ] || fail "no simulator command in SIM_RUN"
 [ -n "${CELL_MODEL_DIR:-}" ] || fail "no cell model folder in CELL_MODEL_DIR"
+core_period=${CORE_PERIOD_PS:-1176}
+tap_period=${TAP_PERIOD_PS:-1280}
+for period in "$core_period" "$tap_period"; do
+    echo "$period" | grep -Eq '^[1-9][0-9]*$' || fail "clock period '$period' is not a number of ps"
+done
 
 # CHAIN SUMMARY
 # One line per chain for the testbench: index, length and inversion. Every line of the chain file
@@ -89,10 +94,10 @@ EOF
 
 # SIMULATION
 $SIM_RUN ${SIM_NETLIST_ARGS:-} -f "$work/files.f" --top scan_shift_tb --seed 1 \
-    +chains="$work/chains.txt" > "$work/sim.log" 2>&1
+    +chains="$work/chains.txt" +core_period_ps="$core_period" +tap_period_ps="$tap_period" > "$work/sim.log" 2>&1
 status=$?
 
-grep -E '^(Chain| *[0-9]+ +[0-9]+ )' "$work/sim.log"
+grep -E '^(functional clocks|Chain| *[0-9]+ +[0-9]+ )' "$work/sim.log"
 grep -E '^chain [0-9]+ cycle' "$work/sim.log" | head -20
 if [ $status -ne 0 ] || ! grep -q '^all 16 chains shifted' "$work/sim.log"; then
     grep -iE 'error|fatal' "$work/sim.log" | head -5

@@ -11,6 +11,11 @@ fail() {
 
 [ -n "${SIM_RUN:-}" ] || fail "no simulator command in SIM_RUN"
 [ -n "${CELL_MODEL_DIR:-}" ] || fail "no cell model folder in CELL_MODEL_DIR"
+core_period=${CORE_PERIOD_PS:-1176}
+tap_period=${TAP_PERIOD_PS:-1280}
+for period in "$core_period" "$tap_period"; do
+    echo "$period" | grep -Eq '^[1-9][0-9]*$' || fail "clock period '$period' is not a number of ps"
+done
 
 # SOURCES
 # The RTL files come in the order that the design description lists them. The clocking wrappers
@@ -30,11 +35,12 @@ grep -q 'rtl/bream_ftc.sv' "$work/files.f" || fail "no RTL file list in design.j
 # The same reset sequence runs with scan_clk running and with scan_clk tied low.
 status=0
 for variant in running low; do
-    plusargs=""
-    [ $variant = low ] && plusargs="+scan_clk_low"
+    plusargs="+core_period_ps=$core_period +tap_period_ps=$tap_period"
+    [ $variant = low ] && plusargs="$plusargs +scan_clk_low"
     $SIM_RUN -f "$work/files.f" --top xcheck_tb --seed 1 $plusargs > "$work/sim_$variant.log" 2>&1
     result=$?
     echo "scan_clk $variant:"
+    grep -E '^clocks:' "$work/sim_$variant.log"
     grep -E '^ *(Output|[a-z_]+ +(tap|core|cfg|any) )' "$work/sim_$variant.log"
     grep -E 'is unknown' "$work/sim_$variant.log" | head -12
     if [ $result -ne 0 ] || ! grep -q '^no control output unknown after reset' "$work/sim_$variant.log"; then

@@ -154,6 +154,7 @@ module bream_ftc_tb;
   ftc_stim      stim;
   longint       core_cycles;
   realtime      core_edge_time;
+  realtime      tap_edge_time;
 
   // tap side
   tap_item_t    current [2];
@@ -282,6 +283,7 @@ module bream_ftc_tb;
     forever begin
       #(tap_period / 2.0);
       clk_tap = ~clk_tap;
+      tap_edge_time = $realtime;
     end
   end
 
@@ -2632,6 +2634,36 @@ module bream_ftc_tb;
   endtask
 
   // The port is low for exactly its minimum length, so eight rising edges of its clock see it.
+  // Called on a clk_core edge: the first delay, on a 10 ps grid within the core cycle, after
+  // which core and tap resets can fall together and rise after their minimum lengths keeping
+  // 60 ps from every clk_core and clk_tap edge, or -1 if there is none.
+  function automatic real edge_distance(realtime at, realtime clock_edge, real half);
+    real phase;
+    phase = (at - clock_edge) - half * $floor((at - clock_edge) / half);
+    return (phase < half - phase) ? phase : half - phase;
+  endfunction
+
+  function automatic logic clear_of_edges(real delay);
+    realtime times [3];
+    times = '{$realtime + delay, $realtime + delay + reset_length(0), $realtime + delay + reset_length(1)};
+    foreach (times[n]) begin
+      if (edge_distance(times[n], $realtime, core_period / 2.0) < 0.06
+          || edge_distance(times[n], tap_edge_time, tap_period / 2.0) < 0.06) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic real clear_delay();
+    for (int step = 7; step * 0.01 < core_period - 0.06; step++) begin
+      if (clear_of_edges(step * 0.01)) begin
+        return step * 0.01;
+      end
+    end
+    return -1.0;
+  endfunction
+
   task automatic minimum_reset(input int domain, input real delay);
     #(delay);
     set_reset_port(domain, 1'b0);
@@ -2684,6 +2716,7 @@ module bream_ftc_tb;
 
   task automatic run_reset_start();
     real   fall [3];
+    real   delay;
     logic  used [3];
     string order;
     string observed;
@@ -2727,9 +2760,14 @@ module bream_ftc_tb;
       repeat (4) cfg_step();
       register_defaults("after cfg_rst_n alone from a random start", 1'b0);
       used = '{1'b1, 1'b1, 1'b0};
+      delay = -1.0;
+      while (delay < 0.0) begin
+        @(posedge clk_core);
+        delay = clear_delay();
+      end
       fork
-        minimum_reset(0, 0.37);
-        minimum_reset(1, 0.37);
+        minimum_reset(0, delay);
+        minimum_reset(1, delay);
         watch_tap_ready();
       join
       $display("reset_start: then core and tap resets together, released in the order %s",

@@ -2,7 +2,6 @@
 
 module ftc_clock_ctrl_tb;
 
-  localparam int CORE_HALF = 588;
   localparam int TAP_HALF = 640;
   localparam int SCAN_HALF = 5000;
   localparam time TOLERANCE = 2;          // ps, on every pulse width
@@ -32,7 +31,17 @@ module ftc_clock_ctrl_tb;
   logic tap_rst_n = 1'b0;
   logic cfg_rst_n = 1'b0;
 
-  always #(CORE_HALF) clk_core = ~clk_core;
+  // The core period comes from +core_period_ps=N (1176 unless given), and clk_cfg follows it.
+  function automatic int core_period_ps();
+    int period;
+    period = 1176;
+    void'($value$plusargs("core_period_ps=%d", period));
+    return period;
+  endfunction
+
+  int core_half = core_period_ps() / 2;
+
+  always #(core_half) clk_core = ~clk_core;
 
   // The tap clock starts at an odd phase, since it is asynchronous to the core clock.
   initial begin
@@ -107,7 +116,7 @@ module ftc_clock_ctrl_tb;
   endfunction
 
   function automatic int half_period(int d);
-    return d == 0 ? CORE_HALF : TAP_HALF;
+    return d == 0 ? core_half : TAP_HALF;
   endfunction
 
   function automatic string domain_name(int d);
@@ -269,7 +278,10 @@ module ftc_clock_ctrl_tb;
   // SEQUENCE
   initial begin
     $display("clock controller bench: core %0d ps, tap %0d ps, scan %0d ps",
-             2 * CORE_HALF, 2 * TAP_HALF, 2 * SCAN_HALF);
+             2 * core_half, 2 * TAP_HALF, 2 * SCAN_HALF);
+    if (core_half < 100 || 2 * core_half != core_period_ps()) begin
+      $fatal(1, "BENCH FAIL (core period of %0d ps, an even number of 200 ps or more expected)", core_period_ps());
+    end
 
     // The controllers have no reset and settle within a few clock cycles.
     #(SETTLE);
@@ -292,7 +304,7 @@ module ftc_clock_ctrl_tb;
     scan_en = 1'b0;
     #(SETTLE);
     phase = FUNCTIONAL;
-    #(50 * 2 * CORE_HALF);
+    #(50 * 2 * core_half);
     for (int k = 0; k < 4; k++) begin
       scan_en = ~scan_en;
       #(1111);

@@ -4,7 +4,6 @@ module mutant_trial;
   import ftc_ref_pkg::*;
   import ftc_stim_pkg::*;
 
-  localparam real CORE_PERIOD = 1.176;
   localparam real TAP_PERIOD = 1.280;
   localparam real SETTLE_NS = 0.05;
   localparam int  MINIMUM_CYCLES = 8;
@@ -12,14 +11,15 @@ module mutant_trial;
   // RESET GRIDS
   // The second tap reset falls TAP_STEP * i after the first one rises. In grid_core the core
   // reset falls CORE_FIRST + CORE_STEP * j after the second tap reset falls, and in grid_clear
-  // the record clear that follows it ends across the same interval (CLEAR_FIRST + CORE_STEP * j).
-  // Every reset edge lies on an odd picosecond and every clock edge on an even one.
+  // the record clear that follows it ends across the same interval, which starts
+  // CLEAR_FIRST_CYCLES core cycles before, rounded to 2 ps (-170 ns at 1.176 ns). Every reset
+  // edge lies on an odd picosecond and every clock edge on an even one.
   localparam int  TAP_POINTS = 32;
   localparam real TAP_STEP = 0.290;
   localparam int  CORE_POINTS = 80;
   localparam real CORE_STEP = 0.250;
   localparam real CORE_FIRST = -6.0;
-  localparam real CLEAR_FIRST = -170.0;
+  localparam real CLEAR_FIRST_CYCLES = -170.0 / 1.176;
 
   // Core cycles after the last reset edge of an episode: synchronizer, record clear and traffic.
   localparam int  AFTER_CYCLES = 300;
@@ -30,6 +30,7 @@ module mutant_trial;
   localparam logic [11:0] ADDR_COUNT       = 12'h100;
 
   // CLOCKS AND RESETS
+  real  core_period;             // from +period_ns=NS, as in the design's bench
   logic clk_core;
   logic clk_tap;
   logic clk_cfg;
@@ -187,14 +188,21 @@ module mutant_trial;
   int        failures;
 
   // CLOCKS
+  // A core half period of an even number of ps keeps every clock edge off the reset edges. The
+  // period is read here, and no other process draws on it before the first edge.
   initial begin
     clk_core = 1'b0;
     clk_cfg = 1'b0;
+    core_period = 1.176;
+    void'($value$plusargs("period_ns=%f", core_period));
+    if (int'(core_period * 1000.0) % 4 != 0 || core_period < 0.5) begin
+      $fatal(1, "FAIL clk_core period of %0.3f ns is not a multiple of 4 ps from 0.5 ns", core_period);
+    end
     forever begin
-      #(CORE_PERIOD / 2.0);
+      #(core_period / 2.0);
       clk_core = 1'b1;
       clk_cfg = ~clk_cfg;
-      #(CORE_PERIOD / 2.0);
+      #(core_period / 2.0);
       clk_core = 1'b0;
     end
   end
@@ -395,9 +403,9 @@ module mutant_trial;
   // RESET PORTS
   function automatic real minimum_length(int domain);
     case (domain)
-      0: return MINIMUM_CYCLES * CORE_PERIOD;
+      0: return MINIMUM_CYCLES * core_period;
       1: return MINIMUM_CYCLES * TAP_PERIOD;
-      default: return 2.0 * MINIMUM_CYCLES * CORE_PERIOD;
+      default: return 2.0 * MINIMUM_CYCLES * core_period;
     endcase
   endfunction
 
@@ -528,7 +536,7 @@ module mutant_trial;
     real offset;
     real second;
     gap = TAP_STEP * i;
-    offset = CLEAR_FIRST + CORE_STEP * j;
+    offset = 0.002 * $floor(CLEAR_FIRST_CYCLES * core_period * 500.0 + 0.5) + CORE_STEP * j;
     second = -offset;
     begin_episode($sformatf("grid_clear tap %0.3f ns core %0.3f ns", gap, offset));
     add_pulse(0, 0.0, minimum_length(0));
@@ -583,7 +591,7 @@ module mutant_trial;
           core = 0.0;
         end
         add_pulse(0, core, minimum_length(0));
-        add_pulse(0, core + minimum_length(0) + CORE_PERIOD * $urandom_range(4) + even_ps(1.0),
+        add_pulse(0, core + minimum_length(0) + core_period * $urandom_range(4) + even_ps(1.0),
                   minimum_length(0));
       end
       5: begin
@@ -761,7 +769,7 @@ module mutant_trial;
       end
       "control_core": begin
         for (int j = 0; j < CORE_POINTS; j++) begin
-          grid_core_episode(point, j, 3.0 * CORE_PERIOD);
+          grid_core_episode(point, j, 3.0 * core_period);
         end
       end
       default: begin
@@ -770,8 +778,8 @@ module mutant_trial;
       end
     endcase
 
-    $display("TRIAL %s seed %0d point %0d: %0d episodes, %0d with the mutant's condition, %0d different, %0d latent, %0d and %0d beats, %0d events, %0d reads, %0d core cycles",
-             plan, seed, point, episodes, condition_episodes, different, latent, accepted[0], accepted[1],
+    $display("TRIAL %s seed %0d point %0d at %0.3f ns: %0d episodes, %0d with the mutant's condition, %0d different, %0d latent, %0d and %0d beats, %0d events, %0d reads, %0d core cycles",
+             plan, seed, point, core_period, episodes, condition_episodes, different, latent, accepted[0], accepted[1],
              events, reads, core_edges);
     if (failures != 0) begin
       $display("TRIAL FAIL");

@@ -13,9 +13,22 @@ module scan_shift_tb;
   logic clk_cfg = 1'b0;
   logic scan_clk = 1'b0;
 
-  always #0.588 clk_core = ~clk_core;
-  always #0.640 clk_tap = ~clk_tap;
-  always #1.176 clk_cfg = ~clk_cfg;
+  // The functional clocks run at their own rates (+core_period_ps=N and +tap_period_ps=N, 1176
+  // and 1280 unless given), with clk_cfg at half the core rate, so that the clock controllers
+  // see a free-running clock while they hold their gates closed.
+  function automatic realtime period_ns(string name, int default_ps);
+    int period;
+    period = default_ps;
+    void'($value$plusargs({name, "=%d"}, period));
+    return period / 1000.0;
+  endfunction
+
+  realtime core_period = period_ns("core_period_ps", 1176);
+  realtime tap_period = period_ns("tap_period_ps", 1280);
+
+  always #(core_period / 2.0) clk_core = ~clk_core;
+  always #(tap_period / 2.0) clk_tap = ~clk_tap;
+  always #(core_period) clk_cfg = ~clk_cfg;
 
   // TEST PORTS
   logic              test_mode = 1'b1;
@@ -145,6 +158,8 @@ module scan_shift_tb;
     logic expected;
 
     read_chains();
+    $display("functional clocks: clk_core %0.3f ns, clk_tap %0.3f ns, clk_cfg %0.3f ns", core_period, tap_period,
+             2.0 * core_period);
     longest = 0;
     for (int n = 0; n < CHAINS; n++) begin
       longest = (length[n] > longest) ? length[n] : longest;

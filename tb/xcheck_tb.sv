@@ -7,21 +7,32 @@ module xcheck_tb;
   localparam int OUTPUTS = 11;
 
   // CLOCKS
-  // clk_cfg is clk_core divided by two, with rising edges aligned.
+  // clk_cfg is clk_core divided by two, with rising edges aligned. The fast periods come from
+  // +core_period_ps=N and +tap_period_ps=N, 1176 and 1280 unless given.
   logic clk_core = 1'b0;
   logic clk_tap = 1'b0;
   logic clk_cfg = 1'b0;
   logic scan_clk = 1'b0;
   bit   scan_clk_low;
 
-  always #0.588 begin
+  function automatic realtime period_ns(string name, int default_ps);
+    int period;
+    period = default_ps;
+    void'($value$plusargs({name, "=%d"}, period));
+    return period / 1000.0;
+  endfunction
+
+  realtime core_period = period_ns("core_period_ps", 1176);
+  realtime tap_period = period_ns("tap_period_ps", 1280);
+
+  always #(core_period / 2.0) begin
     clk_core = ~clk_core;
     if (clk_core) begin
       clk_cfg = ~clk_cfg;
     end
   end
 
-  always #0.640 clk_tap = ~clk_tap;
+  always #(tap_period / 2.0) clk_tap = ~clk_tap;
   always #5.0 scan_clk = scan_clk_low ? 1'b0 : ~scan_clk;
 
   // RESETS
@@ -229,6 +240,8 @@ module xcheck_tb;
     int failed;
 
     scan_clk_low = $test$plusargs("scan_clk_low");
+    $display("clocks: clk_core %0.3f ns, clk_tap %0.3f ns, clk_cfg %0.3f ns", core_period, tap_period,
+             2.0 * core_period);
     wait (core_released && tap_released && cfg_released);
     repeat (20) @(posedge clk_cfg);
     fork
