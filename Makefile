@@ -14,6 +14,7 @@ include tools/route_tools.mk
 include flow/flow.mk
 include flow/route.mk
 include eco/eco1.mk
+include grade/grade.mk
 include views/views.mk
 include views/signoff.mk
 include model/model.mk
@@ -34,14 +35,16 @@ early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out build/signoff/early
 
 # CONTINUOUS INTEGRATION
-# Each step stops the run on failure: the bench, release 1.1's patched bench, the resets from
-# random starts, the bench with late synchronizer bits, synthesis and its equivalence proof,
+# Each step stops the run on failure: the bench, release 1.1's patched bench, the 1.0 GHz
+# grade's bench at its periods, the resets from random starts, the bench with late synchronizer bits, synthesis and its equivalence proof,
 # placement with its own checks, the floorplan and scan check, and the early constraint check on
 # the placed layout.
 ci:
 	$(MAKE) bench
 	$(MAKE) eco1-src
 	$(MAKE) eco1-ci-bench
+	$(MAKE) grade-src
+	$(MAKE) grade-ci-bench
 	$(MAKE) reset-start
 	$(MAKE) sync-jitter-bench
 	$(MAKE) synth

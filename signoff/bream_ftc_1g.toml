@@ -1,0 +1,173 @@
+include = "signoff/bream_ftc_1g.limits.toml"
+design = "build/grade/src/design.json"
+
+# clk_cfg is clk_core divided by two in the same PLL, with rising edges aligned.
+related_clocks = [["clk_cfg", "clk_core"]]
+
+[vars]
+flow = "build/grade/flow"
+
+[files]
+synth = "build/grade/synth/bream_ftc.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["build/grade/src/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/grade/src/constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["build/grade/src/constraints/capture.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added by the layout flow after synthesis"
+
+[power]
+workload = "test=workload"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wdata", "axi_wstrb"]
+reason = "byte offsets within a 32-bit register, and data bits and strobes above the widest register field"
+
+# CLOCK DOMAIN CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "tap_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "reset ports, each passed into its own domain by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "tap_rst_n", "cfg_rst_n"]
+modes = ["capture"]
+reason = "in test mode the reset synchronizers are bypassed, and the tester holds each reset static around the capture pulses"
+
+[[crossing]]
+scheme = "other"
+from = ["axi_*"]
+modes = ["capture"]
+reason = "the register interface is not timed in capture, and the tester holds its inputs static around the capture pulses"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regs.*", "u_stats.*"]
+modes = ["capture"]
+reason = "in capture the register domain runs on scan_clk, which is held low while the fast domains take their two pulses, so what passes between them is static during the capture"
+
+[[crossing]]
+scheme = "other"
+from = ["u_formatter.empty_copy", "u_formatter.evt_valid"]
+modes = ["capture"]
+reason = "STATUS.EVENTS_WAITING is read into the read data register, which runs on scan_clk in capture, and scan_clk is held low while the fast domains take their two pulses, so the flag is static when it is captured"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress_*.write_gray", "u_ingress_*.read_gray", "u_ingress_*.request", "u_ingress_*.finished", "u_ingress_*.ack_core", "u_ingress_*.clear_core"]
+reason = "FIFO pointers in Gray code and the pointer-clear handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress_*.type_mem"]
+reason = "FIFO type words, read only from entries that the synchronized write pointer shows written"
+
+# FROZEN OUTLINE
+[[goal]]
+figure = "die_width_um"
+min = 334.79
+max = 334.81
+
+[[goal]]
+figure = "die_height_um"
+min = 66.95
+max = 66.97
+
+[[goal]]
+figure = "core_area_um2"
+min = 20701.0
+max = 20701.6
+
+# FAULTS
+# Release 1.1's faults of the event mask, with their paths moved into the grade's copy.
+[[fault]]
+name = "mask_ignored"
+patch = "build/grade/faults/eco1_mask_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name = "mask_clears_valid"
+patch = "build/grade/faults/eco1_mask_clears_valid.patch"
+fails = "bench"
+
+[[fault]]
+name = "mask_at_output"
+patch = "build/grade/faults/eco1_mask_at_output.patch"
+fails = "bench"
+
+[[fault]]
+name = "mask_one_cycle_late"
+patch = "build/grade/faults/eco1_mask_one_cycle_late.patch"
+fails = "bench"
+
+[[fault]]
+name = "mask_high_bits_low_strobe"
+patch = "build/grade/faults/eco1_mask_high_bits_low_strobe.patch"
+fails = "bench"
+
+[[fault]]
+name = "waiting_without_output"
+patch = "build/grade/faults/eco1_waiting_without_output.patch"
+fails = "bench"
+
+# Faults of the clock controller, the pointer crossings and the core reset's drop, caught by the
+# project's checks and the bench at the grade's period
+[[fault]]
+name = "three_capture_pulses"
+patch = "build/grade/faults/three_capture_pulses.patch"
+command = "make grade-clock-ctrl-bench THREADS=1"
+says = "controller: 3 pulses"
+
+[[fault]]
+name = "binary_pointers"
+patch = "build/grade/faults/binary_pointers.patch"
+command = "make grade-sync-jitter-bench THREADS=1"
+says = "FAIL sync jitter bench"
+
+[[fault]]
+name = "core_reset_empties_fifo"
+patch = "build/grade/faults/core_reset_empties_fifo.patch"
+fails = "bench:run/test=reset_core"
+
+# The layout fault damages the grade's own results, and the scan shift check reads them there
+# at the grade's period.
+[[fault]]
+name = "flop_off_chain"
+build = "python3 tests/cases/faults/flop_off_chain.py $flow/results/asap7/bream_ftc/grade/6_final.v $flow/results/asap7/bream_ftc/grade/bream_ftc.scan_chains"
+command = "make scan-shift THREADS=1 CORE_CLK_PERIOD=1000 CHECK_DEF=$flow/results/asap7/bream_ftc/grade/6_final.def CHECKS_DIR=build/grade/checks"
+says = "1 of 16 chains failed to shift"
+needs = ["$flow/results/asap7/bream_ftc/grade/6_final.def", "$flow/results/asap7/bream_ftc/grade/6_final.v"]
