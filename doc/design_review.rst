@@ -373,3 +373,92 @@ those that the ECO itself found.
        distance.
      - sign-off timing on the ECO layout
      - passed (R09, R10)
+
+Speed grade at 1.0 GHz
+----------------------
+
+The plan of the grade and its limits were read against the requirements, the
+specification, the constraints, the run records and the testbench in the same
+way. Two findings come from a trial of release 1.1's patched testbench at a
+1.0 ns core period (lock, design and bench: 17 of 18 items passed). GR-01 to
+GR-03 are measured on the grade's layout, which is not built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 34 7 27 19 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - GR-01
+     - The block's share of the event output path is 1000 - 450 - 30 =
+       520 ps against 611 ps at 850 MHz, and the clock insertion does not
+       shrink. ``evt_valid`` had 99.5 ps of port slack, so the release's
+       tree leaves about +8 ps in func and the capture tree, about 15 ps
+       later, about -8 ps. A 380 ps tree gives -77 ps.
+     - high
+     - The event output registers are on the closure list from the first
+       placement, with a clock arrival of about 280 ps or less at SS in
+       func and capture, ``evt_valid``'s register driving its port alone,
+       and fast cells allowed there.
+     - port slack of ``evt_data`` and ``evt_valid`` in func and capture at
+       SS on the grade's routed layout, and the clock report at those
+       registers
+     - planned
+   * - GR-02
+     - The top was given the rest of 2% beyond the block's 1.35% at
+       143.8 mA a rail. At about 17% more current the top's own drop grows
+       to about 0.76%, so a block at 1.6% puts the sum over 2%.
+     - high
+     - The grade's limits set the block's drop to 1.2% per rail, and the
+       grid over and around the SRAMs, where the 850 MHz drop was, is
+       strengthened.
+     - sign-off's static drop on the grade, and the integration notes'
+       currents per strap group at the grade
+     - planned
+   * - GR-03
+     - SDFHx1's clock-to-output at FF is 54.1 ps in RVT, 45.0 in LVT and
+       39.2 in SLVT, so a faster flop takes 9 to 15 ps from each hold path
+       it launches. The ``s3_entry`` registers drive up to 512 SRAM write
+       inputs that hold within a few ps of 50 ps, and the worst shift hold
+       path (+11.7 ps at FF) has no cell between its flops.
+     - high
+     - SLVT goes on the logic of the critical cones. A register that
+       drives an SRAM input or a scan link keeps its threshold unless its
+       hold cells are budgeted, and FF hold is read again after each swap.
+     - FF hold in every mode after each threshold change, with the
+       worst-path table
+     - planned
+   * - GR-04
+     - ``test=reset_core`` measures the event port with both taps sending a
+       beat in half of the ``clk_tap`` cycles, about 0.89 beat per ns. That
+       is 1.05 beats a core cycle at 850 MHz but 0.89 at 1.0 GHz, so the
+       merge runs dry and the port sent 235 events in 256 cycles against at
+       least 240.
+     - medium
+     - The window's taps send a beat in every ``clk_tap`` cycle, 1.56 beats
+       a core cycle at 1.0 GHz and 1.84 at 850 MHz, so the merge has a head
+       in every cycle at both periods. The bound of 240 in 256 stays.
+     - ``test=reset_core`` at 1.176 and 1.0 ns
+     - passed (R15)
+   * - GR-05
+     - At 1.0 ns ``test=reset_core`` reported tap B losing 32 beats of 1528
+       to 1594 in one reset, against 28. Tap B waits while tap A's
+       descriptor errors go first, so it sent no event between five core
+       resets of the edge sweep, whose windows all began at beat 1528. The
+       bench charged every lost beat to the first window that held it, 14
+       of the 46 lost beats to an earlier reset and 32 to the first of the
+       five, though six resets held them.
+     - medium
+     - Each lost beat is charged to one reset that held it, the window that
+       ends first among those with room left, so a charge within every
+       reset's limit is found whenever one exists. Two records of one
+       reset count once, and the handshake check charges the same way. The
+       bound of 28 is counted in core cycles (specification, "Speed grade
+       at 1.0 GHz") and holds at both periods.
+     - ``test=reset_core``, ``test=reset_tap`` and ``test=reset_both`` at
+       1.176 and 1.0 ns, and the random-start reset runs at 1.0 ns
+     - passed (R15)

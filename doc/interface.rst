@@ -262,3 +262,60 @@ copied on the first ``clk_core`` edge after the write is accepted, one
 ``axi_wready`` are registered and high for one cycle per write, so the next
 write is accepted two ``clk_cfg`` cycles (four ``clk_core`` cycles) after the
 first at the earliest. For the same reason ``SNAPSHOT[0]`` always reads 0.
+
+Speed grade at 1.0 GHz
+----------------------
+
+The 1.0 GHz grade has release 1.1's ports, registers and cycle behaviour, in
+the same outline with the same pins. What the top sees differently follows
+from the faster ``clk_core`` and ``clk_cfg``, because every count below is in
+cycles of the domain's own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 850 MHz grade
+     - 1.0 GHz grade
+   * - ``clk_core``, ``clk_cfg``
+     - 1.176 ns, 2.352 ns
+     - 1.000 ns, 2.000 ns, rising edges aligned
+   * - ``clk_tap``, ``scan_clk``
+     - 1.280 ns, 10 ns
+     - unchanged
+   * - ``evt_data``, ``evt_valid`` output delay
+     - 530 ps
+     - 450 ps
+   * - ``evt_ready`` input delay
+     - 470 ps
+     - 400 ps
+   * - AXI input and output delay
+     - 1175 ps
+     - 1000 ps
+   * - Tap ports
+     - 60 and 510 ps in, 575 ps out
+     - unchanged
+   * - ``core_rst_n`` minimum (8 ``clk_core`` cycles)
+     - 9.4 ns
+     - 8.0 ns
+   * - ``cfg_rst_n`` minimum (8 ``clk_cfg`` cycles)
+     - 18.8 ns
+     - 16.0 ns
+   * - Ready for traffic after ``core_rst_n`` rises (140 cycles)
+     - 165 ns
+     - 140 ns
+   * - Heartbeat interval for full rate (48 ``clk_core`` cycles)
+     - 56 ns
+     - 48 ns
+   * - ``WAIT_LIMIT`` reset value (1024 cycles)
+     - 1.20 us
+     - 1.02 us
+   * - Capture pulses of ``clk_core``
+     - two at 1.176 ns
+     - two at 1.000 ns
+
+The scan chains, their definition file and the test protocol are the same,
+and the tap side is unchanged, so the 12 ``clk_tap`` cycles to ready after
+``tap_rst_n`` and its minimum of 8 cycles stay. The throughput is one
+operation per core cycle, 1.0 G operations/s.

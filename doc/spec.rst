@@ -167,7 +167,7 @@ An idle tap stops the other tap's headers until its time mark or its next head
 passes them. The front end must therefore send a heartbeat on an idle tap at
 least every ``WAIT_LIMIT / 2`` ``clk_core`` cycles, in timestamp counts, less
 the crossing latency of 12 ``clk_core`` cycles. The default ``WAIT_LIMIT`` is
-1024 cycles (about 870 ns).
+1024 cycles (about 1.2 us at 850 MHz).
 
 That bound keeps the order. To keep a busy tap at full rate, the interval must
 also be at most 48 ``clk_core`` cycles (about 56 ns). A longer interval is
@@ -822,3 +822,234 @@ twelve macros take 3,180 um2. At 52% utilization the core is about
 pairs of 26.7 um with 4 um between pairs, and each FIFO pair clears it by
 8.4 um at a quarter and three quarters. The strip's height leaves 29 um below
 the row for the scoreboard logic.
+
+Speed grade at 1.0 GHz
+----------------------
+
+The 1.0 GHz grade is release 1.1's function with ``clk_core`` at 1.000 ns,
+closed in the same outline and with the same pins, so that it fits the same
+channel of the top. One scoreboard operation per core cycle then gives
+1.0 G operations/s. It is a new implementation from synthesis to GDS with its
+own sign-off configuration (``signoff/bream_ftc_1g.toml``) and the
+specification's limits of the grade (``signoff/bream_ftc_1g.limits.toml``).
+The grade's copy of the sources is release 1.1's, and its constraints are the
+release's files with the periods and budgets below (``grade/constraints.patch``).
+Releases 1.0 and 1.1 build as before.
+
+What stays
+~~~~~~~~~~
+
+* The function and every cycle of it: release 1.1's RTL, ``HOLES`` = 2,
+  12 SRAMs, the pipeline, every count in cycles of its own clock (record clear,
+  reset lengths, ready after reset, heartbeat interval, ``WAIT_LIMIT``).
+* The outline (334.80 x 66.96 um), the pin positions and layers, and M8 and M9
+  for power.
+* The scan chain definition format and the test protocol. ``scan_clk`` stays
+  at 10 ns, and the capture pulses come at the functional period.
+* The targets: insertion at most 350 ps per clock, skew at most 80 ps within
+  each domain and between ``clk_core`` and ``clk_cfg``, SLVT at most 35% of
+  cells, ``ops_per_cycle`` at least 0.99, setup and hold in every mode at SS
+  with 5% OCV and hold at FF.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+==========  ==========  ==========  =====================================
+Clock       850 MHz     1.0 GHz     Setup uncertainty at 1.0 GHz
+==========  ==========  ==========  =====================================
+clk_core    1.176 ns    1.000 ns    30 ps
+clk_cfg     2.352 ns    2.000 ns    60 ps, core/2 with rising edges aligned
+clk_tap     1.280 ns    1.280 ns    38.4 ps
+scan_clk    10 ns       10 ns       300 ps
+==========  ==========  ==========  =====================================
+
+Hold uncertainty stays 10 ps. Port registers of ``clk_core`` sit within 50 ps
+(5% of the period) of its mean clock arrival. The top keeps the same share of
+each period on the ports. The limits below are worked as under "Port budgets", with the
+insertion L taken at 350 ps in every output budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 44
+
+   * - Path
+     - Delay at 850 MHz
+     - Delay at 1.0 GHz
+     - Room at 1.0 GHz
+   * - ``evt_data``, ``evt_valid`` out
+     - 530 ps
+     - 450 ps
+     - 1000 - 450 - 30 = 520 ps, which leaves 153 ps after the clock
+   * - ``evt_ready`` in
+     - 470 ps
+     - 400 ps
+     - 1000 - 400 - 30 + 0.95 L, about 840 ps
+   * - AXI out
+     - 1175 ps
+     - 1000 ps
+     - 2000 - 1000 - 60 = 940 ps, which leaves 572 ps after the clock
+   * - AXI in
+     - 1175 ps
+     - 1000 ps
+     - 2000 - 1000 - 60 + 0.95 L, about 1,200 ps
+   * - Tap ports
+     - unchanged
+     - unchanged
+     - as at 850 MHz
+   * - ``clk_core`` to ``clk_cfg``
+     - 1176 ps
+     - 1000 ps
+     - 1000 - 30 - skew, both ways
+   * - SRAM read to S1
+     - 
+     - 
+     - 1000 - 240 - 30 - setup, about 700 ps for the wire
+
+The event outputs lose 91 ps of their share (520 against 611 ps), while the
+clock insertion does not shrink. At 850 MHz ``evt_valid`` had 99.5 ps of port
+slack (run R14), so its path took 511.5 ps with the release's tree. The same
+path leaves about +8 ps at 1.0 GHz in func, and the capture tree, about 15 ps
+later, leaves about -8 ps. The event output registers are therefore placed
+and clocked for a clock arrival of about 280 ps or less at SS in func and
+capture (1.05 x 280 = 294 ps, which leaves 226 ps for clock-to-output and
+wire). ``evt_valid``'s register drives its port alone, and fast cells are
+allowed on these paths.
+
+About 100 ps must come out of the worst data paths. At 850 MHz they take about
+1,070 ps (scoreboard ``s2_seq`` and ``history1`` into ``s3_entry``, and the
+merge's stall path from the formatter's free count), and 970 ps is available
+at 1.0 GHz.
+
+Derived figures at 1.0 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure above that rests on a period or on a ratio of periods is worked
+again here. T is the core period and the tap period is 1.28 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 26 26 20
+
+   * - Figure
+     - 850 MHz
+     - 1.0 GHz
+     - Stated value
+   * - Request arrival in the core domain
+     - 1.28 + 3 x 1.176 = 4.8 ns, 4.1 core cycles
+     - 1.28 + 3 x 1.0 = 4.3 ns, 4.3 core cycles
+     - 
+   * - Handshake round trip
+     - 4.8 + 1.176 + 3 x 1.28 = 9.8 ns, 7.7 ``clk_tap`` cycles
+     - 4.3 + 1.0 + 3 x 1.28 = 9.1 ns, 7.1 ``clk_tap`` cycles
+     - 8 ``clk_tap`` cycles
+   * - ``core_rst_n`` minimum
+     - 8 cycles (9.4 ns) against 4.1
+     - 8 cycles (8.0 ns) against 4.3
+     - 8 cycles
+   * - ``cfg_rst_n`` minimum
+     - 8 ``clk_cfg`` cycles, 16 core cycles
+     - 8 ``clk_cfg`` cycles, 16 core cycles
+     - 8 cycles
+   * - Clear window after the core reset's rise
+     - 127 T - 1.28 ns = 125.9 cycles
+     - 127 T - 1.28 ns = 125.7 cycles
+     - 120 cycles
+   * - Keep window before the tap reset's fall
+     - 131 cycles
+     - 131 cycles
+     - 135 cycles
+   * - Keep window after the tap reset's rise
+     - 3 x 1.28 + 3 T = 7.4 ns, 6.3 cycles
+     - 3 x 1.28 + 3 T = 6.8 ns, 6.8 cycles
+     - 8 cycles
+   * - Ready for traffic after ``core_rst_n`` rises
+     - 140 cycles (165 ns)
+     - 140 cycles (140 ns)
+     - 140 cycles
+   * - First capture pulse after the synchronizer sees the fall
+     - 3 T = 3.53 ns
+     - 3 T = 3.00 ns
+     - three cycles
+   * - FIFO round trip
+     - 12 + 4 cycles, about 16 beats
+     - 12 + 5.1 core cycles, 13 beats
+     - 64 entries
+   * - Heartbeat bound for full rate
+     - 53 cycles
+     - 64 / 0.78 - 17.1 = 65 cycles
+     - 48 cycles
+   * - Order bound of the heartbeat
+     - ``WAIT_LIMIT / 2`` - 12 = 500 cycles (588 ns)
+     - 500 cycles (500 ns)
+     - 
+
+The reset handshake keeps its margins. The request still arrives well
+within a minimum core reset, and the round trip takes 7.1 of the eight
+``clk_tap`` cycles of a minimum tap reset. The clear window comes from the
+end of the record clear at the earliest, two cycles and 128 cycles after the
+rise (130 T), less the latest arrival of the request (1.28 ns + 3 T). The keep
+window before the fall comes from the end of the record clear at the latest
+(131 T). The keep window after the rise covers the tap's release synchronizer
+and the withdrawal's crossing. The stated windows of 120, 135 and 8 cycles
+therefore hold at both periods, and the testbench's boundary sweeps use the
+same cycle counts.
+
+A beat per ``clk_tap`` cycle is 0.92 beat per core cycle at 850 MHz and 0.78
+at 1.0 GHz, so the 64-entry FIFO and the heartbeat interval of 48 core cycles
+have more margin at the grade. In time the interval is 48 ns at the grade
+(37 ``clk_tap`` cycles), where it was 56 ns. Both taps at one beat per
+``clk_tap`` cycle offer 1.56 beats per core cycle at 1.0 GHz, more than the
+merge takes, so the saturated workload still has beats waiting in every cycle.
+The head buffer's four entries and the formatter's 16 are counted in core
+cycles and do not change.
+
+A core reset drops, from each tap, at most what it finds in the head buffer,
+in the read in progress, in the operations in flight and in the formatter,
+which is 28 beats in all. The count is made in core cycles and holds at both
+periods. A tap that sends no event between two core resets has its lost beats
+in both resets' windows, so the testbench charges each lost beat to one of the
+resets that held it and requires a charge within 28 for every reset.
+
+Scan enable windows
+~~~~~~~~~~~~~~~~~~~
+
+The windows of "Scan enable timing" at T = 1.000 ns:
+
+==========  ================  ==========================================
+Change      Sink              Arrival bound at 1.0 GHz (ps)
+==========  ================  ==========================================
+rise        every SE pin      latest 4,550, as at 850 MHz
+rise, fall  every SE pin      earliest -4,490, as at 850 MHz
+fall        every SE pin      latest S + 3T - 0.03T - 150 - 350, which
+                              is S + 2,470 (``clk_core``) and S + 3,302
+                              (``clk_tap``)
+fall        synchronizer      latest 15,000 - 300 - 150 - 350 - 1,000 -
+                              6T, which is 7,200 (``clk_core``) and
+                              5,520 (``clk_tap``)
+==========  ================  ==========================================
+
+The ``clk_core`` window of the SE pins shrinks by 523 ps, and ``make
+scan-enable`` holds the grade's layout to these bounds with the grade's
+period.
+
+Static drop and hold
+~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM is taken at 2.35 mW, the 850 MHz estimate of 2.0 mW scaled to the
+access rate. The limit of the block's static drop is 1.2% per rail. The top
+was given the rest of 2% beyond the block's 1.35% at 143.8 mA a rail, which is
+0.65%. At about 17% more current (the SRAMs at 2.35 mW and the ``clk_core``
+logic scaled by 1.176) the top's own drop grows to about 0.76%, which leaves
+the block 1.24%, rounded down. At 850 MHz the block read 1.35%, almost all of
+it on the path into the SRAMs, so the grid over and around the SRAMs must be
+strengthened.
+
+Faster cells cost hold. SDFHx1's clock-to-output at FF is 54.1 ps in RVT,
+45.0 ps in LVT and 39.2 ps in SLVT, so a swap from RVT takes 9 to 15 ps from
+every hold path that the flop launches. The ``s3_entry`` registers drive the
+scoreboard SRAM write inputs, which hold within a few picoseconds of the
+macro's 50 ps at FF, and the worst shift hold path at 850 MHz (``ev0_data[43]``
+to a formatter scan input, +11.7 ps at FF in run R14) has no cell between its
+flops. SLVT therefore goes on the logic of the critical cones. A register that
+drives an SRAM input or a scan link keeps its threshold unless its hold cells
+are budgeted, and FF hold is read again after each threshold change.

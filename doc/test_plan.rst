@@ -414,3 +414,116 @@ In run R11 the patched bench passed all 12 runs with 100% of lines and branches 
 caught 28 of 30 drawn mutants and 20 of 20 control mutants. The survivors are 10, the scan output
 gate's input that the RTL ties low, and 25, tap B's request mutant, which the trial above finds
 not observable.
+
+Speed grade at 1.0 GHz
+----------------------
+
+The same testbench, release 1.1's patched copy, runs at both core periods. The sign-off command
+passes the period of ``clk_core`` from the design description as ``+period_ns``, and the bench
+derives ``clk_cfg`` as half the core rate. ``signoff/bream_ftc_1g.toml`` runs it on the grade's
+copy (``make grade-src``) at 1.000 ns, and ``signoff/bream_ftc.toml`` and
+``signoff/bream_ftc_eco1.toml`` at 1.176 ns. Every bound of the bench is in cycles of its own
+clock or derived from the period, and the reset sweeps place their edges an odd number of
+picoseconds from a ``clk_tap`` edge, which meets no clock edge at either period.
+
+A first run at 1.0 ns failed ``test=reset_core`` twice (design review GR-04 and GR-05). The bench
+changed in three places:
+
+- The event-rate window of ``test=reset_core`` now runs with a beat on both taps in every
+  ``clk_tap`` cycle, where it had gaps in half of them. The gaps gave 0.89 beat per core cycle
+  at 1.0 GHz, below the one event per cycle that the window measures, and the port sent 235
+  events in 256 cycles. The taps now offer 1.56 beats a core cycle at 1.0 GHz and 1.84 at
+  850 MHz, and the bound of 240 in 256 stays. Both periods give 256 in 256.
+- The id check and the handshake check charge each lost beat to one reset that held it. Tap B
+  waits while tap A's descriptor errors go first, so it can send no event between several core
+  resets, and their windows then start at the same beat. The old check charged every lost beat
+  to the first window that held it and so reported 32 beats in one reset where six resets held
+  them. The beats are now charged in id order, each to the window that ends first among those
+  with room left, which finds a charge within every reset's limit whenever one exists. Two
+  records of one reset (the clocked driver's and the handshake record's) count once.
+- ``test=directed`` has a case in which an ACK short of an RTT sample's end issues three cycles
+  after the data segment, so its entry comes from the second history register, and the next
+  ACK must complete the sample. It kills a mutant of that register's hole-acked compare, which
+  the grade's copy drew and no run caught.
+
+==============================================  =======================  =======================
+Figure (run R15)                                1.176 ns                 1.0 ns
+==============================================  =======================  =======================
+bench runs passing                              12 of 12                 12 of 12
+``test=reset_core`` event window                256 events in 256        256 events in 256
+least per-reset drop that explains the losses   6 (``reset_core``),      6 (``reset_core``),
+                                                3 (``reset_both``)       3 (``reset_both``)
+line and branch coverage, patched copy          100%, 730 and 310        100%, 730 and 310
+mutants caught, all and control                 28 of 30, 20 of 20       29 of 30, 20 of 20
+==============================================  =======================  =======================
+
+The figures at 1.176 ns are release 1.1's configuration. Release 1.0's bench on its own RTL
+caught 28 of 30 and 20 of 20 with 100% of 713 lines and 298 branches. The survivors are the scan
+output gate's input that the RTL ties low and tap B's request mutant (above), and at 1.0 ns the
+scan output gate's alone.
+
+The limit of 28 beats per core reset is checked to bite: with the limit set to 5 in a scratch
+copy, ``test=reset_core`` at 1.0 ns fails with ``tap 0 beat 3119 is lost beyond the limits of the
+reset windows that hold it``. The fault ``core_reset_empties_fifo``
+(``tests/cases/faults/core_reset_empties_fifo.patch``), in which a core reset moves the read
+pointers to the write pointers, fails ``test=reset_core``, ``test=reset_both``,
+``test=directed`` and ``test=axi`` at 1.0 ns.
+
+The mutant draw is not the same from run to run of the same sources. Release 1.0's RTL in the
+working tree drew the scan output gate mutant alone as a survivor, and in the clean checkout of
+R15 also tap B's request mutant (number 26). The grade's copy drew a hole-acked mutant of the
+second history register in one run, which the new directed case then caught, and tap B's request
+mutant in another. The cause was not found, and every draw met the bars.
+
+The project's own checks take the core period as a make variable (``CLOCK_CTRL_CORE_PERIOD_PS``,
+``CORE_CLK_PERIOD`` in ps for scan shift, the four-state check and scan enable,
+``RESET_START_PERIOD_NS``, ``SYNC_JITTER_PERIOD_NS``, ``MUTANT_TRIAL_PERIOD_NS``) and, where they
+run the design's bench, the design description (``*_DESIGN``). The ``grade-*`` targets of
+``grade/grade.mk`` run them on the grade's copy at 1.0 ns.
+
+==================================================  ===========================  ===========================
+Check (run R15 unless noted)                        1.176 ns                     1.0 ns
+==================================================  ===========================  ===========================
+clock controllers, in both simulators               10 captures of 2 pulses      10 captures of 2 pulses
+resets from random starts, 19 cases and 4 seeds     76 of 76 runs                76 of 76 runs
+late synchronizer bits, 12 runs and 3 seeds         36 of 36 runs                36 of 36 runs
+mutant trial of tap B's request                     6,204 episodes, none differ  6,204 episodes, none differ
+four-state check after the minimum resets           pass                         pass
+scan shift, release 1.0 and 1.1 layouts (dev runs)  856 and 857 cycles, pass     856 and 857 cycles, pass
+==================================================  ===========================  ===========================
+
+The clock controller bench also checks that both controllers stay quiet in shift.
+
+Each list of reset cases is written by ``tests/cases/reset_start_cases.py`` for its period, with
+the assertion and release orders of the first hand-placed list and every fall and minimum-length
+rise 60 ps or more from every clock edge. The hand-placed list broke that rule (a ``tap_rst_n``
+fall 10 ps from a ``clk_tap`` edge, and eight releases). In ``run_reset_start`` the core and tap
+resets that follow a register reset alone fell 4 ps from a ``clk_tap`` edge at 1.176 ns, and are
+now placed by the bench clear of every edge at either period.
+
+Each check fails on a bad input at 1.0 ns:
+
+=====================================  ============================================  ==========================================
+Check                                  Bad input                                     Seen as
+=====================================  ============================================  ==========================================
+clock controllers                      ``three_capture_pulses`` in the grade's copy  ``controller: 3 pulses`` in both simulators
+late synchronizer bits                 ``binary_pointers`` in the grade's copy       3 of 36 runs fail (``test=silent``)
+resets from random starts              ``reset_start_short_1g.cases``                4 of 4 runs fail, not drained
+scan shift                             ``scan_in_swapped.sed``, ``flop_off_chain``   2 and 1 of 16 chains fail to shift
+mutant trial                           the request dropped outright (scratch)        407 episodes within the limits differ
+four-state check                       ``evt_valid`` unknown in reset (scratch)      ``evt_valid`` unknown in 16 samples
+testbench, core reset drops            ``core_reset_empties_fifo``                   ``test=reset_core`` and three more fail
+=====================================  ============================================  ==========================================
+
+``three_capture_pulses``, ``binary_pointers`` and ``core_reset_empties_fifo`` are faults of
+``signoff/bream_ftc_1g.toml``, and its faults check caught each at 1.0 ns in R15. The others
+were run once by hand in scratch copies at 1.0 ns. Weak points:
+
+- ``binary_pointers`` is caught by three runs of ``test=silent`` alone, through a ready-low check
+  rather than wrong data, at both periods.
+- The four-state check did not catch ``evt_valid`` held through reset, because the register did
+  not start unknown in that simulation.
+- The mutant trial prints no outcome counts, so it was not shown that its scaled record-clear
+  window still crosses the clear and keep bounds at 1.0 ns.
+- Scan enable timing was not run at 1.0 ns, since the grade has no layout yet. Its bounds take
+  the period from ``CORE_CLK_PERIOD``.

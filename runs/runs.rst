@@ -22,3 +22,4 @@ and before it at the slow corner with ideal clocks.
    R12, 045af6f, "make signoff from a clean checkout beside the lock: both SIGNOFF PASS and SIGNED OFF", "+67.8, +67.6", 0, "+12.1, +11.8", "46 handed on, 0 after (1.0); 0 after (1.1)", 0, "20,701", r12_clean_signoff.rst
    R13, b3e24e2, "release 1.1 ECO with balanced chains: layout checks pass (bench not run)", +67.7, 0, +11.7, 0 after detailed route, 0, "20,701", r13_chain_balance.rst
    R14, b3e24e2, "make signoff from a clean checkout beside the lock: both SIGNOFF PASS and SIGNED OFF; release 1.1 --release: SIGNOFF PASS, nothing open", "+67.8, +67.7", 0, "+12.1, +11.7", "46 handed on, 0 after (1.0); 0 after (1.1)", 0, "20,701", r13_chain_balance.rst
+   R15, 0ed096f, "bench, coverage and mutants of bream_ftc, bream_ftc_eco1 (1.176 ns) and bream_ftc_1g (1.0 ns) from a clean checkout, and the project checks at both periods: all pass", n/a, n/a, n/a, n/a, n/a, n/a, r15_grade_bench.rst
