@@ -865,8 +865,9 @@ scan_clk    10 ns       10 ns       300 ps
 
 Hold uncertainty stays 10 ps. Port registers of ``clk_core`` sit within 50 ps
 (5% of the period) of its mean clock arrival. The top keeps the same share of
-each period on the ports. The limits below are worked as under "Port budgets", with the
-insertion L taken at 350 ps in every output budget.
+each period on the ports. The room below is worked as under "Port budgets",
+with the insertion L at 350 ps in output budgets and at about 280 ps for the
+inputs.
 
 .. list-table::
    :header-rows: 1
