@@ -10,8 +10,15 @@ HOLES ?= 2
 THREADS ?= 4
 BUILD_DIR ?= $(PROJECT_ROOT)/build
 
-RTL_FILES := $(wildcard $(PROJECT_ROOT)/rtl/*.sv)
-SYNTH_CONSTRAINTS := $(PROJECT_ROOT)/constraints/func.sdc $(wildcard $(PROJECT_ROOT)/constraints/*.tcl)
+# A copy of the sources (the speed grade's) can be built by giving its folders, its synthesis
+# script, a flow variant and a flow configuration of its own.
+RTL_DIR ?= $(PROJECT_ROOT)/rtl
+CONSTRAINTS_DIR ?= $(PROJECT_ROOT)/constraints
+SYNTH_TCL ?= $(TOOLS_DIR)/synth.tcl
+FLOW_VARIANT ?= base
+FLOW_CONFIG ?= $(PROJECT_ROOT)/flow/config.mk
+RTL_FILES := $(wildcard $(RTL_DIR)/*.sv)
+SYNTH_CONSTRAINTS := $(CONSTRAINTS_DIR)/func.sdc $(wildcard $(CONSTRAINTS_DIR)/*.tcl)
 ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ASAP7_SLOW_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*)))
 MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib
@@ -23,17 +30,17 @@ SYNTH_NETLIST := $(SYNTH_DIR)/bream_ftc.v
 .PHONY: synth synth-units
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_CONSTRAINTS) $(TOOLS_DIR)/synth.tcl
+$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_CONSTRAINTS) $(SYNTH_TCL)
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
-	TMPDIR=/tmp $(GATESYN) $(TOOLS_DIR)/synth.tcl $(SYNTH_DIR) $(HOLES) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	TMPDIR=/tmp $(GATESYN) $(SYNTH_TCL) $(SYNTH_DIR) $(HOLES) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/synth.log
 
 # Cell count by unit, from a run that keeps the unit modules apart.
 synth-units:
 	rm -rf $(SYNTH_DIR)/units
 	mkdir -p $(SYNTH_DIR)/units
-	TMPDIR=/tmp $(GATESYN) $(TOOLS_DIR)/synth.tcl $(SYNTH_DIR)/units $(HOLES) $(THREADS) units > $(SYNTH_DIR)/units/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/units/synth.log; exit 1; }
+	TMPDIR=/tmp $(GATESYN) $(SYNTH_TCL) $(SYNTH_DIR)/units $(HOLES) $(THREADS) units > $(SYNTH_DIR)/units/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/units/synth.log; exit 1; }
 	cat $(SYNTH_DIR)/units/units.rpt
 
 # EQUIVALENCE
@@ -51,7 +58,7 @@ eqcheck: $(EQCHECK_NETLIST)
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
 	$(GATESYN) ref --top bream_ftc -G HOLES=$(HOLES) $(addprefix --lib ,$(ASAP7_SLOW_LIBS) $(MACRO_LIBS)) \
 	    -o $(EQCHECK_DIR)/in/reference.v --findings $(EQCHECK_DIR)/in/findings.txt \
-	    $(PROJECT_ROOT)/rtl/ftc_pkg.sv $(filter-out %/ftc_pkg.sv,$(RTL_FILES)) > $(EQCHECK_DIR)/reference.log 2>&1
+	    $(RTL_DIR)/ftc_pkg.sv $(filter-out %/ftc_pkg.sv,$(RTL_FILES)) > $(EQCHECK_DIR)/reference.log 2>&1
 	sed -e 's|@LIBERTY_FILES@|[$(subst $() ,$(comma) ,$(patsubst %,'%',$(ASAP7_SLOW_LIBS) $(MACRO_LIBS)))]|' \
 	    -e 's|@THREADS@|$(THREADS)|' $(EQCHECK_JOB) > $(EQCHECK_DIR)/job.yaml
 	cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
@@ -62,13 +69,14 @@ comma := ,
 # The flow takes the synthesized netlist as it stands. Its own synthesis steps are marked as done
 # with -o, or every call would start again from them, so each call starts from a clean work folder.
 FLOW_WORK_DIR := $(BUILD_DIR)/flow
-FLOW_RESULTS_DIR := $(FLOW_WORK_DIR)/results/asap7/bream_ftc/base
+FLOW_RESULTS_DIR := $(FLOW_WORK_DIR)/results/asap7/bream_ftc/$(FLOW_VARIANT)
 FLOW_MAKE = $(MAKE) -C $(PROJECT_ROOT) -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+    DESIGN_CONFIG=$(FLOW_CONFIG) \
+    FLOW_VARIANT=$(FLOW_VARIANT) \
     WORK_HOME=$(FLOW_WORK_DIR) \
     OPENROAD_EXE=$(LAYPNR) \
     SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
-    SDC_FILE=$(PROJECT_ROOT)/constraints/flow.sdc \
+    SDC_FILE=$(CONSTRAINTS_DIR)/flow.sdc \
     NUM_CORES=$(THREADS) \
     -o $(FLOW_RESULTS_DIR)/1_2_yosys.v -o $(FLOW_RESULTS_DIR)/1_2_yosys.sdc
 
@@ -77,7 +85,7 @@ place: $(SYNTH_NETLIST)
 	rm -rf $(FLOW_WORK_DIR)
 	mkdir -p $(FLOW_RESULTS_DIR)
 	cp $(SYNTH_NETLIST) $(FLOW_RESULTS_DIR)/1_2_yosys.v
-	echo 'source $(PROJECT_ROOT)/constraints/flow.sdc' > $(FLOW_RESULTS_DIR)/1_2_yosys.sdc
+	echo 'source $(CONSTRAINTS_DIR)/flow.sdc' > $(FLOW_RESULTS_DIR)/1_2_yosys.sdc
 	$(FLOW_MAKE) place
 
 # The placed netlist holds scan flops and chains, which are compared with test_mode and scan_en low.
