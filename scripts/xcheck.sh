@@ -34,6 +34,7 @@ grep -q 'rtl/bream_ftc.sv' "$work/files.f" || fail "no RTL file list in design.j
 # RUNS
 # The same reset sequence runs with scan_clk running and with scan_clk tied low.
 status=0
+unknown_names=""
 for variant in running low; do
     plusargs="+core_period_ps=$core_period +tap_period_ps=$tap_period"
     [ $variant = low ] && plusargs="$plusargs +scan_clk_low"
@@ -43,6 +44,7 @@ for variant in running low; do
     grep -E '^clocks:' "$work/sim_$variant.log"
     grep -E '^ *(Output|[a-z_]+ +(tap|core|cfg|any) )' "$work/sim_$variant.log"
     grep -E 'is unknown' "$work/sim_$variant.log" | head -12
+    unknown_names="$unknown_names $(sed -n 's/^unknown after reset://p' "$work/sim_$variant.log")"
     if [ $result -ne 0 ] || ! grep -q '^no control output unknown after reset' "$work/sim_$variant.log"; then
         grep -iE 'error|fatal' "$work/sim_$variant.log" | head -5
         echo "  run failed with exit $result, see $work/sim_$variant.log"
@@ -50,5 +52,7 @@ for variant in running low; do
     fi
 done
 
-[ $status -eq 0 ] || fail "a control output is unknown after reset, or a run did not complete"
+unknown_names=$(echo $unknown_names | tr ' ' '\n' | sort -u | paste -sd ' ' -)
+[ -z "$unknown_names" ] || fail "$unknown_names unknown after the minimum-length resets"
+[ $status -eq 0 ] || fail "a control output was never sampled, or a run did not complete"
 echo "PASS four-state check: no control output unknown after the minimum-length resets, with scan_clk running and tied low"

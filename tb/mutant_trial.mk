@@ -8,6 +8,9 @@ MUTANT_TRIAL_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MUTANT_TRIAL_DESIGN ?= design.json
 MUTANT_TRIAL_PERIOD_NS ?= 1.176
 MUTANT_TRIAL_PATCH ?= tests/cases/mutant_request_b.patch
+# A sed script for a damaged copy of the bench, for example
+# tests/cases/mutant_trial_window_late.sed, whose record-clear window never reaches the clear bound
+MUTANT_TRIAL_BENCH_EDIT ?=
 
 .PHONY: mutant-trial
 
@@ -23,7 +26,7 @@ mutant-trial:
 	    TAP_POINTS=$(MUTANT_TRIAL_TAP_POINTS) START_SEEDS=$(MUTANT_TRIAL_START_SEEDS) \
 	    ORDER_SEEDS=$(MUTANT_TRIAL_ORDER_SEEDS) CONTROL_POINTS="$(MUTANT_TRIAL_CONTROL_POINTS)" \
 	    DESIGN_JSON=$(abspath $(MUTANT_TRIAL_DESIGN)) PERIOD_NS=$(MUTANT_TRIAL_PERIOD_NS) \
-	    MUTANT_PATCH=$(abspath $(MUTANT_TRIAL_PATCH)) \
+	    MUTANT_PATCH=$(abspath $(MUTANT_TRIAL_PATCH)) BENCH_EDIT=$(if $(MUTANT_TRIAL_BENCH_EDIT),$(abspath $(MUTANT_TRIAL_BENCH_EDIT))) \
 	    $(PROJECT_ROOT)/scripts/mutant_trial.sh $(MUTANT_TRIAL_BUILD) \
 	    | tee $(MUTANT_TRIAL_BUILD)/mutant_trial.rpt; \
 	grep -q '^PASS mutant trial' $(MUTANT_TRIAL_BUILD)/mutant_trial.rpt

@@ -50,20 +50,21 @@ module xcheck_tb;
   logic        axi_wready;
   logic [1:0]  axi_bresp;
   logic        axi_bvalid;
-  logic        axi_bready = 1'b1;
+  logic        axi_bready = 1'b0;
   logic [11:0] axi_araddr = '0;
   logic        axi_arvalid = 1'b0;
   logic        axi_arready;
   logic [31:0] axi_rdata;
   logic [1:0]  axi_rresp;
   logic        axi_rvalid;
-  logic        axi_rready = 1'b1;
+  logic        axi_rready = 1'b0;
 
   // OTHER PORTS
   logic         tap_a_ready;
   logic         tap_b_ready;
   logic [127:0] evt_data;
   logic         evt_valid;
+  logic         evt_ready = 1'b0;
   logic [15:0]  scan_out;
 
   bream_ftc dut (
@@ -84,7 +85,7 @@ module xcheck_tb;
     .tap_b_ready (tap_b_ready),
     .evt_data    (evt_data),
     .evt_valid   (evt_valid),
-    .evt_ready   (1'b1),
+    .evt_ready   (evt_ready),
     .axi_awaddr  (axi_awaddr),
     .axi_awvalid (axi_awvalid),
     .axi_awready (axi_awready),
@@ -172,10 +173,12 @@ module xcheck_tb;
   // RESET SEQUENCE
   // Every reset starts asserted, with all state unknown, and is released after its minimum
   // length on a falling edge of its own clock. A reset passes two synchronizer flops and acts on
-  // the second edge of its clock, and an output registered from reset state follows one edge
-  // later, so checking starts there.
+  // the second edge of its clock, and an output registered from reset state follows on the third.
+  // Checking starts 1 ps after that edge, because a sample taken at the edge itself sees the value
+  // from before it.
   initial begin
     repeat (3) @(posedge clk_core);
+    #1ps;
     core_acted = 1'b1;
     repeat (RESET_CYCLES - 3) @(posedge clk_core);
     @(negedge clk_core);
@@ -185,6 +188,7 @@ module xcheck_tb;
 
   initial begin
     repeat (3) @(posedge clk_tap);
+    #1ps;
     tap_acted = 1'b1;
     repeat (RESET_CYCLES - 3) @(posedge clk_tap);
     @(negedge clk_tap);
@@ -194,6 +198,7 @@ module xcheck_tb;
 
   initial begin
     repeat (3) @(posedge clk_cfg);
+    #1ps;
     cfg_acted = 1'b1;
     repeat (RESET_CYCLES - 3) @(posedge clk_cfg);
     @(negedge clk_cfg);
@@ -238,12 +243,22 @@ module xcheck_tb;
   // RUN
   initial begin
     int failed;
+    string unknown_names;
 
     scan_clk_low = $test$plusargs("scan_clk_low");
     $display("clocks: clk_core %0.3f ns, clk_tap %0.3f ns, clk_cfg %0.3f ns", core_period, tap_period,
              2.0 * core_period);
     wait (core_released && tap_released && cfg_released);
     repeat (20) @(posedge clk_cfg);
+
+    // The ready inputs are held low through the resets and rise only here. A high ready clears its
+    // valid register at the first clock edge, before any reset acts, because the simulator takes
+    // the else branch on an unknown pop or transfer condition. A register that the reset misses
+    // would then never be seen unknown.
+    @(negedge clk_cfg);
+    evt_ready = 1'b1;
+    axi_bready = 1'b1;
+    axi_rready = 1'b1;
     fork
       begin
         axi_write(12'h008, 32'h0000_0100);
@@ -259,12 +274,19 @@ module xcheck_tb;
 
     // REPORT
     failed = 0;
+    unknown_names = "";
     $display("%12s %6s %12s %8s %8s", "Output", "Domain", "From (ns)", "Samples", "Unknown");
     for (int i = 0; i < OUTPUTS; i++) begin
       $display("%12s %6s %12.3f %8d %8d", name[i], domain[i], start[i], samples[i], unknown[i]);
+      if (unknown[i] != 0) begin
+        unknown_names = {unknown_names, " ", name[i]};
+      end
       if (unknown[i] != 0 || samples[i] == 0) begin
         failed++;
       end
+    end
+    if (unknown_names != "") begin
+      $display("unknown after reset:%s", unknown_names);
     end
     if (failed != 0) begin
       $error("%0d control outputs unknown after reset", failed);
