@@ -32,13 +32,14 @@ bench:
 
 # CONSTRAINTS ON THE PLACED LAYOUT
 early: $(PLACED_DEF)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out build/signoff/early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD_DIR)/signoff/early
 
 # CONTINUOUS INTEGRATION
 # Each step stops the run on failure: the bench, release 1.1's patched bench, the 1.0 GHz
 # grade's bench at its periods, the resets from random starts, the bench with late synchronizer bits, synthesis and its equivalence proof,
 # placement with its own checks, the floorplan and scan check, and the early constraint check on
-# the placed layout.
+# the placed layout; then the 1.0 GHz grade's synthesis and placement, the proof that its placed
+# netlist equals its RTL, and its floorplan and early constraint checks.
 ci:
 	$(MAKE) bench
 	$(MAKE) eco1-src
@@ -53,3 +54,8 @@ ci:
 	$(MAKE) placed-def
 	$(MAKE) check-floorplan
 	$(MAKE) early
+	$(MAKE) grade-synth
+	$(MAKE) grade-place
+	$(MAKE) grade-equiv-place
+	$(MAKE) grade-check-floorplan
+	$(MAKE) grade-early

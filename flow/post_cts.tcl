@@ -341,6 +341,12 @@ foreach {name net_name} {clk_cfg u_clocking.u_cfg_clock_mux.clk_out clk_tap u_cl
     $core_arrival $name $arrival $count]
 }
 
+# EVENT OUTPUT REGISTERS
+# Only where the configuration asks for it (the 1.0 GHz grade)
+if { [info exists ::env(EVENT_CLOCK_LEAVES)] && $::env(EVENT_CLOCK_LEAVES) eq "1" } {
+  source [file join [file dirname [info script]] event_ports.tcl]
+}
+
 unset_case_analysis [get_ports test_mode]
 
 # REPAIR

@@ -10,7 +10,7 @@ GRADE_SRC_RELATIVE := build/grade/src
 GRADE_CORE_NS := 1.000
 GRADE_CFG_NS := 2.000
 # Faults of release 1.0's RTL that the grade's configuration plants in its copy
-GRADE_RTL_FAULTS := three_capture_pulses binary_pointers core_reset_empties_fifo
+GRADE_RTL_FAULTS := three_capture_pulses binary_pointers core_reset_empties_fifo evt_valid_held_in_reset
 
 .PHONY: grade-src grade-bench grade-ci-bench
 
@@ -84,3 +84,98 @@ grade-xcheck:
 	@$(GRADE_CHECKS)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) xcheck XCHECK_DESIGN=$(PROJECT_ROOT)/$(GRADE_DESIGN) \
 	    CORE_CLK_PERIOD=$(GRADE_CORE_PS) CHECKS_DIR=$(GRADE_DIR)/checks
+
+# SYNTHESIS AND LAYOUT OF THE GRADE
+# The grade is a new implementation: its copy is synthesized at the grade's periods by the copy's
+# own synthesis script and laid out by the release's flow in a folder and flow variant of its own,
+# with the grade's flow configuration and constraints.
+GRADE_BUILD_ARGS = BUILD_DIR=$(GRADE_DIR) RTL_DIR=$(GRADE_SRC)/rtl CONSTRAINTS_DIR=$(GRADE_SRC)/constraints \
+    SYNTH_TCL=$(GRADE_SRC)/tools/synth.tcl FLOW_VARIANT=grade FLOW_CONFIG=$(PROJECT_ROOT)/grade/config.mk
+GRADE_MAKE = $(MAKE) --no-print-directory -C $(PROJECT_ROOT) -f $(firstword $(MAKEFILE_LIST)) $(GRADE_BUILD_ARGS)
+GRADE_FLOW_DIR := $(GRADE_DIR)/flow
+GRADE_RESULTS_DIR := $(GRADE_FLOW_DIR)/results/asap7/bream_ftc/grade
+
+.PHONY: grade-synth grade-equiv grade-place grade-final grade-checks
+
+grade-synth:
+	@$(GRADE_CHECKS)
+	$(GRADE_MAKE) synth
+
+grade-equiv:
+	$(GRADE_MAKE) equiv
+
+grade-place:
+	$(GRADE_MAKE) place
+	$(GRADE_MAKE) placed-def
+
+grade-final:
+	$(GRADE_MAKE) final
+
+# PROJECT CHECKS ON THE GRADE'S LAYOUT
+# The release's checks read the grade's final layout, its constraints and its design description,
+# at the grade's period. The placed-timing margin of mode-timing is 5% of the grade's core period.
+GRADE_MODE_WNS_LIMIT := 50
+GRADE_CHECK_ARGS = CORE_CLK_PERIOD=$(GRADE_CORE_PS) XCHECK_DESIGN=$(PROJECT_ROOT)/$(GRADE_DESIGN) \
+    MODE_WNS_LIMIT=$(GRADE_MODE_WNS_LIMIT)
+
+.PHONY: grade-project-checks grade-mode-timing grade-clock-report grade-scan-shift grade-views grade-worst-paths \
+    grade-event-ports grade-event-ports-case grade-equiv-place grade-check-floorplan grade-early grade-hold-table grade-drop-map
+
+grade-project-checks:
+	@$(GRADE_CHECKS)
+	$(GRADE_MAKE) project-checks $(GRADE_CHECK_ARGS)
+
+grade-mode-timing:
+	$(GRADE_MAKE) mode-timing $(GRADE_CHECK_ARGS)
+
+grade-clock-report:
+	$(GRADE_MAKE) clock-report $(GRADE_CHECK_ARGS)
+
+grade-scan-shift:
+	$(GRADE_MAKE) scan-shift $(GRADE_CHECK_ARGS)
+
+# HAND-OFF VIEWS OF THE GRADE
+# The views check holds the port models to the grade's budgets: the external delay in ps that
+# the top takes of each port group's period, and the least one for the inputs' hold.
+GRADE_VIEWS_BUDGETS = \
+    "tap inputs" {tap_a_data* tap_a_type* tap_a_valid tap_b_data* tap_b_type* tap_b_valid} input clk_tap 510 60 \
+    "tap ready" {tap_a_ready tap_b_ready} output clk_tap 575 {} \
+    "event outputs" {evt_data* evt_valid} output clk_core 450 {} \
+    "event ready" {evt_ready} input clk_core 400 400 \
+    "AXI inputs" {axi_awaddr* axi_awvalid axi_wdata* axi_wstrb* axi_wvalid axi_bready axi_araddr* axi_arvalid axi_rready} input clk_cfg 1000 1000 \
+    "AXI outputs" {axi_awready axi_wready axi_bresp* axi_bvalid axi_arready axi_rdata* axi_rresp* axi_rvalid} output clk_cfg 1000 {}
+
+grade-views:
+	$(GRADE_MAKE) views VIEWS_FLOW_DIR=$(GRADE_FLOW_DIR) VIEWS_CHAINS=$(GRADE_RESULTS_DIR)/bream_ftc.scan_chains \
+	    VIEWS_RELEASE=1.2 VIEWS_BUDGETS='$(GRADE_VIEWS_BUDGETS)'
+
+# WORST PATHS OF THE GRADE'S SIGN-OFF RUN
+GRADE_SIGNOFF_RUN ?= $(BUILD_DIR)/signoff/bream_ftc_1g
+
+grade-worst-paths:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) worst-paths WORST_PATHS_RUN=$(GRADE_SIGNOFF_RUN) \
+	    WORST_PATHS_OUT=$(GRADE_DIR)/worst_paths/worst_paths.rst WORST_PATHS_TITLE="Worst timing paths of the 1.0 GHz grade"
+
+grade-event-ports:
+	$(GRADE_MAKE) event-ports $(GRADE_CHECK_ARGS)
+
+grade-event-ports-case:
+	$(GRADE_MAKE) event-ports-case $(GRADE_CHECK_ARGS)
+
+grade-equiv-place:
+	$(GRADE_MAKE) equiv-place
+
+grade-check-floorplan:
+	$(GRADE_MAKE) check-floorplan
+
+grade-early:
+	$(GRADE_MAKE) early SIGNOFF_CONFIG=$(GRADE_CONFIG)
+
+# WORST HOLD AND STATIC DROP OF THE GRADE'S SIGN-OFF RUN
+grade-hold-table:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) hold-table HOLD_TABLE_RUN=$(GRADE_SIGNOFF_RUN) \
+	    HOLD_TABLE_OUT=$(GRADE_DIR)/worst_paths/hold_table.rst
+
+GRADE_DROP_MAP ?= $(GRADE_DIR)/drop_map.png
+grade-drop-map:
+	python3 $(PROJECT_ROOT)/scripts/drop_map.py $(GRADE_SIGNOFF_RUN) $(GRADE_DROP_MAP) $(GRADE_DIR)/strap_currents.txt

@@ -44,7 +44,7 @@ clock-report: check-def-exists
 	@status=0; \
 	for mode in $(CHECK_MODES); do \
 	    $(CHECK_ENV) CHECK_LIBS="$(CLOCK_REPORT_LIBS)" CHECK_SPEF="$(CHECK_SPEF)" \
-	    CHECK_RC_TCL=$(CHECK_PLATFORM_DIR)/setRC.tcl CHECK_SDC=$(PROJECT_ROOT)/constraints/$$mode.sdc \
+	    CHECK_RC_TCL=$(CHECK_PLATFORM_DIR)/setRC.tcl CHECK_SDC=$(CONSTRAINTS_DIR)/$$mode.sdc \
 	    CHECK_MODE=$$mode CHECK_CORNER=$(CLOCK_REPORT_CORNER) \
 	    CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
 	        $(CHECK_TIMEOUT) $(OPENROAD) -no_init -exit $(PROJECT_ROOT)/scripts/clock_report.tcl \
@@ -198,7 +198,7 @@ mode-timing: $(MODE_TIMING_DEF)
 	for mode in func shift capture; do \
 	    CHECK_LEFS="$(CHECK_LEFS)" CHECK_DEF="$(MODE_TIMING_DEF)" CHECK_LIBS="$(ASAP7_SLOW_LIBS) $(MACRO_LIBS)" \
 	    CHECK_SPEF="$(MODE_TIMING_SPEF)" CHECK_RC_TCL=$(CHECK_PLATFORM_DIR)/setRC.tcl \
-	    CHECK_SDC=$(PROJECT_ROOT)/constraints/$$mode.sdc CHECK_MODE=$$mode MODE_WNS_LIMIT=$(MODE_WNS_LIMIT) \
+	    CHECK_SDC=$(CONSTRAINTS_DIR)/$$mode.sdc CHECK_MODE=$$mode MODE_WNS_LIMIT=$(MODE_WNS_LIMIT) \
 	        $(CHECK_TIMEOUT) $(OPENROAD) -no_init -exit $(PROJECT_ROOT)/scripts/mode_timing.tcl \
 	        > $(CHECKS_DIR)/timing_$$mode.log 2>&1; \
 	    result=$$?; \
@@ -209,3 +209,40 @@ mode-timing: $(MODE_TIMING_DEF)
 	    fi; \
 	done; \
 	exit $$status
+
+# EVENT OUTPUT PORTS
+# The registers of evt_data and evt_valid get their clock early enough at SS for the top's share
+# of the period, and evt_valid's register drives its port path alone.
+EVENT_CLOCK_LIMIT ?= 280
+
+.PHONY: event-ports
+event-ports: check-def-exists
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	for mode in $(CHECK_MODES); do \
+	    $(CHECK_ENV) CHECK_LIBS="$(ASAP7_SLOW_LIBS) $(MACRO_LIBS)" CHECK_SPEF="$(CHECK_SPEF)" \
+	    CHECK_RC_TCL=$(CHECK_PLATFORM_DIR)/setRC.tcl CHECK_SDC=$(CONSTRAINTS_DIR)/$$mode.sdc \
+	    CHECK_MODE=$$mode EVENT_CLOCK_LIMIT=$(EVENT_CLOCK_LIMIT) \
+	        $(CHECK_TIMEOUT) $(OPENROAD) -no_init -exit $(PROJECT_ROOT)/scripts/event_ports.tcl \
+	        > $(CHECKS_DIR)/event_ports_$$mode.log 2>&1; \
+	    result=$$?; \
+	    sed -n '/^Event output registers/,$$p' $(CHECKS_DIR)/event_ports_$$mode.log | tee $(CHECKS_DIR)/event_ports_$$mode.rpt; \
+	    if [ $$result -ne 0 ] || ! grep -q '^PASS event ports' $(CHECKS_DIR)/event_ports_$$mode.rpt; then \
+	        grep -q '^FAIL' $(CHECKS_DIR)/event_ports_$$mode.rpt || { tail -5 $(CHECKS_DIR)/event_ports_$$mode.log; echo "FAIL event ports ($$mode): exit $$result"; }; \
+	        status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+# The check must fail where the registers' clock is later than the limit it is given.
+EVENT_PORTS_CASE_LIMIT ?= 200
+
+.PHONY: event-ports-case
+event-ports-case: check-def-exists
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) event-ports CHECK_MODES=func \
+	    EVENT_CLOCK_LIMIT=$(EVENT_PORTS_CASE_LIMIT) CHECKS_DIR=$(CHECKS_DIR)/event_ports_case > /dev/null 2>&1; then \
+	    echo "FAIL event ports case: passed with a limit of $(EVENT_PORTS_CASE_LIMIT) ps"; exit 1; \
+	fi; \
+	grep -q "register clock arrival .* over $(EVENT_PORTS_CASE_LIMIT) ps" $(CHECKS_DIR)/event_ports_case/event_ports_func.rpt \
+	    || { echo "FAIL event ports case: the failure does not name the clock arrival"; exit 1; }; \
+	echo "PASS event ports case: $$(grep '^FAIL' $(CHECKS_DIR)/event_ports_case/event_ports_func.rpt)"

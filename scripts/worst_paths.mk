@@ -79,3 +79,30 @@ worst-paths-case-%:
 	    grep -qF -- "$$text" $$copy.log || { cat $$copy.log; echo "FAIL worst paths case $*: the failure does not name '$$text'"; exit 1; }; \
 	done; \
 	echo "PASS worst paths case $*: $$(cat $$copy.log)"
+
+# WORST HOLD INTO REGISTER FILES AND SCAN LINKS
+HOLD_TABLE_RUN ?= $(WORST_PATHS_RUN)
+HOLD_TABLE_OUT ?= $(dir $(WORST_PATHS_OUT))hold_table.rst
+
+.PHONY: hold-table hold-table-case
+hold-table:
+	@rm -f $(HOLD_TABLE_OUT)
+	@mkdir -p $(dir $(HOLD_TABLE_OUT))
+	@$(TCLSH) $(WORST_PATHS_ROOT)/scripts/hold_table.tcl $(HOLD_TABLE_RUN) > $(HOLD_TABLE_OUT).part \
+	    || { rm -f $(HOLD_TABLE_OUT).part; exit 1; }
+	@mv $(HOLD_TABLE_OUT).part $(HOLD_TABLE_OUT)
+	@echo "PASS hold table: $(HOLD_TABLE_OUT)"
+
+# The table must fail on a copy of the run in which the scan flops of the RVT flavour are listed
+# as SLVT.
+hold-table-case:
+	@copy=$(WORST_PATHS_CASE_DIR)/hold_slvt; $(WORST_PATHS_LINK); \
+	file=$$copy/timing/func/FF/sta.tsv; \
+	sed -f $(WORST_PATHS_CASE_INPUTS)/../hold_table_slvt.sed $$file > $$file.damaged || exit 1; \
+	! cmp -s $$file $$file.damaged || { echo "FAIL hold table case: the edit changed nothing"; exit 1; }; \
+	rm $$file; mv $$file.damaged $$file; \
+	if $(TCLSH) $(WORST_PATHS_ROOT)/scripts/hold_table.tcl $$copy > $$copy.rst 2> $$copy.log; then \
+	    echo "FAIL hold table case: the damaged copy passed"; exit 1; \
+	fi; \
+	grep -q "is SLVT and holds" $$copy.log || { cat $$copy.log; echo "FAIL hold table case: no SLVT register named"; exit 1; }; \
+	echo "PASS hold table case: $$(tail -1 $$copy.log)"

@@ -96,7 +96,14 @@ scheme = "qualified"
 from = ["u_ingress_*.type_mem"]
 reason = "FIFO type words, read only from entries that the synchronized write pointer shows written"
 
-# FROZEN OUTLINE
+# FROZEN OUTLINE AND PINS
+# The grade fills the same channel of the top as release 1.1: its ports, pin shapes, pin edges and
+# order and its die and core are those of release 1.1's final layout, which make signoff builds
+# first.
+[frozen]
+start = "build/eco1/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
 [[goal]]
 figure = "die_width_um"
 min = 334.79
@@ -162,6 +169,13 @@ says = "FAIL sync jitter bench"
 name = "core_reset_empties_fifo"
 patch = "build/grade/faults/core_reset_empties_fifo.patch"
 fails = "bench:run/test=reset_core"
+
+# The event output register kept through the core reset, caught by the four-state check
+[[fault]]
+name = "evt_valid_held_in_reset"
+patch = "build/grade/faults/evt_valid_held_in_reset.patch"
+command = "make grade-xcheck THREADS=1"
+says = "evt_valid unknown after the minimum-length resets"
 
 # The layout fault damages the grade's own results, and the scan shift check reads them there
 # at the grade's period.

@@ -1185,6 +1185,8 @@ proc budget_check {group model patterns direction clock check external} {
 
 set transition 40.0
 set load 5.0
+# The budgets in ps of each port group: its worst delay inside the block, and the least one for
+# the inputs' hold. A grade of other periods gives its own as VIEWS_BUDGETS, in the same form.
 set budgets {
   "tap inputs" {tap_a_data* tap_a_type* tap_a_valid tap_b_data* tap_b_type* tap_b_valid} input clk_tap 510 60
   "tap ready" {tap_a_ready tap_b_ready} output clk_tap 575 {}
@@ -1192,6 +1194,9 @@ set budgets {
   "event ready" {evt_ready} input clk_core 470 470
   "AXI inputs" {axi_awaddr* axi_awvalid axi_wdata* axi_wstrb* axi_wvalid axi_bready axi_araddr* axi_arvalid axi_rready} input clk_cfg 1175 1175
   "AXI outputs" {axi_awready axi_wready axi_bresp* axi_bvalid axi_arready axi_rdata* axi_rresp* axi_rvalid} output clk_cfg 1175 {}
+}
+if { [info exists ::env(VIEWS_BUDGETS)] && $::env(VIEWS_BUDGETS) ne "" } {
+  set budgets $::env(VIEWS_BUDGETS)
 }
 foreach {group patterns direction clock maximum minimum} $budgets {
   set check [expr {$direction eq "input" ? "setup" : "output"}]

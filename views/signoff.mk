@@ -16,10 +16,10 @@ signoff:
 	$(SIGNOFF_MAKE) signoff-judge
 
 # CLEAN BUILD
-# Release 1.0 is built first, then the release 1.1 ECO on its final database. The hand-off views
-# are release 1.1's.
+# Release 1.0 is built first, then the release 1.1 ECO on its final database, then the 1.0 GHz
+# grade as a layout of its own. The hand-off views are release 1.1's and the grade's.
 signoff-build:
-	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(FLOW_WORK_DIR) $(VIEWS_DIR) $(CHECKS_DIR) $(CLOCK_CTRL_BUILD) $(BUILD_DIR)/signoff $(ECO1_DIR)
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(FLOW_WORK_DIR) $(VIEWS_DIR) $(CHECKS_DIR) $(CLOCK_CTRL_BUILD) $(BUILD_DIR)/signoff $(ECO1_DIR) $(GRADE_DIR)
 	$(SIGNOFF_MAKE) synth
 	$(SIGNOFF_MAKE) equiv
 	$(SIGNOFF_MAKE) place
@@ -28,12 +28,21 @@ signoff-build:
 	$(SIGNOFF_MAKE) eco1-synth
 	$(SIGNOFF_MAKE) eco1-final
 	$(SIGNOFF_MAKE) views
+	$(SIGNOFF_MAKE) grade-src
+	$(SIGNOFF_MAKE) grade-synth
+	$(SIGNOFF_MAKE) grade-equiv
+	$(SIGNOFF_MAKE) grade-place
+	$(SIGNOFF_MAKE) grade-final
+	$(SIGNOFF_MAKE) grade-views
 
 # SIGN-OFF AND PROJECT CHECKS
 # Each configuration is judged by the sign-off command and by the project's checks on its own
 # layout, one after the other.
 ECO1_CHECKS := project-checks
 ECO1_CHECK_ARGS = CHECK_DEF=$(ECO1_DEF) CHECKS_DIR=$(ECO1_DIR)/checks XCHECK_DESIGN=$(ECO1_SRC)/design.json
+# The grade's checks run at its period on its own layout and sign-off run (grade/grade.mk).
+GRADE_SIGNOFF_CHECKS := grade-project-checks grade-event-ports grade-clock-ctrl-bench grade-sync-jitter-bench \
+    grade-mode-timing grade-hold-table
 
 signoff_level = \
 	$(SIGNOFF) run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG_DIR)/$(2).log 2>&1; \
@@ -57,6 +66,7 @@ signoff-judge:
 	cd $(PROJECT_ROOT) && \
 	$(call signoff_level,$(SIGNOFF_CONFIG),bream_ftc,$(SIGNOFF_CHECKS),) \
 	$(call signoff_level,$(ECO1_CONFIG),bream_ftc_eco1,$(ECO1_CHECKS),$(ECO1_CHECK_ARGS)) \
+	$(call signoff_level,$(GRADE_CONFIG),bream_ftc_1g,$(GRADE_SIGNOFF_CHECKS),) \
 	if [ -n "$$failed" ]; then echo "NOT SIGNED OFF:$$failed" >> $(SIGNOFF_SUMMARY); \
 	else echo "SIGNED OFF" >> $(SIGNOFF_SUMMARY); fi; \
 	cat $(SIGNOFF_SUMMARY); \

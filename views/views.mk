@@ -87,7 +87,7 @@ $(VIEWS_DIR)/bream_ftc_tt.spef $(VIEWS_DIR)/bream_ftc_ff.spef: $(VIEWS_DIR)/brea
 # CONSTRAINTS
 # Each mode's constraints are written out as one file by views/expand_sdc.tcl, with every shared
 # file that they source put in place of its source line.
-$(VIEWS_DIR)/%.sdc: $(PROJECT_ROOT)/constraints/%.sdc $(wildcard $(PROJECT_ROOT)/constraints/*.tcl) \
+$(VIEWS_DIR)/%.sdc: $(CONSTRAINTS_DIR)/%.sdc $(wildcard $(CONSTRAINTS_DIR)/*.tcl) \
         $(PROJECT_ROOT)/views/expand_sdc.tcl | $(VIEWS_DIR)
 	tclsh $(PROJECT_ROOT)/views/expand_sdc.tcl $< $@
 
@@ -124,7 +124,7 @@ $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_MODEL_CORNERS_$(mode)),\
 VIEWS_CHECK_REPORT = $(VIEWS_LOG_DIR)/check_views.rpt
 
 views-check: | $(VIEWS_LOG_DIR)
-	@VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODELS="$(VIEWS_MODELS)" VIEWS_MODES="$(VIEWS_MODES)" \
+	@VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODELS="$(VIEWS_MODELS)" VIEWS_MODES="$(VIEWS_MODES)" VIEWS_BUDGETS='$(VIEWS_BUDGETS)' \
 	    VIEWS_SPEFS="$(foreach corner,$(VIEWS_CORNERS),bream_ftc_$(corner).spef)" OUTLINE_DIE="$(OUTLINE_DIE)" \
 	    tclsh $(PROJECT_ROOT)/views/check_views.tcl > $(VIEWS_CHECK_REPORT) 2>&1; \
 	status=$$?; \
@@ -151,7 +151,7 @@ views-check-cases: | $(VIEWS_LOG_DIR)
 	    for file in $(VIEWS_FILES); do ln -s $$file $$folder/; done; \
 	    rm -f $$folder/$$view; \
 	    sed -f $$case $(VIEWS_DIR)/$$view > $$folder/$$view || { failed="$$failed $$name"; continue; }; \
-	    VIEWS_DIR=$$folder VIEWS_MODELS="$(VIEWS_MODELS)" VIEWS_MODES="$(VIEWS_MODES)" \
+	    VIEWS_DIR=$$folder VIEWS_MODELS="$(VIEWS_MODELS)" VIEWS_MODES="$(VIEWS_MODES)" VIEWS_BUDGETS='$(VIEWS_BUDGETS)' \
 	        VIEWS_SPEFS="$(foreach corner,$(VIEWS_CORNERS),bream_ftc_$(corner).spef)" OUTLINE_DIE="$(OUTLINE_DIE)" \
 	        tclsh $(PROJECT_ROOT)/views/check_views.tcl > $$folder/check_views.rpt 2>&1; \
 	    status=$$?; \
