@@ -101,11 +101,14 @@ dict for {branch_name items} $event_branches {
 # LEAD OVER THE CORE TREE
 # Sign-off holds registers on port paths within 50 ps of the mean clock arrival. Branch level is
 # some 55 ps early (run R19), so each group's buffer is made weaker, and then given delay buffers
-# ahead of it, until its latest pin lies 20 to 35 ps ahead of the core tree's mean.
+# ahead of it, until its latest pin lies 20 to 35 ps ahead of the core tree's mean. BUFx4 is the
+# weakest that keeps the clock slew at the pins within the kit's 60 ps at TT: BUFx2 gave 68 ps on
+# 27 pins (run R20).
 set event_sizes {}
-foreach size {BUFx12 BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2} {
+foreach size {BUFx12 BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4} {
   lappend event_sizes [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
 }
+set event_delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
 set core_mean [tree_arrival $core_root]
 set event_early [expr {$core_mean - 35.0}]
 set event_late_bound [expr {$core_mean - 20.0}]
@@ -124,8 +127,8 @@ foreach group $event_groups {
       break
     }
   }
-  for { set delays 0 } { $delays < 3 && [event_late $pins] < $event_early } { incr delays } {
-    set delay [odb::dbInst_create $block [lindex $event_sizes end] event_clock_delay_$delay_index]
+  for { set delays 0 } { $delays < 4 && [event_late $pins] < $event_early } { incr delays } {
+    set delay [odb::dbInst_create $block $event_delay_master event_clock_delay_$delay_index]
     $delay setLocation {*}[$buffer getLocation]
     $delay setPlacementStatus PLACED
     set delay_net [odb::dbNet_create $block event_clock_delay_net_$delay_index]
