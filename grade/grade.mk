@@ -179,3 +179,8 @@ grade-hold-table:
 GRADE_DROP_MAP ?= $(GRADE_DIR)/drop_map.png
 grade-drop-map:
 	python3 $(PROJECT_ROOT)/scripts/drop_map.py $(GRADE_SIGNOFF_RUN) $(GRADE_DROP_MAP) $(GRADE_DIR)/strap_currents.txt
+
+# PICTURE OF THE GRADE'S ROUTED LAYOUT
+grade-picture:
+	QT_QPA_PLATFORM=offscreen $(GRADE_MAKE) routed-picture -o final -o route
+	convert $(GRADE_FLOW_DIR)/route.png -resize 1000x -colors 256 $(GRADE_FLOW_DIR)/route_small.png
