@@ -381,7 +381,8 @@ The plan of the grade and its limits were read against the requirements, the
 specification, the constraints, the run records and the testbench in the same
 way. Two findings come from a trial of release 1.1's patched testbench at a
 1.0 ns core period (lock, design and bench: 17 of 18 items passed). GR-01 to
-GR-03 are measured on the grade's layout, which is not built yet.
+GR-03 were measured on the grade's layouts of runs R16 to R20
+(``runs/r16_grade_closure.rst``) and on the clean build of run R22.
 
 .. list-table::
    :header-rows: 1
@@ -404,10 +405,14 @@ GR-03 are measured on the grade's layout, which is not built yet.
        placement, with a clock arrival of about 280 ps or less at SS in
        func and capture, ``evt_valid``'s register driving its port alone,
        and fast cells allowed there.
-     - port slack of ``evt_data`` and ``evt_valid`` in func and capture at
-       SS on the grade's routed layout, and the clock report at those
-       registers
-     - planned
+     - ``make grade-event-ports`` on R22's layout: the registers at 215.8
+       ps at most in func and 267.6 ps at most in capture (nominal SS),
+       port slack ``evt_data`` +131.6 and +77.3 ps, ``evt_valid`` +153.3
+       and +98.9 ps, ``evt_ready`` +190.7 and +237.2 ps, and
+       ``evt_valid``'s register driving its port inverter and one
+       isolating buffer alone. The sign-off's port skew check holds these
+       registers within 50 ps of the mean (R19 failed it at 55.5 ps).
+     - passed (R22)
    * - GR-02
      - The top was given the rest of 2% beyond the block's 1.35% at
        143.8 mA a rail. At about 17% more current the top's own drop grows
@@ -416,9 +421,11 @@ GR-03 are measured on the grade's layout, which is not built yet.
      - The grade's limits set the block's drop to 1.2% per rail, and the
        grid over and around the SRAMs, where the 850 MHz drop was, is
        strengthened.
-     - sign-off's static drop on the grade, and the integration notes'
-       currents per strap group at the grade
-     - planned
+     - sign-off's static drop on the grade: 1.51% and 1.36% with the
+       release's grid (R17), 0.94% and 0.90% with M9 straps and the register
+       files' M5 straps at half the pitch (R22); the currents per strap
+       group are in ``doc/integration.rst``
+     - passed (R18, R22)
    * - GR-03
      - SDFHx1's clock-to-output at FF is 54.1 ps in RVT, 45.0 in LVT and
        39.2 in SLVT, so a faster flop takes 9 to 15 ps from each hold path
@@ -429,9 +436,12 @@ GR-03 are measured on the grade's layout, which is not built yet.
      - SLVT goes on the logic of the critical cones. A register that
        drives an SRAM input or a scan link keeps its threshold unless its
        hold cells are budgeted, and FF hold is read again after each swap.
-     - FF hold in every mode after each threshold change, with the
-       worst-path table
-     - planned
+     - FF hold in every mode on each layout, and ``make grade-hold-table``
+       on R22's sign-off run (``runs/r22_hold_table.rst``): no threshold
+       swap beyond the repair's own was needed (SLVT 3.16% of cells), the
+       registers that launch the worst paths into SRAM inputs and scan
+       links are RVT or LVT, and the worst of those paths hold +15.6 ps (SRAM write data) and +12.7 ps (scan link) at FF in every mode
+     - passed (R22)
    * - GR-04
      - ``test=reset_core`` measures the event port with both taps sending a
        beat in half of the ``clk_tap`` cycles, about 0.89 beat per ns. That

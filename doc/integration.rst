@@ -492,3 +492,133 @@ outputs                               726.6  730.0    no hold check
   ``clk_core`` pin that lags the ``clk_cfg`` pin takes its lag from this.
 * In shift the ports are bounded for setup only (5 ns), so they have no hold
   check.
+
+The 1.0 GHz grade (release 1.2)
+-------------------------------
+
+Release 1.2 is release 1.1's function laid out again for a 1.000 ns ``clk_core`` and a
+2.000 ns ``clk_cfg`` (``doc/spec.rst``, "Speed grade at 1.0 GHz"). Its figures below come from
+run R22, ``make signoff`` on a clean checkout of commit ``f0bfb39``, and its views from
+``make grade-views`` into ``build/grade/views``. For the top:
+
+* The outline, the core, every signal pin's shape, layer, edge and order, and the ports are
+  those of release 1.1 (the sign-off's ``frozen`` check against release 1.1's final DEF), so
+  the block drops into the same place. The LEF differs in its supply pins: the M9 straps come at
+  half the pitch, 30 ``VDD`` and 31 ``VSS`` straps 10.8 um apart, where release 1.1 had 15 and
+  16 at 21.6 um.
+* Every other view is new: GDS, scan-inserted netlist, chain definition, SPEF and the timing
+  models. The chain definition has 16 chains of 656 and 657 flops, so a pattern takes 657 shift
+  cycles as in release 1.1, but the order of the flops differs and the test program must read
+  the new file.
+* ``clk_core`` and ``clk_cfg`` must come at 1.0 GHz and 500 MHz, edge-aligned. ``clk_tap`` and
+  ``scan_clk`` are unchanged, and so is the test protocol, with the capture pulses at the
+  functional period.
+* The top takes less of each period on the event and register ports (below), and more current
+  per strap.
+* Counts in cycles are unchanged, so times in ns shrink with the period: ready after a core reset
+  140 ns, ``WAIT_LIMIT`` 1.0 us at its reset value, heartbeat interval 48 ns.
+
+Port timing at 1.0 GHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+External delays relative to each clock at its pin, with the same drivers and loads as release
+1.1. The last column is the views check's worst case on the grade's SS model (R22).
+
+============================  ========  =========  =======================  =====================================
+Ports                         Clock     Direction  Delay (ps)               Worst at SS inside the block (ps)
+============================  ========  =========  =======================  =====================================
+tap data, type and valid      clk_tap   in         60 minimum, 510 maximum  setup 459.5, hold -37.2 at FF
+``tap_*_ready``               clk_tap   out        575                      clock to output 327.3
+``evt_data``, ``evt_valid``   clk_core  out        450                      clock to output 326.4
+``evt_ready``                 clk_core  in         400                      setup 353.9, hold 78.3 at FF
+AXI4-Lite inputs              clk_cfg   in         1000                     setup 663.1
+AXI4-Lite outputs             clk_cfg   out        1000                     clock to output 534.3
+============================  ========  =========  =======================  =====================================
+
+The event output registers take their clock ahead of the rest of the ``clk_core`` tree, 20 to
+40 ps ahead of its mean in both modes, so that the event outputs keep their slack at 450 ps
+(``make grade-event-ports``). The sign-off holds every register on a port path within 50 ps of
+the mean arrival.
+
+Clock insertion at 1.0 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Measured as under "Clock insertion and skew", on the grade's layout (``make grade-clock-report``
+and the same report at FF).
+
+==========================  =======  ========================  =====  ========================  =====
+Clock                       Mode     SS min, mean, max (ps)    Skew   FF min, mean, max (ps)    Skew
+==========================  =======  ========================  =====  ========================  =====
+``clk_core``                func     208.5, 247.1, 253.6       45.2   125.1, 149.6, 155.2       30.1
+``clk_tap``                 func     232.2, 249.8, 255.4       23.1   137.3, 153.5, 158.2       20.9
+``clk_cfg``                 func     206.4, 213.8, 215.0       8.5    129.9, 135.2, 136.4       6.5
+``clk_core``, ``clk_cfg``   func     206.4, 246.7, 253.6       47.2   125.1, 149.5, 155.2       30.1
+``clk_core``                capture  260.3, 298.9, 305.4       45.2   148.2, 172.7, 178.3       30.1
+``clk_tap``                 capture  248.8, 266.3, 271.9       23.1   142.0, 158.2, 162.9       20.9
+``scan_clk``                capture  252.9, 260.3, 261.4       8.5    155.9, 161.2, 162.4       6.5
+==========================  =======  ========================  =====  ========================  =====
+
+In capture ``clk_core`` passes the
+clock controller's gate and the test clock cell, some 52 ps more than in func.
+
+Power and supply current at 1.0 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off power check on the workload at 1.0 GHz gave 116.7 mW at the typical corner (R22),
+against 100.7 mW for release 1.1 at 850 MHz, with each SRAM at its Liberty power plus the
+specification's 2.35 mW. It is an estimate, like release 1.1's. The current per M9 strap is the
+sum over the V8 vias under each strap in the static drop analysis of R22
+(``make grade-drop-map``, ``runs/grade_drop_map.png``):
+
+=====  ==============  ==============  ===========  ===========
+Group  ``VSS`` x (um)  ``VDD`` x (um)  ``VSS`` mA   ``VDD`` mA
+=====  ==============  ==============  ===========  ===========
+0      7.5             10.1            0.1          0.2        
+1      18.3            20.9            0.4          0.6        
+2      29.1            31.7            1.0          1.1        
+3      39.9            42.5            1.4          1.4        
+4      50.7            53.3            1.6          1.8        
+5      61.5            64.1            7.8          9.8        
+6      72.3            74.9            5.6          3.6        
+7      83.1            85.7            7.2          9.4        
+8      93.9            96.5            6.2          5.2        
+9      104.7           107.3           11.1         10.4       
+10     115.5           118.1           3.3          3.9        
+11     126.3           128.9           11.1         11.2       
+12     137.1           139.7           11.1         11.1       
+13     147.9           150.5           3.6          2.9        
+14     158.6           161.2           10.3         11.4       
+15     169.5           172.1           10.7         11.2       
+16     180.3           182.9           5.5          3.3        
+17     191.1           193.7           7.5          10.1       
+18     201.9           204.5           9.9          10.7       
+19     212.7           215.3           8.5          4.9        
+20     223.5           226.1           4.7          8.1        
+21     234.2           236.9           8.5          5.8        
+22     245.1           247.7           9.1          9.5        
+23     255.9           258.5           3.0          2.6        
+24     266.7           269.3           9.6          10.3       
+25     277.5           280.1           3.3          1.9        
+26     288.3           290.9           1.5          1.5        
+27     299.1           301.7           1.4          1.3        
+28     309.9           312.5           1.0          0.9        
+29     320.7           323.3           0.4          0.4        
+30     331.5           none            0.1          none       
+total                                  166.7        166.7      
+=====  ==============  ==============  ===========  ===========
+
+A group is one ``VSS`` strap and the ``VDD`` strap east of it, at the strap centres. The straps
+over the FIFO pairs and the SRAM row carry the most, and no strap carries more than 11.4 mA,
+against 15.8 mA in release 1.1 with half as many straps.
+
+Static drop at 1.0 GHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+=====  ====================  ================  =========================
+Rail   Block (R22)           Block limit       Left for the top's grid
+=====  ====================  ================  =========================
+VDD    6.57 mV (0.94%)       8.4 mV (1.2%)     7.43 mV (1.06%)
+VSS    6.27 mV (0.90%)       8.4 mV (1.2%)     7.73 mV (1.10%)
+=====  ====================  ================  =========================
+
+The last column is what the 2% of 0.7 V leaves the top's grid at the currents above.

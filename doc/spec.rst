@@ -1033,6 +1033,15 @@ The ``clk_core`` window of the SE pins shrinks by 523 ps, and ``make
 scan-enable`` holds the grade's layout to these bounds with the grade's
 period.
 
+Placed timing margin
+~~~~~~~~~~~~~~~~~~~~
+
+``make mode-timing`` reads setup by mode and clock on the placed layout, with the planned clock
+latency and placement parasitics, and allows each clock to miss by 5% of the core period, because
+the clock tree, the hold cells and the repair after the tree still move the figure by that much.
+At 1.000 ns the margin is 50 ps (59 ps at 1.176 ns), and ``make grade-mode-timing`` runs the check
+with it.
+
 Static drop and hold
 ~~~~~~~~~~~~~~~~~~~~
 

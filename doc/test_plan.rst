@@ -241,6 +241,14 @@ Check                           Covers
 ``make sync-jitter-bench``      every bench run, three times, with a synchronizer model that takes
                                 a pointer bit changing within 0.4 ns of the edge old or new at
                                 random, so that a pointer crossing that is not Gray-coded shows
+``make event-ports``            the event output registers' clock arrival at SS in func and
+                                capture (280 ps at most on the grade), the port slack of
+                                ``evt_data``, ``evt_valid`` and ``evt_ready``, and that
+                                ``evt_valid``'s register drives its port path and one isolating
+                                buffer alone
+``make hold-table``             the worst FF hold into the register file inputs and scan links of
+                                a sign-off run, by mode, and that no register launching one of
+                                them is SLVT with less than 25 ps
 ==============================  ====================================================================
 
 The jitter model leaves the one-bit and two-bit synchronizers exact. In a
@@ -511,19 +519,70 @@ late synchronizer bits                 ``binary_pointers`` in the grade's copy  
 resets from random starts              ``reset_start_short_1g.cases``                4 of 4 runs fail, not drained
 scan shift                             ``scan_in_swapped.sed``, ``flop_off_chain``   2 and 1 of 16 chains fail to shift
 mutant trial                           the request dropped outright (scratch)        407 episodes within the limits differ
-four-state check                       ``evt_valid`` unknown in reset (scratch)      ``evt_valid`` unknown in 16 samples
+mutant trial's clear and keep counts   ``mutant_trial_window_late.sed``              0 cleared and 2,560 kept episodes
+four-state check                       ``evt_valid_held_in_reset``                   ``evt_valid`` unknown after the resets
 testbench, core reset drops            ``core_reset_empties_fifo``                   ``test=reset_core`` and three more fail
 =====================================  ============================================  ==========================================
 
-``three_capture_pulses``, ``binary_pointers`` and ``core_reset_empties_fifo`` are faults of
-``signoff/bream_ftc_1g.toml``, and its faults check caught each at 1.0 ns in R15. The others
-were run once by hand in scratch copies at 1.0 ns. Weak points:
+``three_capture_pulses``, ``binary_pointers``, ``core_reset_empties_fifo``,
+``evt_valid_held_in_reset`` and ``flop_off_chain`` are faults of ``signoff/bream_ftc_1g.toml``.
+The others were run once by hand in scratch copies at 1.0 ns. Weak points, and what was done
+about them:
 
 - ``binary_pointers`` is caught by three runs of ``test=silent`` alone, through a ready-low check
   rather than wrong data, at both periods.
-- The four-state check did not catch ``evt_valid`` held through reset, because the register did
-  not start unknown in that simulation.
-- The mutant trial prints no outcome counts, so it was not shown that its scaled record-clear
-  window still crosses the clear and keep bounds at 1.0 ns.
-- Scan enable timing was not run at 1.0 ns, since the grade has no layout yet. Its bounds take
-  the period from ``CORE_CLK_PERIOD``.
+- The four-state check had missed ``evt_valid`` held through reset because it tied
+  ``evt_ready`` high, not because the register started known. At the first ``clk_core`` edge
+  the unknown pop took the other branch, and the ready alone cleared the register before any
+  reset had acted. The check now holds ``evt_ready``, ``axi_bready`` and ``axi_rready`` low
+  through the resets and raises them only before the register access, and it samples each
+  domain 1 ps after the edge on which the reset reaches the outputs. With the fault
+  ``evt_valid_held_in_reset`` in the grade's copy, ``make grade-xcheck`` fails with
+  ``evt_valid unknown after the minimum-length resets``, and both releases' RTL still passes at
+  1.176 ns and 1.0 ns.
+- The mutant trial now counts each ``grid_clear`` episode as cleared or kept by its last
+  pointer-clear answer, and fails unless both occur. It gave 2,455 cleared and 105 kept at
+  1.176 ns, and 2,418 and 142 at 1.0 ns. With ``tests/cases/mutant_trial_window_late.sed``,
+  which moves the window past the keep bound, it fails at 1.0 ns with 0 cleared and 2,560 kept.
+
+Checks on the grade's layout
+----------------------------
+
+The project's layout checks read the grade's final layout, its constraints and its design
+description at the grade's period (``grade/grade.mk``). On the layout of run R22:
+
+==================================  =================================================================
+Check                               Result (R22 layout)
+==================================  =================================================================
+``make grade-project-checks``       insertion 253.6 ps and skew 45.2 ps at most at SS, SLVT 3.16% of
+                                    cells, outline as frozen, scan shift of all 16 chains in 857
+                                    cycles, four-state check, scan enable windows met with 192.4 ps
+                                    at SS and 97.3 ps at FF
+``make grade-event-ports``          event register clocks at most 215.8 ps in func and 267.6 ps in
+                                    capture, every event port slack met, ``evt_valid``'s
+                                    register drives its port path alone
+``make grade-mode-timing``          placed setup of ``clk_core`` +54.8 ps against a 50 ps margin
+``make grade-hold-table``           worst FF hold +15.6 ps into an SRAM write data input and +12.7 ps into a scan link in every mode, every launching register RVT
+``make grade-clock-ctrl-bench``     10 captures of two pulses on each fast clock, in both simulators, quiet in
+                                    shift
+``make grade-sync-jitter-bench``    36 of 36 runs, 56,981 late pointer bits taken old
+==================================  =================================================================
+
+The clock controller bench, the four-state check, the resets from random starts and the
+late-synchronizer bench simulate the grade's RTL at 1.0 ns, not its layout. Scan shift and the
+``flop_off_chain`` fault simulate the grade's routed netlist.
+
+New checks and their bad inputs:
+
+========================  ============================================  =========================================
+Check                     Bad input                                     Seen as
+========================  ============================================  =========================================
+event ports               the limit lowered to 200 ps                   ``make grade-event-ports-case``: FAIL,
+                          (``make event-ports-case``)                   register clock arrival over 200 ps
+worst-hold table          the RVT scan flops listed as SLVT             ``make hold-table-case``: FAIL, 9
+                          (``tests/cases/hold_table_slvt.sed``)         registers SLVT with less than 25 ps
+drop map                  a run folder without the drop lists           FAIL, cannot read ``ir/VDD.voltage.csv``
+========================  ============================================  =========================================
+
+The event ports check also failed on the layouts of R16 (clock arrival and ``evt_valid``'s
+shared output) and R18 (capture arrival), before the flow was changed.

@@ -23,3 +23,10 @@ and before it at the slow corner with ideal clocks.
    R13, b3e24e2, "release 1.1 ECO with balanced chains: layout checks pass (bench not run)", +67.7, 0, +11.7, 0 after detailed route, 0, "20,701", r13_chain_balance.rst
    R14, b3e24e2, "make signoff from a clean checkout beside the lock: both SIGNOFF PASS and SIGNED OFF; release 1.1 --release: SIGNOFF PASS, nothing open", "+67.8, +67.7", 0, "+12.1, +11.7", "46 handed on, 0 after (1.0); 0 after (1.1)", 0, "20,701", r13_chain_balance.rst
    R15, 0ed096f, "bench, coverage and mutants of bream_ftc, bream_ftc_eco1 (1.176 ns) and bream_ftc_1g (1.0 ns) from a clean checkout, and the project checks at both periods: all pass", n/a, n/a, n/a, n/a, n/a, n/a, r15_grade_bench.rst
+   R16, b704a3f + working tree, "1.0 GHz grade, first layout: timing passes, event register clocks late, evt_valid's register shared", +35.3, 0, +12.3, 0, not run, "20,701", r16_grade_closure.rst
+   R17, b704a3f + working tree, "grade with event registers one or two levels up: static drop 1.51% against 1.2%, an event port buffer made a delay cell", n/a, n/a, n/a, 0, not run, "20,701", r16_grade_closure.rst
+   R18, b704a3f + working tree, "grade with the denser grid: drop 0.94%, grid, routing and DRC pass; capture event clock 293.5 ps", n/a, n/a, n/a, 0, 0, "20,701", r16_grade_closure.rst
+   R19, 207d3cd, "grade with event registers at branch level: port skew 55.5 ps against 50", +56.5, 0, +11.6, 0, not run, "20,701", r16_grade_closure.rst
+   R20, 207d3cd, "grade with event buffers sized to the mean: all sign-off checks pass but clock slew (68.5 ps at TT against 60) and record", +54.0, 0, +12.2, 0, 0, "20,701", r16_grade_closure.rst
+   R21, 207d3cd, "make signoff from a clean checkout, stopped during release 1.1's sign-off once R20 showed the grade's slew miss: release 1.0 SIGNOFF PASS and SIGNED OFF", +67.8, 0, +12.1, "46 handed on, 0 after", 0, "20,701", r22_signoff.rst
+   R22, f0bfb39, "make signoff from a clean checkout beside the lock: SIGNOFF PASS and SIGNED OFF for all three configurations; bream_ftc_1g --release: SIGNOFF PASS, nothing open", "+67.8, +67.7, +36.6", 0, "+12.1, +11.7, +12.7", "46 handed on, 0 after (1.0); 0 after (1.1, 1.2)", 0, "20,701", r22_signoff.rst

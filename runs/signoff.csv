@@ -17,6 +17,24 @@ bream_ftc,setup_slack_ns,0.06777
 bream_ftc,synth_cells,44321
 bream_ftc,timed_endpoints,66300
 bream_ftc,wire_length_um,371008
+bream_ftc_1g,bench_cycles,4397
+bream_ftc_1g,bench_ops_per_cycle,1
+bream_ftc_1g,bench_window_cycles,3628
+bream_ftc_1g,bench_window_end_ns,4074.6
+bream_ftc_1g,bench_window_start_ns,446.6
+bream_ftc_1g,cell_area_um2,7896.53
+bream_ftc_1g,core_area_um2,20701.3
+bream_ftc_1g,die_area_um2,22418.2
+bream_ftc_1g,excepted_endpoints,12672
+bream_ftc_1g,exceptions,31
+bream_ftc_1g,hold_slack_ns,0.012734
+bream_ftc_1g,max_delays_ns,9.28
+bream_ftc_1g,period_ns,1
+bream_ftc_1g,power_mw,116.682
+bream_ftc_1g,setup_slack_ns,0.036563
+bream_ftc_1g,synth_cells,44625
+bream_ftc_1g,timed_endpoints,66414
+bream_ftc_1g,wire_length_um,397998
 bream_ftc_eco1,bench_cycles,4391
 bream_ftc_eco1,bench_ops_per_cycle,1
 bream_ftc_eco1,bench_window_cycles,3690
@@ -27,11 +45,11 @@ bream_ftc_eco1,core_area_um2,20701.3
 bream_ftc_eco1,die_area_um2,22418.2
 bream_ftc_eco1,excepted_endpoints,12672
 bream_ftc_eco1,exceptions,31
-bream_ftc_eco1,hold_slack_ns,0.011751
+bream_ftc_eco1,hold_slack_ns,0.011744
 bream_ftc_eco1,max_delays_ns,9.808
 bream_ftc_eco1,period_ns,1.176
 bream_ftc_eco1,power_mw,100.736
-bream_ftc_eco1,setup_slack_ns,0.067595
+bream_ftc_eco1,setup_slack_ns,0.067718
 bream_ftc_eco1,synth_cells,44478
 bream_ftc_eco1,timed_endpoints,66414
-bream_ftc_eco1,wire_length_um,379503
+bream_ftc_eco1,wire_length_um,379584
