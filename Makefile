@@ -36,10 +36,10 @@ early: $(PLACED_DEF)
 
 # CONTINUOUS INTEGRATION
 # Each step stops the run on failure: the bench, release 1.1's patched bench, the 1.0 GHz
-# grade's bench at its periods, the resets from random starts, the bench with late synchronizer bits, synthesis and its equivalence proof,
-# placement with its own checks, the floorplan and scan check, and the early constraint check on
-# the placed layout; then the 1.0 GHz grade's synthesis and placement, the proof that its placed
-# netlist equals its RTL, and its floorplan and early constraint checks.
+# grade's bench at its periods, the resets from random starts, the bench with late synchronizer
+# bits, then the grade's synthesis and placement, the proof that its placed netlist equals its
+# RTL, and its floorplan and early constraint checks. Release 1.0's layout is built by make
+# signoff; with it CI took 30 minutes.
 ci:
 	$(MAKE) bench
 	$(MAKE) eco1-src
@@ -48,12 +48,6 @@ ci:
 	$(MAKE) grade-ci-bench
 	$(MAKE) reset-start
 	$(MAKE) sync-jitter-bench
-	$(MAKE) synth
-	$(MAKE) equiv
-	$(MAKE) place
-	$(MAKE) placed-def
-	$(MAKE) check-floorplan
-	$(MAKE) early
 	$(MAKE) grade-synth
 	$(MAKE) grade-place
 	$(MAKE) grade-equiv-place
