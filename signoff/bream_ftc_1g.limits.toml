@@ -6,10 +6,11 @@ kit = "asap7"
 # Ceiling for the size check: twice the 50,000-cell estimate
 cells = 100000
 
-# Static drop: the block's share per rail. The top was given the rest of 2% beyond the 850 MHz grade's 1.35% at
-# 143.8 mA a rail; at about 17% more current its grid takes about 0.76%, which leaves the block 1.24%, rounded down.
+# Static drop: the block's share per rail. The 850 MHz grade left the top 0.65% on VDD and 0.78% on VSS at 143.8 mA.
+# At about 17% more current a top grid built to those shares takes 0.76% and 0.91%, which leaves the block 1.24% and
+# 1.09%; the tighter rail sets the limit, rounded down.
 [limits]
-ir_drop_pct = 1.2
+ir_drop_pct = 1.0
 
 [routing]
 top_layer = "M7"
