@@ -167,8 +167,8 @@ foreach pair $row_pairs {
 set row_right [expr {$x - 2 * $keepout}]
 
 # INGRESS PAIRS
-# Tap A sits near a quarter of the width and tap B near three quarters, at least 8 um clear of the
-# row above in x, or a north and a south macro at one x would close the strip.
+# Tap A sits near a quarter of the width and tap B near three quarters, clear of the row above in x
+# by FIFO_ROW_GAP from the row's macros, or a north and a south macro at one x would close the strip.
 set fifo_macros [macros_of fakeregfile_64x64]
 set fifo_width [expr {2 * [[[lindex $fifo_macros 0] getMaster] getWidth] / double($dbu) + $channel}]
 foreach tap {a b} {
@@ -177,7 +177,7 @@ foreach tap {a b} {
 foreach inst $fifo_macros {
   lappend pair_macros([tap_of_macro $inst]) $inst
 }
-set gap 8.0
+set gap [expr {[info exists ::env(FIFO_ROW_GAP)] ? $::env(FIFO_ROW_GAP) : 8.0}]
 set center_a [expr {min($core_left + $core_width / 4, $row_left - $gap - $fifo_width / 2)}]
 set center_b [expr {max($core_left + 3 * $core_width / 4, $row_right + $gap + $fifo_width / 2)}]
 foreach tap {a b} center [list $center_a $center_b] {
