@@ -8,6 +8,8 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 set core_width [expr {$core_right - $core_left}]
 set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
 
+source [file join [file dirname [info script]] macro_util.tcl]
+
 proc snap { value grid } {
   return [expr {round($value / $grid) * $grid}]
 }
@@ -64,39 +66,6 @@ proc tap_of_macro { inst } {
     set frontier [lsort -unique $next]
   }
   utl::error FLW 901 "No tap port found behind [$inst getName]."
-}
-
-# Registers a few cells behind the macro's write data.
-proc write_registers { inst } {
-  set frontier {}
-  foreach iterm [$inst getITerms] {
-    if { [string match wdata_in* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL" } {
-      lappend frontier [$iterm getNet]
-    }
-  }
-  set registers {}
-  for { set depth 0 } { $depth < 4 && [llength $frontier] > 0 } { incr depth } {
-    set next {}
-    foreach net $frontier {
-      foreach iterm [$net getITerms] {
-        if { ![$iterm isOutputSignal] } {
-          continue
-        }
-        set driver [$iterm getInst]
-        if { [regexp {^(DFF|SDF)} [[$driver getMaster] getName]] } {
-          dict set registers [$driver getName] 1
-          continue
-        }
-        foreach input [$driver getITerms] {
-          if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
-            lappend next [$input getNet]
-          }
-        }
-      }
-    }
-    set frontier [lsort -unique $next]
-  }
-  return [lsort [dict keys $registers]]
 }
 
 # A facing pair: the left macro mirrored so that both pin edges face the channel.

@@ -13,6 +13,13 @@ export CORE_AREA = 2.16 2.16 354.24 69.12
 export PDN_TCL := $(HOLES3_FLOW_DIR)/../grade/pdn.tcl
 
 # FIFO PAIRS
-# A FIFO pair's inner edge lies 8 um outside the row's 2 um halo in x, so that a north and a south
-# macro never stand at one x. Centred at a quarter of the width, tap A's pair would overlap the row.
-export FIFO_ROW_GAP = 10.0
+# A FIFO pair's inner edge must lie 8 um outside the row's 2 um halo in x, so that a north and a
+# south macro never stand at one x. The pair is placed 10.5 um from the row's macros, which leaves
+# room for the snap to the macros' track phase (up to 0.216 um).
+export FIFO_ROW_GAP        = 10.5
+export FIFO_HALO_CLEARANCE = 8.0
+
+# PORT ORDER
+# The ports keep release 1.1's edges and order along each edge, checked against the order written
+# from its final layout.
+export PIN_ORDER_FILE = $(HOLES3_FLOW_DIR)/pin_order.txt

@@ -49,6 +49,7 @@ HOLES3_RESULTS_DIR := $(HOLES3_FLOW_DIR)/results/asap7/bream_ftc/holes3
 HOLES3_CHECKS = test -f $(HOLES3_SRC)/design.json || { echo "FAIL: no derivative copy at $(HOLES3_SRC), run make holes3-src"; exit 1; }
 
 .PHONY: holes3-synth holes3-synth-units holes3-equiv holes3-place holes3-equiv-place holes3-check-floorplan \
+    holes3-check-floorplan-case \
     holes3-early holes3-mode-timing holes3-picture
 
 holes3-synth:
@@ -71,6 +72,9 @@ holes3-equiv-place:
 
 holes3-check-floorplan:
 	$(HOLES3_MAKE) check-floorplan
+
+holes3-check-floorplan-case:
+	$(HOLES3_MAKE) check-floorplan-case PIN_ORDER_FILE=$(PROJECT_ROOT)/holes3/pin_order.txt
 
 holes3-early:
 	$(HOLES3_MAKE) early SIGNOFF_CONFIG=$(HOLES3_CONFIG)

@@ -128,6 +128,74 @@ foreach inst $south {
 }
 result [expr {$overlap == 0}] macro_rows "north row [um $row_left] to [um $row_right] um, $overlap south macros under it"
 
+# FIFO CLEARANCE
+# Where FIFO_HALO_CLEARANCE is given, every south macro's edge lies that far outside the north
+# row's halo in x, so that two macros and their halos never close the strip between them at one x.
+if { [info exists ::env(FIFO_HALO_CLEARANCE)] && $::env(FIFO_HALO_CLEARANCE) ne "" } {
+  set nearest 1e12
+  foreach inst $south {
+    set box [$inst getBBox]
+    set nearest [expr {min($nearest, abs([$box xMax] - $row_left), abs([$box xMin] - $row_right))}]
+  }
+  set outside [expr {($nearest - $keepout_other) / $dbu}]
+  result [expr {[llength $south] > 0 && $outside >= $::env(FIFO_HALO_CLEARANCE) - 0.001}] fifo_clearance \
+    "south macros [format %.3f $outside] um outside the north row's halo in x, [um $nearest] um from its macros, required [format %.3f $::env(FIFO_HALO_CLEARANCE)] um"
+}
+
+# FACING PAIRS
+# Macros across a north channel are written from the same entry registers, and no other macro
+# shares more of them.
+source [file join [file dirname [info script]] .. flow macro_util.tcl]
+foreach inst $north {
+  set written([$inst getName]) [write_registers $inst]
+}
+set pair_faults 0
+set pairs 0
+foreach inst $north {
+  if { [$inst getOrient] ne "MY" } {
+    continue
+  }
+  set box [$inst getBBox]
+  set partner ""
+  foreach other $north {
+    if { [$other getOrient] eq "R0" && abs([[$other getBBox] xMin] - [$box xMax] - round($pin_channel * $dbu)) <= 1 } {
+      set partner $other
+    }
+  }
+  if { $partner eq "" } {
+    continue
+  }
+  incr pairs
+  set best ""
+  set most -1
+  foreach other $north {
+    if { $other eq $inst } {
+      continue
+    }
+    set shared 0
+    foreach register $written([$other getName]) {
+      if { [lsearch -exact -sorted $written([$inst getName]) $register] >= 0 } {
+        incr shared
+      }
+    }
+    if { $shared > $most } {
+      set best $other
+      set most $shared
+    }
+    if { $other eq $partner } {
+      set partner_shared $shared
+    }
+  }
+  if { $partner_shared == 0 || $partner_shared < $most } {
+    puts "  [$inst getName] faces [$partner getName] ($partner_shared write registers shared), [$best getName] shares $most"
+    incr pair_faults
+  } else {
+    puts "  [$inst getName] faces [$partner getName], $partner_shared write registers shared"
+  }
+}
+result [expr {$pairs > 0 && $pairs * 2 == [llength $north] && $pair_faults == 0}] facing_pairs \
+  "$pairs north pairs, $pair_faults not written from the same entry registers"
+
 # MACRO LEGALITY
 # Each macro lies inside the core, on the manufacturing grid, and clear of every other macro.
 set core [$block getCoreArea]
@@ -232,6 +300,33 @@ foreach bterm [$block getBTerms] {
   }
 }
 result [expr {$misplaced == 0}] pin_sides "$misplaced ports off their edge segment"
+
+# PIN ORDER
+# Where a reference order is given, every edge holds the same ports in the same order.
+if { [info exists ::env(PIN_ORDER_FILE)] && $::env(PIN_ORDER_FILE) ne "" } {
+  source [file join [file dirname [info script]] pin_order_util.tcl]
+  set reference {}
+  if { [catch {open $::env(PIN_ORDER_FILE) r} channel] } {
+    puts "  cannot read $::env(PIN_ORDER_FILE)"
+  } else {
+    while { [gets $channel line] >= 0 } {
+      if { ![string match "#*" $line] && [string trim $line] ne "" } {
+        lappend reference [string trim $line]
+      }
+    }
+    close $channel
+  }
+  set actual [pin_order_of_block $block]
+  set first_difference ""
+  for { set k 0 } { $k < max([llength $reference], [llength $actual]) } { incr k } {
+    if { [lindex $reference $k] ne [lindex $actual $k] } {
+      set first_difference "line [expr {$k + 1}]: reference \"[lindex $reference $k]\", layout \"[lindex $actual $k]\""
+      break
+    }
+  }
+  result [expr {[llength $reference] > 0 && $first_difference eq ""}] pin_order \
+    "[llength $actual] ports against [llength $reference] in [file tail $::env(PIN_ORDER_FILE)][expr {$first_difference eq {} ? {} : ", $first_difference"}]"
+}
 
 # ROUTING LAYERS
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]

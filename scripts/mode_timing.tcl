@@ -63,6 +63,37 @@ foreach clock [get_clocks *] {
   }
 }
 
+# WORST PATHS
+# Listed where MODE_PATH_COUNT is given, not judged: the slack, the registers at both ends and
+# the distance between them.
+if {[info exists ::env(MODE_PATH_COUNT)] && $::env(MODE_PATH_COUNT) > 0} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  puts "Worst setup paths, mode $mode, ps and um"
+  puts [format "%8s %7s  %-44s %-44s" slack distance startpoint endpoint]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $::env(MODE_PATH_COUNT) -sort_by_slack] {
+    set places {}
+    set names {}
+    foreach pin [list [get_property $path_end startpoint] [get_property $path_end endpoint]] {
+      set instance [get_cells -quiet -of_objects $pin]
+      if {[llength $instance] == 0} {
+        lappend names [get_full_name $pin]
+        lappend places {}
+        continue
+      }
+      lappend names [get_full_name $instance]
+      set location [[sta::sta_to_db_inst $instance] getLocation]
+      lappend places [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+    }
+    set distance -
+    if {[llength [lindex $places 0]] == 2 && [llength [lindex $places 1]] == 2} {
+      lassign [lindex $places 0] x1 y1
+      lassign [lindex $places 1] x2 y2
+      set distance [format %.1f [expr {abs($x1 - $x2) + abs($y1 - $y2)}]]
+    }
+    puts [format "%8.1f %7s  %-44s %-44s" [get_property $path_end slack] $distance {*}$names]
+  }
+}
+
 # Hold before the tree is shown but not judged, because hold cells are added after it.
 if {$failures} {
   puts "FAIL mode $mode: $failures clocks miss setup by more than $limit ps"
