@@ -107,6 +107,14 @@ SIM_RANDOM_START_UNCHECKED = $(call SIM_RANDOM_START,$(1),$(2)) --two-state-no-a
 SIM_NETLIST_ARGS = -nospecify
 SIM_VERILATE = $(POPPY) verilate
 
+# Gate-level runs with delays (SDF triple, scope, file)
+SIM_DEFINE = -D $(1)
+SIM_SDF = -sdf $(1):$(2)=$(3)
+SIM_TIMING_REPORT = -tchk_report $(1)
+SIM_SDF_APPLIED = grep -q 'cells \([0-9]*\)/\1 matched (0 not found, 0 CELLTYPE mismatch); IOPATH \([0-9]*\) (\2 applied); INTERCONNECT/PORT \([0-9]*\) (\3 applied, 0 unresolved); TIMINGCHECK \([0-9]*\) (\4 applied);.*parse errors 0' $(1) \
+    && ! grep -q 'entries were not applied' $(1)
+SIM_VIOLATIONS = awk -F '\t' 'NR == 1 && $$2 != "instance" { bad = 1; exit } NR > 1 { print $$2 } END { exit bad || NR == 0 }' $(1)
+
 # Tool-neutral names for the top Makefile
 EQUIV_DIR = $(EQCHECK_DIR)
 .PHONY: equiv equiv-place
