@@ -64,6 +64,19 @@ grade-clock-ctrl-bench:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) clock-ctrl-bench CLOCK_CTRL_CORE_PERIOD_PS=$(GRADE_CORE_PS) \
 	    CLOCK_CTRL_RTL=$(GRADE_SRC_RELATIVE)/rtl CLOCK_CTRL_BUILD=$(GRADE_DIR)/clockctrl
 
+# The same bench on the clocking cells of the grade's routed netlist, with its SDF delays
+GRADE_CLOCK_CTRL_NETLIST_ARGS = CLOCK_CTRL_CORE_PERIOD_PS=$(GRADE_CORE_PS) CLOCK_CTRL_LAYOUT=$(GRADE_RESULTS_DIR)/6_final \
+    CLOCK_CTRL_CONSTRAINTS=$(GRADE_SRC)/constraints CLOCK_CTRL_NETLIST_DIR=$(GRADE_DIR)/clockctrl_netlist
+
+.PHONY: grade-clock-ctrl-netlist grade-clock-ctrl-netlist-case
+grade-clock-ctrl-netlist:
+	@$(GRADE_CHECKS)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) clock-ctrl-netlist $(GRADE_CLOCK_CTRL_NETLIST_ARGS)
+
+grade-clock-ctrl-netlist-case:
+	@$(GRADE_CHECKS)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) clock-ctrl-netlist-case $(GRADE_CLOCK_CTRL_NETLIST_ARGS)
+
 grade-reset-start:
 	@$(GRADE_CHECKS)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) reset-start RESET_START_DESIGN=$(GRADE_DESIGN) \
@@ -119,7 +132,7 @@ GRADE_CHECK_ARGS = CORE_CLK_PERIOD=$(GRADE_CORE_PS) XCHECK_DESIGN=$(PROJECT_ROOT
     MODE_WNS_LIMIT=$(GRADE_MODE_WNS_LIMIT)
 
 .PHONY: grade-project-checks grade-mode-timing grade-clock-report grade-scan-shift grade-views grade-worst-paths \
-    grade-event-ports grade-event-ports-case grade-equiv-place grade-check-floorplan grade-early grade-hold-table grade-drop-map
+    grade-event-ports grade-event-ports-case grade-equiv-place grade-check-floorplan grade-early grade-hold-table grade-drop-map grade-drop-map-case
 
 grade-project-checks:
 	@$(GRADE_CHECKS)
@@ -177,8 +190,35 @@ grade-hold-table:
 	    HOLD_TABLE_OUT=$(GRADE_DIR)/worst_paths/hold_table.rst
 
 GRADE_DROP_MAP ?= $(GRADE_DIR)/drop_map.png
+GRADE_LIMITS := $(PROJECT_ROOT)/signoff/bream_ftc_1g.limits.toml
+
 grade-drop-map:
-	python3 $(PROJECT_ROOT)/scripts/drop_map.py $(GRADE_SIGNOFF_RUN) $(GRADE_DROP_MAP) $(GRADE_DIR)/strap_currents.txt
+	@rm -f $(GRADE_DROP_MAP) $(GRADE_DIR)/strap_currents.txt
+	@mkdir -p $(dir $(GRADE_DROP_MAP)) $(GRADE_DIR)
+	python3 $(PROJECT_ROOT)/scripts/drop_map.py $(GRADE_SIGNOFF_RUN) $(GRADE_DROP_MAP) $(GRADE_DIR)/strap_currents.txt \
+	    --limits $(GRADE_LIMITS)
+
+# The map must fail on a copy of the run whose VDD drop list is cut off in the middle of a line.
+# The copy links every other input of the run.
+GRADE_DROP_MAP_CASE_DIR = $(GRADE_DIR)/drop_map_case
+
+grade-drop-map-case:
+	@rm -rf $(GRADE_DROP_MAP_CASE_DIR)
+	@mkdir -p $(GRADE_DROP_MAP_CASE_DIR)/run/ir
+	@run=$(abspath $(GRADE_SIGNOFF_RUN)); copy=$(GRADE_DROP_MAP_CASE_DIR)/run; \
+	test -f $$run/ir/VDD.voltage.csv || { echo "FAIL drop map case: no VDD drop list in $$run"; exit 1; }; \
+	ln -s $$run/layout $$run/macros $$copy/; \
+	for file in VDD.current.csv VSS.voltage.csv VSS.current.csv; do ln -s $$run/ir/$$file $$copy/ir/$$file; done; \
+	sed -f $(PROJECT_ROOT)/tests/cases/drop_map_truncated.sed $$run/ir/VDD.voltage.csv > $$copy/ir/VDD.voltage.csv; \
+	! cmp -s $$run/ir/VDD.voltage.csv $$copy/ir/VDD.voltage.csv || { echo "FAIL drop map case: the edit changed nothing"; exit 1; }; \
+	if python3 $(PROJECT_ROOT)/scripts/drop_map.py $$copy $(GRADE_DROP_MAP_CASE_DIR)/drop_map.png \
+	    $(GRADE_DROP_MAP_CASE_DIR)/strap_currents.txt --limits $(GRADE_LIMITS) > $(GRADE_DROP_MAP_CASE_DIR)/drop_map.log 2>&1; then \
+	    echo "FAIL drop map case: the cut drop list passed"; exit 1; \
+	fi; \
+	grep -q "VDD.voltage.csv: line 60000 is not a full voltage record" $(GRADE_DROP_MAP_CASE_DIR)/drop_map.log \
+	    || { cat $(GRADE_DROP_MAP_CASE_DIR)/drop_map.log; echo "FAIL drop map case: the failure does not name the cut line"; exit 1; }; \
+	test ! -e $(GRADE_DROP_MAP_CASE_DIR)/drop_map.png || { echo "FAIL drop map case: a map was written"; exit 1; }; \
+	echo "PASS drop map case: $$(tail -1 $(GRADE_DROP_MAP_CASE_DIR)/drop_map.log)"
 
 # PICTURE OF THE GRADE'S ROUTED LAYOUT
 grade-picture:

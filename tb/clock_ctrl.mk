@@ -39,3 +39,121 @@ clock-ctrl-sim: $(CLOCK_CTRL_BUILD)/files.f
 	    +core_period_ps=$(CLOCK_CTRL_CORE_PERIOD_PS) > $(CLOCK_CTRL_BUILD)/sim.log 2>&1; \
 	status=$$?; grep -E '^(ERROR|BENCH)|FATAL' $(CLOCK_CTRL_BUILD)/sim.log | tail -5; \
 	[ $$status -eq 0 ] && grep -q '^BENCH PASS' $(CLOCK_CTRL_BUILD)/sim.log
+
+# GATE-LEVEL RUN WITH DELAYS
+# The clocking cells are taken from a routed netlist back to the ports and run in the same bench
+# with SDF delays. The timer writes the SDF for the whole block with its parasitics, one corner
+# per session, and the file is cut down to those cells. The slow corner takes the late value of
+# each triple and the fast corner the early one.
+CLOCK_CTRL_LAYOUT ?= $(FLOW_RESULTS_DIR)/6_final
+CLOCK_CTRL_CONSTRAINTS ?= $(CONSTRAINTS_DIR)
+CLOCK_CTRL_NETLIST_DIR ?= $(or $(BUILD_DIR),build)/clockctrl_netlist
+CLOCK_CTRL_CORNERS ?= ss ff
+CLOCK_CTRL_TRIPLE_ss := max
+CLOCK_CTRL_TRIPLE_ff := min
+CLOCK_CTRL_LIBS_ss = $(ASAP7_SLOW_LIBS) $(MACRO_LIBS)
+CLOCK_CTRL_LIBS_ff = $(CHECK_FAST_LIBS) $(MACRO_LIBS)
+CLOCK_CTRL_PORTS := clk_core,clk_tap,clk_cfg,scan_clk,scan_en,test_mode,core_rst_n,tap_rst_n,cfg_rst_n
+CLOCK_CTRL_GATES = $(CLOCK_CTRL_NETLIST_DIR)/ftc_clocking.v
+OPENROAD ?= openroad
+
+# A pulse width may differ from half a period by the setup uncertainty (3% of the period), because
+# the cells rise and fall at different speeds. A domain clock may lag its reference by the
+# insertion delay limit.
+CLOCK_CTRL_WIDTH_TOLERANCE_PS ?= $(shell echo $$(( $(CLOCK_CTRL_CORE_PERIOD_PS) * 3 / 100 )))
+CLOCK_CTRL_LATENCY_PS ?= 350
+
+# A timing check violation on a clock controller fails the run, except at the first flop of its
+# scan_en synchronizer, which samples a port. Violations at the reset synchronizers are counted
+# only, because the bench toggles scan_en, their SE input, freely in functional mode.
+CLOCK_CTRL_CHECKED := u_clocking\.u_(core|tap)_clock_ctrl\.
+CLOCK_CTRL_ASYNCHRONOUS := u_scan_en_sync\.meta
+
+.PHONY: clock-ctrl-netlist clock-ctrl-netlist-run clock-ctrl-netlist-case
+.PRECIOUS: $(CLOCK_CTRL_NETLIST_DIR)/block_%.sdf.gz
+
+$(CLOCK_CTRL_GATES): $(wildcard $(CLOCK_CTRL_LAYOUT).v) scripts/clock_ctrl_extract.py
+	@test -f $(CLOCK_CTRL_LAYOUT).v || { echo "FAIL clock controller netlist: no netlist at $(CLOCK_CTRL_LAYOUT).v"; exit 1; }
+	mkdir -p $(@D)
+	python3 scripts/clock_ctrl_extract.py $(CLOCK_CTRL_LAYOUT).v $(CELL_MODELS) $@ $(@D)/cells.txt
+
+$(CLOCK_CTRL_NETLIST_DIR)/block_%.sdf.gz: $(wildcard $(CLOCK_CTRL_LAYOUT).v $(CLOCK_CTRL_LAYOUT).spef) scripts/clock_ctrl_sdf.tcl
+	@test -f $(CLOCK_CTRL_LAYOUT).spef || { echo "FAIL clock controller netlist: no parasitics at $(CLOCK_CTRL_LAYOUT).spef"; exit 1; }
+	@test -n "$(CLOCK_CTRL_LIBS_$*)" || { echo "FAIL clock controller netlist: no libraries for corner $*"; exit 1; }
+	mkdir -p $(@D)
+	CLOCK_CTRL_LEFS="$(CHECK_LEFS)" CLOCK_CTRL_LIBS="$(CLOCK_CTRL_LIBS_$*)" CLOCK_CTRL_SOURCE=$(CLOCK_CTRL_LAYOUT).v \
+	CLOCK_CTRL_SPEF=$(CLOCK_CTRL_LAYOUT).spef CLOCK_CTRL_CONSTRAINTS=$(CLOCK_CTRL_CONSTRAINTS) CLOCK_CTRL_SDF=$@.partial \
+	    $(CLOCK_CTRL_TIMEOUT) $(OPENROAD) -no_init -threads $(or $(THREADS),4) -exit scripts/clock_ctrl_sdf.tcl \
+	    > $(@D)/block_$*.log 2>&1 || { tail -5 $(@D)/block_$*.log; echo "FAIL clock controller netlist: no SDF at $*"; exit 1; }
+	mv $@.partial $@
+
+$(CLOCK_CTRL_NETLIST_DIR)/%.sdf: $(CLOCK_CTRL_NETLIST_DIR)/block_%.sdf.gz $(CLOCK_CTRL_GATES) scripts/clock_ctrl_sdf.py
+	python3 scripts/clock_ctrl_sdf.py $< $(@D)/cells.txt $(CLOCK_CTRL_PORTS) $@
+
+# The kit's models set a 10 ps precision, which would round every delay, so this copy takes 1 ps.
+$(CLOCK_CTRL_NETLIST_DIR)/cell_models.v: scripts/cell_models.sh
+	mkdir -p $(@D)
+	scripts/cell_models.sh $(CELL_MODELS) R L SL | sed 's#^`timescale 1ns/10ps#`timescale 1ns/1ps#' > $@.partial
+	grep -q '^`timescale 1ns/1ps' $@.partial && ! grep -q '^`timescale 1ns/10ps' $@.partial
+	mv $@.partial $@
+
+$(CLOCK_CTRL_NETLIST_DIR)/files.f: tb/ftc_clock_ctrl_tb.sv $(CLOCK_CTRL_GATES) $(CLOCK_CTRL_NETLIST_DIR)/cell_models.v
+	printf '%s\n' $(abspath $^) > $@
+
+# One run on one SDF file, for example the slow corner's:
+#   make clock-ctrl-netlist-run CLOCK_CTRL_CORNER=ss CLOCK_CTRL_SDF=FILE CLOCK_CTRL_RUN=NAME
+# The log is NAME.log and the timing check violations NAME.violations.
+CLOCK_CTRL_CORNER ?= ss
+CLOCK_CTRL_SDF ?= $(CLOCK_CTRL_NETLIST_DIR)/$(CLOCK_CTRL_CORNER).sdf
+CLOCK_CTRL_RUN ?= $(CLOCK_CTRL_NETLIST_DIR)/$(CLOCK_CTRL_CORNER)
+
+clock-ctrl-netlist-run: $(CLOCK_CTRL_NETLIST_DIR)/files.f
+	@test -n "$(SIM_SDF)" || { echo "FAIL: SIM_SDF is not set"; exit 1; }
+	@test -n "$(CLOCK_CTRL_TRIPLE_$(CLOCK_CTRL_CORNER))" || { echo "FAIL clock controller netlist: no corner $(CLOCK_CTRL_CORNER)"; exit 1; }
+	@test -f $(CLOCK_CTRL_SDF) || { echo "FAIL clock controller netlist: no SDF at $(CLOCK_CTRL_SDF)"; exit 1; }
+	@rm -f $(CLOCK_CTRL_RUN).log $(CLOCK_CTRL_RUN).violations
+	$(CLOCK_CTRL_TIMEOUT) $(SIM_RUN) -f $< $(call SIM_DEFINE,CLOCK_CTRL_NETLIST) --top ftc_clock_ctrl_tb --seed $(CLOCK_CTRL_SEED) \
+	    $(call SIM_SDF,$(CLOCK_CTRL_TRIPLE_$(CLOCK_CTRL_CORNER)),ftc_clock_ctrl_tb.u_clocking,$(CLOCK_CTRL_SDF)) \
+	    $(call SIM_TIMING_REPORT,$(CLOCK_CTRL_RUN).violations) +core_period_ps=$(CLOCK_CTRL_CORE_PERIOD_PS) \
+	    +width_tolerance_ps=$(CLOCK_CTRL_WIDTH_TOLERANCE_PS) +clock_latency_ps=$(CLOCK_CTRL_LATENCY_PS) \
+	    > $(CLOCK_CTRL_RUN).log 2>&1; \
+	status=$$?; grep -E '^(ERROR|BENCH|largest)|FATAL' $(CLOCK_CTRL_RUN).log | tail -6; \
+	$(call SIM_SDF_APPLIED,$(CLOCK_CTRL_RUN).log) || { echo "FAIL clock controller netlist: SDF not fully applied"; exit 1; }; \
+	violations=$$($(call SIM_VIOLATIONS,$(CLOCK_CTRL_RUN).violations)) \
+	    || { echo "FAIL clock controller netlist: no timing check report"; exit 1; }; \
+	failing=$$(printf '%s\n' $$violations | grep -E '$(CLOCK_CTRL_CHECKED)' | grep -Ev '$(CLOCK_CTRL_ASYNCHRONOUS)'); \
+	echo "timing check violations: $$(printf '%s\n' $$violations | grep -c .), on the clock controllers: $$(printf '%s\n' $$failing | grep -c .)"; \
+	[ -z "$$failing" ] || { printf '  %s\n' $$failing; exit 1; }; \
+	[ $$status -eq 0 ] && grep -q '^BENCH PASS' $(CLOCK_CTRL_RUN).log
+
+clock-ctrl-netlist: $(foreach corner,$(CLOCK_CTRL_CORNERS),$(CLOCK_CTRL_NETLIST_DIR)/$(corner).sdf) $(CLOCK_CTRL_NETLIST_DIR)/files.f
+	@failed=""; \
+	for corner in $(CLOCK_CTRL_CORNERS); do \
+	    echo "== $$corner corner"; \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-ctrl-netlist-run CLOCK_CTRL_CORNER=$$corner \
+	        CLOCK_CTRL_NETLIST_DIR=$(CLOCK_CTRL_NETLIST_DIR) || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL clock controller netlist:$$failed"; exit 1; fi; \
+	echo "PASS clock controller netlist: $(CLOCK_CTRL_CORNERS) at $(CLOCK_CTRL_CORE_PERIOD_PS) ps"
+
+# The run must fail on two copies of the slow SDF: one with the core controller's clock gate slowed
+# past the period, which swallows its pulses, and one that names the core clock mux wrongly, so
+# that the mux is left without delays.
+CLOCK_CTRL_CASES := clock_ctrl_slow_gate clock_ctrl_sdf_unmatched
+CLOCK_CTRL_CASE_SEEN_clock_ctrl_slow_gate := capture clk_core controller: 0 pulses
+CLOCK_CTRL_CASE_SEEN_clock_ctrl_sdf_unmatched := FAIL clock controller netlist: SDF not fully applied
+
+clock-ctrl-netlist-case: $(addprefix clock-ctrl-netlist-case-,$(CLOCK_CTRL_CASES))
+
+clock-ctrl-netlist-case-%: $(CLOCK_CTRL_NETLIST_DIR)/ss.sdf $(CLOCK_CTRL_NETLIST_DIR)/files.f
+	@test -n "$(CLOCK_CTRL_CASE_SEEN_$*)" || { echo "FAIL clock controller case: no case $*"; exit 1; }
+	@sed -f tests/cases/$*.sed $< > $(CLOCK_CTRL_NETLIST_DIR)/$*.sdf
+	@! cmp -s $< $(CLOCK_CTRL_NETLIST_DIR)/$*.sdf || { echo "FAIL clock controller case $*: the edit changed nothing"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-ctrl-netlist-run CLOCK_CTRL_CORNER=ss \
+	    CLOCK_CTRL_SDF=$(CLOCK_CTRL_NETLIST_DIR)/$*.sdf CLOCK_CTRL_RUN=$(CLOCK_CTRL_NETLIST_DIR)/$* \
+	    CLOCK_CTRL_NETLIST_DIR=$(CLOCK_CTRL_NETLIST_DIR) > $(CLOCK_CTRL_NETLIST_DIR)/$*.out 2>&1; then \
+	    echo "FAIL clock controller case $*: the run passed"; exit 1; \
+	fi; \
+	grep -q '$(CLOCK_CTRL_CASE_SEEN_$*)' $(CLOCK_CTRL_NETLIST_DIR)/$*.out \
+	    || { tail -5 $(CLOCK_CTRL_NETLIST_DIR)/$*.out; echo "FAIL clock controller case $*: no '$(CLOCK_CTRL_CASE_SEEN_$*)'"; exit 1; }; \
+	echo "PASS clock controller case $*: $(CLOCK_CTRL_CASE_SEEN_$*)"

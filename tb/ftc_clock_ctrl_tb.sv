@@ -4,7 +4,6 @@ module ftc_clock_ctrl_tb;
 
   localparam int TAP_HALF = 640;
   localparam int SCAN_HALF = 5000;
-  localparam time TOLERANCE = 2;          // ps, on every pulse width
   localparam int CAPTURE_WAIT = 40000;    // scan_en low, long enough for both controllers
   localparam int SETTLE = 30000;          // after test_mode changes
   localparam int CAPTURES = 8;
@@ -37,6 +36,22 @@ module ftc_clock_ctrl_tb;
     period = 1176;
     void'($value$plusargs("core_period_ps=%d", period));
     return period;
+  endfunction
+
+  function automatic int clock_latency_ps();
+    int latency;
+    latency = 0;
+    void'($value$plusargs("clock_latency_ps=%d", latency));
+    return latency;
+  endfunction
+
+  // Every pulse width must be within this of half a period. A netlist with delays takes a wider
+  // bound from +width_tolerance_ps=N, because its cells rise and fall at different speeds.
+  function automatic int width_tolerance_ps();
+    int tolerance;
+    tolerance = 2;
+    void'($value$plusargs("width_tolerance_ps=%d", tolerance));
+    return tolerance;
   endfunction
 
   int core_half = core_period_ps() / 2;
@@ -81,7 +96,12 @@ module ftc_clock_ctrl_tb;
     .cfg_rst    (cfg_rst)
   );
 
-  // The controllers are also checked at their own output.
+  // The controllers are also checked at their own output. In a netlist they are the clock gate
+  // outputs inside the clocking cells, which the gate-level module names as probes.
+`ifdef CLOCK_CTRL_NETLIST
+  assign core_pulse = u_clocking.core_pulse_clk;
+  assign tap_pulse = u_clocking.tap_pulse_clk;
+`else
   ftc_clock_ctrl u_core_ctrl (
     .clk       (clk_core),
     .scan_en   (scan_en),
@@ -93,6 +113,7 @@ module ftc_clock_ctrl_tb;
     .scan_en   (scan_en),
     .pulse_clk (tap_pulse)
   );
+`endif
 
   // CHECK STATE
   phase_t phase = SETTLING;
@@ -138,33 +159,76 @@ module ftc_clock_ctrl_tb;
   int domain_rises [DOMAINS];
   int reference_rises [DOMAINS];
 
+  // A netlist with delays gives +clock_latency_ps=N, the most that a domain clock may lag its
+  // reference (0 for the RTL). Its edges are then not compared with the reference for N ps after
+  // a phase change, a domain rise counts only where the reference rise it follows was counted,
+  // and a count check waits N ps for the last domain rises.
+  int  latency = clock_latency_ps();
+  time phase_start = 0;
+  bit  counting = 1'b1;
+  bit  func_rise_counted [DOMAINS];
+  bit  scan_rise_counted [DOMAINS];
+  time reference_edge [DOMAINS] = '{default: 0};
+  time largest_lag [DOMAINS] = '{default: 0};
+  logic [DOMAINS-1:0] reference_now;
+
+  always @(phase) begin
+    phase_start = $time;
+  end
+
+  function automatic bit domain_rise_counts(int d);
+    if (latency == 0) begin
+      return phase == FUNCTIONAL || phase == SHIFT;
+    end
+    return phase == FUNCTIONAL ? func_rise_counted[d] : phase == SHIFT && scan_rise_counted[d];
+  endfunction
+
   for (genvar d = 0; d < DOMAINS; d++) begin : g_follow
+    assign reference_now[d] = phase == FUNCTIONAL || (phase == CAPTURE && d < FAST) ? func_clk[d] : scan_clk;
+
+    always @(reference_now[d]) begin
+      reference_edge[d] = $time;
+    end
+
     always @(domain_clk[d]) begin
-      if (phase != SETTLING && domain_clk[d] !== reference_level(d)) begin
-        fail($sformatf("%s is %b, its reference is %b", domain_name(d), domain_clk[d], reference_level(d)));
+      if (phase != SETTLING && $time - phase_start >= time'(latency)) begin
+        if (domain_clk[d] !== reference_level(d)) begin
+          fail($sformatf("%s is %b, its reference is %b", domain_name(d), domain_clk[d], reference_level(d)));
+        end else if (latency > 0 && $time - reference_edge[d] > time'(latency)) begin
+          fail($sformatf("%s lags its reference by %0t ps", domain_name(d), $time - reference_edge[d]));
+        end else if ($time - reference_edge[d] > largest_lag[d]) begin
+          largest_lag[d] = $time - reference_edge[d];
+        end
       end
     end
 
     always @(posedge domain_clk[d]) begin
-      if (phase == FUNCTIONAL || phase == SHIFT) begin
+      if (domain_rise_counts(d)) begin
         domain_rises[d]++;
       end
     end
 
     always @(posedge func_clk[d]) begin
-      if (phase == FUNCTIONAL) begin
+      func_rise_counted[d] = phase == FUNCTIONAL && counting;
+      if (func_rise_counted[d]) begin
         reference_rises[d]++;
       end
     end
 
     always @(posedge scan_clk) begin
-      if (phase == SHIFT) begin
+      scan_rise_counted[d] = phase == SHIFT && counting;
+      if (scan_rise_counted[d]) begin
         reference_rises[d]++;
       end
     end
   end
 
   task automatic check_follow_counts(string mode);
+    if (latency > 0) begin
+      counting = 1'b0;
+      #(latency);
+      counting = 1'b1;
+    end
     for (int d = 0; d < DOMAINS; d++) begin
       if (reference_rises[d] == 0) begin
         fail($sformatf("%s: no %s edge to compare", mode, domain_name(d)));
@@ -192,10 +256,17 @@ module ftc_clock_ctrl_tb;
     return p < FAST ? domain_name(p) : {domain_name(p - FAST), " controller"};
   endfunction
 
+  int tolerance = width_tolerance_ps();
+  int largest_width_error = 0;
+
   function automatic bit width_off(time width, int p);
-    time half;
-    half = time'(half_period(p % FAST));
-    return width + TOLERANCE < half || width > half + TOLERANCE;
+    int error;
+    error = int'(width) - half_period(p % FAST);
+    error = error < 0 ? -error : error;
+    if (error > largest_width_error) begin
+      largest_width_error = error;
+    end
+    return error > tolerance;
   endfunction
 
   for (genvar p = 0; p < 2 * FAST; p++) begin : g_pulse
@@ -277,10 +348,13 @@ module ftc_clock_ctrl_tb;
 
   // SEQUENCE
   initial begin
-    $display("clock controller bench: core %0d ps, tap %0d ps, scan %0d ps",
-             2 * core_half, 2 * TAP_HALF, 2 * SCAN_HALF);
+    $display("clock controller bench: core %0d ps, tap %0d ps, scan %0d ps, widths within %0d ps",
+             2 * core_half, 2 * TAP_HALF, 2 * SCAN_HALF, tolerance);
     if (core_half < 100 || 2 * core_half != core_period_ps()) begin
       $fatal(1, "BENCH FAIL (core period of %0d ps, an even number of 200 ps or more expected)", core_period_ps());
+    end
+    if (latency < 0 || latency >= core_half) begin
+      $fatal(1, "BENCH FAIL (clock latency of %0d ps, below half the core period expected)", latency);
     end
 
     // The controllers have no reset and settle within a few clock cycles.
@@ -330,6 +404,11 @@ module ftc_clock_ctrl_tb;
 
     if (captures_checked != CAPTURES + 2) begin
       fail($sformatf("%0d captures checked", captures_checked));
+    end
+    $display("largest pulse width error %0d ps, bound %0d ps", largest_width_error, tolerance);
+    if (latency > 0) begin
+      $display("largest lag behind the reference: clk_core %0t ps, clk_tap %0t ps, clk_cfg %0t ps, bound %0d ps",
+               largest_lag[0], largest_lag[1], largest_lag[2], latency);
     end
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -1,0 +1,1 @@
+s/(INSTANCE u_clocking\\\.u_core_clock_mux\\\.u_mux)/(INSTANCE u_clocking\\.u_core_clock_mux\\.u_mux_renamed)/
