@@ -472,3 +472,58 @@ GR-03 were measured on the grade's layouts of runs R16 to R20
      - ``test=reset_core``, ``test=reset_tap`` and ``test=reset_both`` at
        1.176 and 1.0 ns, and the random-start reset runs at 1.0 ns
      - passed (R15)
+
+Derivative with three open holes per flow
+-----------------------------------------
+
+We read the derivative's plan, its limits and its flow settings against the
+requirements, the specification and the records of release 1.1 and the grade
+in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 34 7 27 19 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - DV-01
+     - A drop limit of 1.2% on both rails gives the chip more than 2% on
+       ``VSS``. The plan took the top's share from ``VDD`` alone (0.65% at
+       143.8 mA). Release 1.1 left the top 0.78% on ``VSS``, which is 0.90%
+       at the derivative's 166 mA, so a block at 1.2% on ``VSS`` sums to
+       2.10%. The 1.0 GHz grade's limit of 1.2% had the same fault (0.91%
+       and 2.11% at its 17% more current). Its R22 figures of 0.94% and
+       0.90% were within the per-rail shares.
+     - high
+     - The derivative's limit is 1.0% per rail, set by the tighter rail, and
+       the grade's limit is corrected to 1.0%. The integration notes give
+       the top its share per rail.
+     - sign-off's static drop check on the derivative (not yet run), and on
+       the grade at its next sign-off run (not yet run, R22's 0.94% and
+       0.90% meet 1.0%)
+     - open until the derivative's sign-off
+   * - DV-02
+     - The plan fixed the outline before the RTL that it is sized from was
+       frozen. A timing patch that adds 1% of the cells after that (about
+       83 um2 on R24's 8,349 um2 of cells and taps) leaves the frozen RTL at
+       51.65% instead of 51.3%, in an outline derived from other RTL, and no
+       placement of the frozen RTL measured it.
+     - medium
+     - A trial placement comes first, any RTL patch lands before the
+       derivative's RTL freeze, and the outline is derived from the first
+       placement of the frozen RTL and locked before routing. After that,
+       timing is closed by physical means only.
+     - the derivative's placement record, which names the frozen RTL's
+       commit and its utilization (``runs/r24_holes3_placement.rst``)
+     - passed (R24)
+
+Centred at a quarter and three quarters of the width, tap A's FIFO pair would
+overlap the five-pair row. Each pair is therefore placed from the 8 um rule.
+At 10 um from the row's macros (R24) the snap to the macros' track phase moved
+tap A's pair 0.432 um towards the row, 7.568 um outside the halo, which the
+floorplan check failed. At 10.5 um (R25) it lies 8.432 um outside the halo.
+This is the ``HOLES`` = 3 case of DR-19.

@@ -614,11 +614,25 @@ against 15.8 mA in release 1.1 with half as many straps.
 Static drop at 1.0 GHz
 ~~~~~~~~~~~~~~~~~~~~~~
 
-=====  ====================  ================  =========================
-Rail   Block (R22)           Block limit       Left for the top's grid
-=====  ====================  ================  =========================
-VDD    6.57 mV (0.94%)       8.4 mV (1.2%)     7.43 mV (1.06%)
-VSS    6.27 mV (0.90%)       8.4 mV (1.2%)     7.73 mV (1.10%)
-=====  ====================  ================  =========================
+The drops of the block and of the top add, and the specification's 2% of 0.7 V (14 mV) holds
+from the supply to every cell. Release 1.1 left the top's grid 0.65% on ``VDD`` and 0.78% on
+``VSS`` at 143.8 mA a rail. The drop of that grid grows with its current, so at the grade's
+166.7 mA a rail (R22) it takes 0.65% x 166.7/143.8 = 0.75% on ``VDD`` and
+0.78% x 166.7/143.8 = 0.90% on ``VSS``. These are the top's shares. They leave the block 1.25%
+and 1.10%, and the tighter rail sets the block's limit at 1.0% per rail, rounded down. With the
+block at that limit the chip stays within 2% on each rail.
 
-The last column is what the 2% of 0.7 V leaves the top's grid at the currents above.
+=====  ====================  ================  ================  ======================  ================
+Rail   Top's share           Block limit       Block (R22)       Sum, block at limit     Sum at R22
+=====  ====================  ================  ================  ======================  ================
+VDD    5.27 mV (0.75%)       7.0 mV (1.0%)     6.57 mV (0.94%)   12.27 mV (1.75%)        11.84 mV (1.69%)
+VSS    6.33 mV (0.90%)       7.0 mV (1.0%)     6.27 mV (0.90%)   13.33 mV (1.90%)        12.60 mV (1.80%)
+=====  ====================  ================  ================  ======================  ================
+
+The top's grid must hold every strap of every copy within its share at the strap currents above.
+Both shares and the block's drop rest on the SRAM power estimate, so they are estimates too.
+
+The drop map (``runs/grade_drop_map.png``, R22) draws each rail over the die at its true aspect,
+with the SRAMs outlined and the colour scale ending at the block's limit. The worst ``VDD`` drop
+is at an SRAM clock buffer between two scoreboard SRAMs near the north edge (144.7, 62.9 um), and
+the worst ``VSS`` drop at a ``clk_core`` tree buffer beside tap A's FIFO SRAMs (82.0, 28.6 um).

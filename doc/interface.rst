@@ -319,3 +319,32 @@ The scan chains, their definition file and the test protocol are the same,
 and the tap side is unchanged, so the 12 ``clk_tap`` cycles to ready after
 ``tap_rst_n`` and its minimum of 8 cycles stay. The throughput is one
 operation per core cycle, 1.0 G operations/s.
+
+Derivative with three open holes per flow
+-----------------------------------------
+
+The derivative keeps three hole slots per direction (``HOLES`` = 3) and has
+release 1.1's ports, registers, event codes, port timing and cycle behaviour
+at 850 MHz. Its ports lie on the same edges and in the same order along each
+edge, at the positions of its own outline. What software sees of the third
+slot is listed below. The outcome of every mix of holes and samples is given
+in the Bream-FTC specification under "Derivative with three open holes per
+flow".
+
+* ``FLOW_DATAn`` shows the state of slot 2 in bits 104:103 of each record,
+  which are ``FLOW_DATA3[8:7]`` for record 0 and ``FLOW_DATA7[8:7]`` for
+  record 1. Slots 0 and 1 stay at bits 4:3 and 6:5 of the same words. At
+  ``HOLES`` = 2 bits 8:7 read 0. The slots' contents (hole ranges and the
+  sample) cannot be read at either value.
+* A direction opens up to three holes, each with a loss event (code 3),
+  before a further missing range gives a hole-table overflow event (code 7).
+  At ``HOLES`` = 2 the third range already overflows.
+* An RTT sample is taken while up to two holes are open, where one open hole
+  allowed it at ``HOLES`` = 2. With no free slot, a new hole still takes the
+  sample's slot, and that sample gives no RTT event.
+* ``ID`` reads 0x46544301 at both values, so software must know the number
+  of slots from the part it runs on.
+
+The counters, the event word and the order of events are unchanged. Loss and
+overflow events still count in counters 7 and 11, and both still count in
+the record's ``loss_count``.

@@ -1046,13 +1046,14 @@ Static drop and hold
 ~~~~~~~~~~~~~~~~~~~~
 
 Each SRAM is taken at 2.35 mW, the 850 MHz estimate of 2.0 mW scaled to the
-access rate. The limit of the block's static drop is 1.2% per rail. The top
-was given the rest of 2% beyond the block's 1.35% at 143.8 mA a rail, which is
-0.65%. At about 17% more current (the SRAMs at 2.35 mW and the ``clk_core``
-logic scaled by 1.176) the top's own drop grows to about 0.76%, which leaves
-the block 1.24%, rounded down. At 850 MHz the block read 1.35%, almost all of
-it on the path into the SRAMs, so the grid over and around the SRAMs must be
-strengthened.
+access rate. Release 1.1 left the top 0.65% on ``VDD`` and 0.78% on ``VSS`` at
+143.8 mA a rail. At about 17% more current (the SRAMs at 2.35 mW and the
+``clk_core`` logic scaled by 1.176) a top grid built to those shares drops
+about 0.76% and 0.91%, which leaves the block 1.24% and 1.09%. The tighter
+rail sets the block's limit at 1.0% per rail, rounded down. The first limit
+of 1.2% took the top's share from ``VDD`` alone (review row DV-01). At
+850 MHz the block read 1.35%, almost all of it on the path into the SRAMs, so
+the grid over and around the SRAMs must be strengthened.
 
 Faster cells cost hold. SDFHx1's clock-to-output at FF is 54.1 ps in RVT,
 45.0 ps in LVT and 39.2 ps in SLVT, so a swap from RVT takes 9 to 15 ps from
@@ -1063,3 +1064,260 @@ to a formatter scan input, +11.7 ps at FF in run R14) has no cell between its
 flops. SLVT therefore goes on the logic of the critical cones. A register that
 drives an SRAM input or a scan link keeps its threshold unless its hold cells
 are budgeted, and FF hold is read again after each threshold change.
+
+Derivative with three open holes per flow
+-----------------------------------------
+
+The derivative is release 1.1's function at 850 MHz with ``HOLES`` = 3, the
+top of the accepted range. Each direction of a connection then keeps up to
+three open holes, or two holes and an RTT sample. The block holds four flow
+SRAMs, six hole SRAMs and four FIFO SRAMs, 14 in all, in an outline of its
+own. It has its own sign-off configuration (``signoff/bream_ftc_holes3.toml``)
+and the specification's limits of the derivative
+(``signoff/bream_ftc_holes3.limits.toml``). Its copy of the sources is release
+1.1's with ``HOLES`` set to 3 in the RTL (``holes3/rtl.patch``) and in the
+testbench and its reference model (``holes3/tb.patch``). It is built in
+``build/holes3`` with the flow settings of ``holes3/config.mk``. The releases
+and the 1.0 GHz grade build as before.
+
+What stays
+~~~~~~~~~~
+
+* Release 1.1's RTL with the parameter at 3, and every cycle of it: the
+  pipeline, the record clear, the reset lengths, ready after reset, the
+  heartbeat interval and ``WAIT_LIMIT``.
+* The throughput. Every operation reads all scoreboard SRAMs at once, so the
+  block takes one operation per core cycle at any ``HOLES``, and
+  ``ops_per_cycle`` must still reach 0.99.
+* The clocks and their periods, the three modes, the uncertainty, the port
+  budgets, both clock controllers, the 16 scan chains and the test protocol.
+* The ports, on the same edges and in the same order along each edge as in
+  release 1.1 (``holes3/pin_order.txt``, written from release 1.1's final
+  layout). Their positions follow the new outline.
+* The targets: setup and hold in every mode at SS with 5% OCV and hold at FF,
+  insertion at most 350 ps per clock, skew at most 80 ps within each domain
+  and between ``clk_core`` and ``clk_cfg``, and SLVT at most 35% of cells.
+
+What changes
+~~~~~~~~~~~~
+
+=========================  ========================  ============================
+Item                       Release 1.1               Derivative
+=========================  ========================  ============================
+``HOLES``                  2                         3
+SRAMs (flow, hole, FIFO)   12 (4, 4, 4)              14 (4, 6, 4)
+Die                        334.80 x 66.96 um         356.40 x 71.28 um
+Core                       330.48 x 62.64 um         352.08 x 66.96 um
+North row                  four pairs, 134.3 um      five pairs, 169.28 um
+Power grid                 the release's             the 1.0 GHz grade's
+Cell ceiling               100,000                   116,000
+Static drop limit          2.0% for the block        1.0% per rail
+=========================  ========================  ============================
+
+Synthesis
+~~~~~~~~~
+
+The derivative's copy was synthesized flat at the releases' constraints in
+run R24.
+
+======================  ===========  ===========  ===========
+Figure                  Release 1.1  R01 trial    R24
+======================  ===========  ===========  ===========
+``HOLES``               2            3            3
+Cells                   44,490       50,327       48,265
+Registers               10,512       11,017       11,036
+Area with macros (um2)  9,607        10,825       10,691
+======================  ===========  ===========  ===========
+
+R24 has 3,775 cells (8.5%) and 524 registers more than release 1.1. R01's
+trial was made with the first RTL and no register-keeping policy, so its
+figures are not comparable. The synthesis tool's own estimate with ideal
+clocks is -107.7 ps (``s2_end`` to ``s3_data_code``), before any repair.
+
+By unit, from a synthesis of R24 that keeps the units apart (its total is
+51,820 cells, 7.4% above the flat run):
+
+==============  ======  =========  =====
+Unit            Cells   Registers  SRAMs
+==============  ======  =========  =====
+ingress A       6,333   1,789      2
+ingress B       6,344   1,789      2
+merge           2,719   381        0
+scoreboard      22,453  3,455      10
+formatter       8,202   2,200      0
+stats           4,935   1,330      0
+regs            769     76         0
+clocking        44      16         0
+top level       21      0          0
+Total           51,820  11,036     14
+==============  ======  =========  =====
+
+The clocking unit also holds two clock gates, which are not counted as
+registers.
+
+Outline
+~~~~~~~
+
+The outline is derived from the first placement of the frozen RTL. It keeps
+the release's 2.16 um margin, and both sides of the die are multiples of
+2.16 um. In R24 the cells, taps and macros took 51.3% of a 23,575 um2 core,
+which is 12,094 um2. At 52% the core would need 23,258 um2, and the nearest
+5:1 outlines on the grid lie either side of it:
+
+=================  ==================  ==========  ===========
+Die (um)           Core (um)           Core (um2)  Utilization
+=================  ==================  ==========  ===========
+345.6 x 69.12      341.28 x 64.80      22,115      54.7%
+356.4 x 71.28      352.08 x 66.96      23,575      51.3%
+=================  ==================  ==========  ===========
+
+The larger outline is nearer 52% and is kept, as a goal on ``die_area_um2``
+(25,404.2 um2) in the derivative's sign-off configuration. The placed design
+holds 57,861 cells with its 3,925 taps (R25), against the ceiling of 116,000,
+which is twice the estimate of about 58,000 cells as placed at ``HOLES`` = 3
+(run R01).
+
+North row
+~~~~~~~~~
+
+The ten scoreboard SRAMs (``fakeregfile_128x64``, 8.36 x 33.6 um) form five
+facing pairs with 13.888 um channels, and the 2 um halos leave 4 um between
+pairs. The row is 5 x (2 x 8.36 + 13.888) + 4 x 4 = 169.04 um wide. Each pair
+starts on the macros' M5 track phase, so in R24 the row runs from x = 93.474
+to 262.754 um (169.28 um).
+
+===============  ======  ===========================================
+Pair from west   SRAMs   Content of both directions
+===============  ======  ===========================================
+1                0, 2    flow record, bits 63:0
+2                1, 3    flow record, bits 127:64
+3                4, 7    hole slot 0
+4                5, 8    hole slot 1
+5                6, 9    hole slot 2
+===============  ======  ===========================================
+
+Each SRAM faces the one written from the same entry registers, which holds
+the other direction of the same record half or hole slot, and the floorplan
+check holds the layout to this. The record pairs lie west, nearest the merge
+(placed at about x = 126 um in R24) and the flow read path. The three hole
+pairs lie side by side, because the slot compares and picks in S2 read all
+three slots of both directions. The S2 entry registers (``s2_ram``,
+``history1``, ``history2`` and ``s3_entry``) are placed at the row's middle,
+at x = 175 to 180 um in R24. Their paths to the SRAM pins at the ends of the
+row are about 85 um long each way with five pairs, against about 67 um with
+the release's four.
+
+FIFO pairs
+~~~~~~~~~~
+
+A FIFO pair is 2 x 8.36 + 13.888 = 30.608 um wide. Centred at a quarter of the
+core's width (x = 90.18 um), tap A's pair would reach x = 105.5 um and overlap
+the row, which starts at 93.474 um. Each pair is therefore placed from the
+rule that its inner edge lies at least 8 um outside the row's 2 um halo in x.
+The flow places it 10.5 um from the row's macros, which leaves room for the
+snap to the macros' 0.432 um track phase. In R25 the inner edges lie
+10.432 um from the row's macros, 8.432 um outside the halo, and the centres
+67.7 um and 67.9 um from the ends of the die. The tap pins stay centred on
+their pair.
+
+Supply current and static drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We estimate the current from release 1.1's workload power (run R10), with two
+more SRAMs at the specification's 2.0 mW plus their Liberty power, and the
+logic at about 12% more.
+
+=====================================  ================  ================
+Part                                   Release 1.1 (mW)  Derivative (mW)
+=====================================  ================  ================
+clock network and logic                20.7              about 23.2
+SRAMs, from their abstract Liberty     55.9              about 65.2
+SRAMs, the specification's estimate    24.0              28.0
+total                                  100.7             about 116
+current per rail at 0.7 V              143.8 mA          about 166 mA
+=====================================  ================  ================
+
+The drops of the block and of the top add, and together they must stay
+within the specification's 2% on each rail. Release 1.1 left the top 0.65%
+on ``VDD`` and 0.78% on ``VSS`` at 143.8 mA. A top grid built to those shares
+drops more in proportion to the current.
+
+=====  ===============  ============================  ==============
+Rail   Top at 143.8 mA  Top at 166 mA                 Left for block
+=====  ===============  ============================  ==============
+VDD    0.65%            0.65 x 166 / 143.8 = 0.75%    1.25%
+VSS    0.78%            0.78 x 166 / 143.8 = 0.90%    1.10%
+=====  ===============  ============================  ==============
+
+The tighter rail sets the block's limit at 1.0% per rail, rounded down. The
+grid starts from the 1.0 GHz grade's, with M9 straps at 10.8 um and the
+register files' M5 straps at 0.81 um. These figures rest on the SRAM power
+estimate and are estimates too.
+
+Open holes in three slots
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rules of "Scoreboard rules" apply unchanged, and the table gives their
+outcome for the slots of one direction at ``HOLES`` = 3. The slots are listed
+in the order 0, 1, 2, with ``F`` for a free slot, ``H`` for a gap or reported
+hole, ``S`` for the RTT sample and ``x`` for any state. A free slot is always
+taken lowest first, by a sample and by a gap alike.
+
+==============  ========================  =============================================
+Slots           Arriving operation        Outcome
+==============  ========================  =============================================
+``F F F``       in-order segment (D3)     slot 0 takes the sample
+no ``S``,       in-order segment          the lowest free slot takes the sample, for
+some ``F``                                example slot 2 of ``H H F`` and slot 1 of
+                                          ``H F H``
+one ``S``       in-order segment          no new sample, and the one held is kept
+``H H H``       in-order segment          no sample is taken and no event is sent,
+                                          and ``nxt`` advances
+some ``F``      segment ahead (D4)        the lowest free slot becomes the gap and a
+                                          loss event is sent. A sample in another
+                                          slot is kept, so ``H S F`` becomes
+                                          ``H S H``.
+no ``F``,       segment ahead             the sample's slot becomes the gap and a
+one ``S``                                 loss event is sent. The sample is dropped
+                                          without an RTT event, so ``H H S`` becomes
+                                          ``H H H``.
+``H H H``       segment ahead, a fourth   hole-table overflow event with the slots
+                missing range             unchanged, ``loss_count`` counts and ``nxt``
+                                          advances. The range is not kept, so its
+                                          late data finds no hole (D5).
+two or three    old segment (D5)          only the lowest overlapping hole is hit
+``H`` overlap                             (reorder for a gap, retransmit for a
+the segment                               reported hole) and trimmed or freed. A
+                                          sample is never hit.
+``x x x``       ACK past ``cum_ack`` in   every hole that ends at or before the ACK
+                a header of the other     is freed, and the sample if its end is,
+                direction (A1)            with one RTT event
+``x x x``       SACK block                every gap that ends at or before the left
+                                          edge and after ``cum_ack`` becomes
+                                          reported. A sample is left as it is.
+``x x x``       SYN, or a header of an    every slot is freed (D1)
+                unlearned record
+==============  ========================  =============================================
+
+A direction never holds two samples. D3 takes a sample only while no slot
+holds one, D1 frees every slot and D4 turns a sample into a gap, so a state
+such as one hole and two samples cannot occur. The RTL and the reference
+model, which takes the number of holes as a parameter, apply the same rules.
+
+Timing
+~~~~~~
+
+The slot compares and picks of S2 widen from two to three slots per
+direction, so each lowest-slot pick gains one input, and the entry registers
+reach a row 35 um longer. The release's means come first: placement, the
+repair's sizing and buffering, and SLVT on the critical cones within the
+hold rules of "Static drop and hold". RTL may be restructured only by a patch
+of the derivative that moves no cycle, is proved equal to release 1.1's RTL
+at ``HOLES`` = 3 by the equivalence checker, and cites the worst-path record
+that called for it.
+
+The first placement (R24) met placed setup at SS with +53.4 ps on
+``clk_core`` in func and in capture, with scan flops, clock gates, 5% OCV and
+the uncertainty in, and R25, with the FIFO pairs placed from the rule, met it
+with +79.0 ps. No RTL patch was needed, and the derivative's RTL is frozen as
+release 1.1's with ``HOLES`` = 3 (``holes3/rtl.patch``, commit ``1cb2ff5``).
