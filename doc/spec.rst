@@ -919,7 +919,9 @@ allowed on these paths.
 About 100 ps must come out of the worst data paths. At 850 MHz they take about
 1,070 ps (scoreboard ``s2_seq`` and ``history1`` into ``s3_entry``, and the
 merge's stall path from the formatter's free count), and 970 ps is available
-at 1.0 GHz.
+at 1.0 GHz. Synthesis at the grade's period mapped these cones again, 94 to
+186 ps shorter without wires, and in the grade's routed layout they take 862
+to 884 ps (run R23).
 
 Derived figures at 1.0 GHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -565,12 +565,68 @@ Check                               Result (R22 layout)
 ``make grade-hold-table``           worst FF hold +15.6 ps into an SRAM write data input and +12.7 ps into a scan link in every mode, every launching register RVT
 ``make grade-clock-ctrl-bench``     10 captures of two pulses on each fast clock, in both simulators, quiet in
                                     shift
+``make grade-clock-ctrl-netlist``   10 captures of two pulses on each fast clock and quiet shift on
+                                    the routed clocking cells, at SS and FF, widths within 7 ps of
+                                    half a period
 ``make grade-sync-jitter-bench``    36 of 36 runs, 56,981 late pointer bits taken old
 ==================================  =================================================================
 
-The clock controller bench, the four-state check, the resets from random starts and the
-late-synchronizer bench simulate the grade's RTL at 1.0 ns, not its layout. Scan shift and the
-``flop_off_chain`` fault simulate the grade's routed netlist.
+The four-state check, the resets from random starts and the late-synchronizer bench simulate
+the grade's RTL at 1.0 ns, not its layout. The clock controller bench runs on both. Scan shift
+and the ``flop_off_chain`` fault simulate the grade's routed netlist.
+
+Clock controllers on the grade's routed netlist
+-----------------------------------------------
+
+``make grade-clock-ctrl-netlist`` runs the clock controller bench on the clocking cells of the
+grade's routed netlist at 1.0 ns. We ran it on the routed netlist of R22 (``6_final.v`` of
+``build/grade/flow/results/asap7/bream_ftc/grade``, the same file as R22's), with its
+``6_final.spef``.
+
+- ``scripts/clock_ctrl_extract.py`` takes the fan-in of the clocking outputs back to the block's
+  ports as a gate-level ``ftc_clocking`` with the netlist's instance names. It holds 129 cells:
+  the two controllers, the three clock muxes, the three reset synchronizers, the clock tree
+  buffers in front of the controllers' flops and the synchronizers, and the port and repeater
+  buffers of ``scan_en``, ``test_mode``, ``scan_clk`` and the resets. The four nets that come
+  from scan flops outside the unit reach only the synchronizers' scan inputs and are held low.
+- The timer writes the SDF of the whole block from the routed netlist and its SPEF, one corner
+  per session, with the port drivers and loads of the mode constraints and without the OCV
+  derates. ``scripts/clock_ctrl_sdf.py`` cuts it down to the 125 cells with arcs and their 183
+  wires, ports included.
+- The slow corner (SS, 0.63 V, 100 C) takes the late value of each delay and the fast corner
+  (FF, 0.77 V, 0 C) the early one. Every SDF entry must be applied.
+- The cell models are the kit's RVT models, renamed for LVT and SLVT, at 1 ps precision.
+- The bench takes the controllers' pulses at the clock gate outputs and the domain clocks at the
+  clock mux outputs. A width may differ from half a period by 30 ps, the setup uncertainty of
+  3% of the period. A domain clock may lag its reference by 350 ps, the insertion delay limit.
+- A timing check violation on a controller fails the run, except at the first flop of its
+  ``scan_en`` synchronizer.
+
+=======================  ======================  ======================
+Result                   SS, late delays         FF, early delays
+=======================  ======================  ======================
+captures with 2 pulses   10 of 10 on each fast   10 of 10 on each fast
+                         clock                   clock
+largest width error      7 ps                    2 ps
+largest lag              ``clk_core`` 119 ps,    ``clk_core`` 58 ps,
+                         ``clk_tap`` 108 ps,     ``clk_tap`` 53 ps,
+                         ``clk_cfg`` 172 ps      ``clk_cfg`` 92 ps
+timing check violations  none                    1, setup of the first
+                                                 ``scan_en`` synchronizer
+                                                 flop of the core
+                                                 controller, 8 ps short
+=======================  ======================  ======================
+
+The RTL runs are unchanged: ``make clock-ctrl-bench`` and ``make grade-clock-ctrl-bench`` pass
+with a 2 ps width bound and no lag. What the netlist run leaves out:
+
+- It runs in the simulator only, because Verilator takes no SDF.
+- The simulator reports timing check violations without making the flop unknown, so a
+  synchronizer flop that resolves late or to the other value is not simulated.
+- The domain clocks are checked at the roots of their trees, not at the registers.
+- The reset outputs are not checked, and the reset synchronizers' timing checks are counted but
+  not judged, because the bench toggles ``scan_en``, their SE input, freely in functional mode.
+- There is no typical corner and no crosstalk in the delays.
 
 New checks and their bad inputs:
 
@@ -582,6 +638,17 @@ event ports               the limit lowered to 200 ps                   ``make g
 worst-hold table          the RVT scan flops listed as SLVT             ``make hold-table-case``: FAIL, 9
                           (``tests/cases/hold_table_slvt.sed``)         registers SLVT with less than 25 ps
 drop map                  a run folder without the drop lists           FAIL, cannot read ``ir/VDD.voltage.csv``
+drop map                  the ``VDD`` drop list cut in the middle of    ``make grade-drop-map-case``: FAIL, line
+                          a line (``drop_map_truncated.sed``)           60000 is not a full voltage record
+clock controllers on the  the core controller's clock gate at 1200 ps   ``make grade-clock-ctrl-netlist-case``:
+routed netlist            in the SS SDF (``clock_ctrl_slow_gate.sed``)  ``capture clk_core controller: 0
+                                                                        pulses`` in all 10 captures
+SDF annotation of that    the core clock mux renamed in the SS SDF      the same target: FAIL, SDF not fully
+run                       (``clock_ctrl_sdf_unmatched.sed``)            applied, where the bench alone passed
+floorplan check of the    two row macros swapped, a FIFO macro moved    ``make holes3-check-floorplan-case``:
+derivative                towards the row, two ports swapped in the     FAIL ``facing_pairs``,
+                          order (``floorplan_pairs_fifo.sed``,          ``fifo_clearance`` and ``pin_order``
+                          ``pin_order_swapped.sed``)
 ========================  ============================================  =========================================
 
 The event ports check also failed on the layouts of R16 (clock arrival and ``evt_valid``'s

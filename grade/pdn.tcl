@@ -1,8 +1,8 @@
 # POWER GRID OF THE 1.0 GHZ GRADE
 # The release's grid (flow/pdn.tcl) with two changes for the grade's 17% more current, whose
-# static drop must stay within 1.2%: M9 straps at half the pitch, so that each M8 strap is fed
-# twice as often, and the register files' own M5 straps at half the pitch, which doubles the vias
-# from their M4 supply bars.
+# static drop must stay within 1.0% per rail: M9 straps at half the pitch, so that each M8 strap
+# is fed twice as often, and the register files' own M5 straps at half the pitch, which doubles
+# the vias from their M4 supply bars.
 # SUPPLY NETS
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground

@@ -30,5 +30,6 @@ and before it at the slow corner with ideal clocks.
    R20, 207d3cd, "grade with event buffers sized to the mean: all sign-off checks pass but clock slew (68.5 ps at TT against 60) and record", +54.0, 0, +12.2, 0, 0, "20,701", r16_grade_closure.rst
    R21, 207d3cd, "make signoff from a clean checkout, stopped during release 1.1's sign-off once R20 showed the grade's slew miss: release 1.0 SIGNOFF PASS and SIGNED OFF", +67.8, 0, +12.1, "46 handed on, 0 after", 0, "20,701", r22_signoff.rst
    R22, f0bfb39, "make signoff from a clean checkout beside the lock: SIGNOFF PASS and SIGNED OFF for all three configurations; bream_ftc_1g --release: SIGNOFF PASS, nothing open", "+67.8, +67.7, +36.6", 0, "+12.1, +11.7, +12.7", "46 handed on, 0 after (1.0); 0 after (1.1, 1.2)", 0, "20,701", r22_signoff.rst
+   R23, 1cb2ff5 (working tree), "scoreboard and merge cones timed in the synthesized and routed netlists at 1.176 and 1.0 ns: synthesis mapped them again, 94 to 186 ps shorter at 1.0 ns", "+47.1 (grade, routed cones)", n/a, n/a, n/a, n/a, n/a, r23_grade_cones.rst
    R24, 1cb2ff5, "derivative at HOLES = 3: synthesis (48,265 cells) and trial placement at 51.3%; RTL frozen, outline kept; FIFO pair 7.568 um outside the row's halo against 8", +53.4, 0, -199.2 (tap inputs before the tree), n/a, n/a, "23,575", r24_holes3_placement.rst
    R25, 3bd5d86, "derivative placed with the FIFO rule: floorplan check, placed-netlist proof and early check pass", +79.0, 0, -199.3 (tap inputs before the tree), n/a, n/a, "23,575", r24_holes3_placement.rst

@@ -106,3 +106,57 @@ hold-table-case:
 	fi; \
 	grep -q "is SLVT and holds" $$copy.log || { cat $$copy.log; echo "FAIL hold table case: no SLVT register named"; exit 1; }; \
 	echo "PASS hold table case: $$(tail -1 $$copy.log)"
+
+# CONES OF THE SPEED GRADE
+# The scoreboard and merge cones that were to miss at 1.0 GHz, in release 1.1's and the grade's
+# synthesized netlists, and in their routed layouts with extracted wires. Another netlist can be
+# given, for example CONE_RELEASE_NETLIST=$(BUILD_DIR)/synth/bream_ftc.v for release 1.0.
+STA ?= sta
+CONE_DIR ?= $(or $(BUILD_DIR),$(WORST_PATHS_ROOT)/build)/cones
+CONE_RELEASE_NETLIST ?= $(ECO1_DIR)/synth/bream_ftc.v
+CONE_RELEASE_SDC ?= $(WORST_PATHS_ROOT)/constraints/func.sdc
+CONE_RELEASE_PERIOD ?= 1176
+CONE_RELEASE_ROUTED ?= $(ECO1_RESULTS_DIR)/6_final
+CONE_GRADE_NETLIST ?= $(GRADE_DIR)/synth/bream_ftc.v
+CONE_GRADE_SDC ?= $(GRADE_SRC)/constraints/func.sdc
+CONE_GRADE_PERIOD ?= $(GRADE_CORE_PS)
+CONE_GRADE_ROUTED ?= $(GRADE_RESULTS_DIR)/6_final
+
+# Arguments: run name, netlist, constraints, clk_core period in ps, SPEF or nothing
+CONE_RUN = CONE_LIBS="$(ASAP7_SLOW_LIBS) $(MACRO_LIBS)" CONE_NETLIST=$(2) CONE_SDC=$(3) CONE_PERIOD=$(4) CONE_SPEF=$(5) \
+    timeout 1800 $(STA) -no_init -no_splash -threads $(THREADS) -exit $(WORST_PATHS_ROOT)/scripts/cone_compare.tcl \
+    > $(CONE_DIR)/$(1).log 2>&1; \
+    result=$$?; \
+    sed -n '/^Summary/,$$p' $(CONE_DIR)/$(1).log; \
+    if [ $$result -ne 0 ]; then \
+        grep -q '^FAIL' $(CONE_DIR)/$(1).log && grep '^FAIL' $(CONE_DIR)/$(1).log || tail -5 $(CONE_DIR)/$(1).log; \
+        echo "FAIL cone compare ($(1)): exit $$result, see $(CONE_DIR)/$(1).log"; \
+        status=1; \
+    fi
+
+.PHONY: cone-compare cone-compare-routed cone-compare-case
+
+cone-compare:
+	@mkdir -p $(CONE_DIR)
+	@status=0; \
+	$(call CONE_RUN,release,$(CONE_RELEASE_NETLIST),$(CONE_RELEASE_SDC),$(CONE_RELEASE_PERIOD),); \
+	$(call CONE_RUN,grade,$(CONE_GRADE_NETLIST),$(CONE_GRADE_SDC),$(CONE_GRADE_PERIOD),); \
+	exit $$status
+
+cone-compare-routed:
+	@mkdir -p $(CONE_DIR)
+	@status=0; \
+	$(call CONE_RUN,release_routed,$(CONE_RELEASE_ROUTED).v,$(CONE_RELEASE_SDC),$(CONE_RELEASE_PERIOD),$(CONE_RELEASE_ROUTED).spef); \
+	$(call CONE_RUN,grade_routed,$(CONE_GRADE_ROUTED).v,$(CONE_GRADE_SDC),$(CONE_GRADE_PERIOD),$(CONE_GRADE_ROUTED).spef); \
+	exit $$status
+
+# The grade's netlist with release 1.1's constraints must be refused, because their period is not
+# the grade's.
+cone-compare-case:
+	@mkdir -p $(CONE_DIR)
+	@status=0; \
+	{ $(call CONE_RUN,case_period,$(CONE_GRADE_NETLIST),$(CONE_RELEASE_SDC),$(CONE_GRADE_PERIOD),); } > /dev/null; \
+	if [ $$status -eq 0 ]; then echo "FAIL cone compare case: a netlist with another period's constraints passed"; exit 1; fi; \
+	grep -q "gives clk_core a period of $(CONE_RELEASE_PERIOD) ps" $(CONE_DIR)/case_period.log \
+	    || { cat $(CONE_DIR)/case_period.log; echo "FAIL cone compare case: the failure does not name the period"; exit 1; }; \
+	echo "PASS cone compare case: $$(grep '^FAIL' $(CONE_DIR)/case_period.log)"
