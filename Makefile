@@ -40,13 +40,16 @@ early: $(PLACED_DEF)
 # grade's bench at its periods, the resets from random starts, the bench with late synchronizer
 # bits, then the grade's synthesis and placement, the proof that its placed netlist equals its
 # RTL, and its floorplan and early constraint checks. Release 1.0's layout is built by make
-# signoff; with it CI took 30 minutes.
+# signoff; with it CI took 30 minutes. The derivative with three holes runs its bench at
+# HOLES = 3.
 ci:
 	$(MAKE) bench
 	$(MAKE) eco1-src
 	$(MAKE) eco1-ci-bench
 	$(MAKE) grade-src
 	$(MAKE) grade-ci-bench
+	$(MAKE) holes3-src
+	$(MAKE) holes3-ci-bench
 	$(MAKE) reset-start
 	$(MAKE) sync-jitter-bench
 	$(MAKE) grade-synth

@@ -82,7 +82,7 @@ holes3-early:
 # Placed setup by mode at SS with scan flops, clock gates, 5% OCV and the uncertainty; the
 # allowed miss is 5% of the core period, as for the release.
 holes3-mode-timing:
-	$(HOLES3_MAKE) mode-timing
+	$(HOLES3_MAKE) mode-timing MODE_PATH_COUNT=5
 
 holes3-picture:
 	$(HOLES3_MAKE) placed-picture
