@@ -653,3 +653,117 @@ derivative                towards the row, two ports swapped in the     FAIL ``f
 
 The event ports check also failed on the layouts of R16 (clock arrival and ``evt_valid``'s
 shared output) and R18 (capture arrival), before the flow was changed.
+
+Derivative with three hole slots
+--------------------------------
+
+The derivative keeps three hole slots per direction (``HOLES`` = 3). Its bench is release 1.1's
+patched bench with ``holes3/tb.patch`` on top, which ``make holes3-src`` applies to the copy in
+``build/holes3/src``. The patch sets ``HOLES`` to 3 in the bench, which passes it to the
+reference model, and adds hole-table cases to ``test=directed``. The sign-off command allows
+twelve runs and the release already has twelve, so the cases are a phase of an existing run and
+``design.json`` is unchanged.
+
+Each case drives one connection with its data in direction 0 from a SYN, and the peer's ACKs and
+SACK blocks in direction 1. The model compares every event, and a flow read compares the
+connection's records after each step. The bench also holds the model's slot states and the number
+of events of each code to figures worked by hand from the specification's scoreboard rules, so a
+misreading that the model shares with the RTL is caught as well. We worked every case through
+those rules at three slots, and the specification, the model and the RTL agree in all of them.
+
+The specification's SACK rule reports a gap and never closes it. SACK blocks are therefore
+covered as reports, and the holes they report are closed by retransmits and ACKs.
+
+============================  ===================================================================
+Case (``test=directed``)      Covers
+============================  ===================================================================
+gaps filled                   three gaps in one direction, closed by data in pieces and out of
+                              slot order (reorder events), then old data that hits no hole
+holes reported                SACK blocks that report the gaps one slot at a time, and
+                              retransmits that close them (retransmit events). A gap that ends
+                              at or below the cumulative ACK stays a gap.
+holes acknowledged            an ACK one short of each hole's end and then an ACK of its end,
+                              for each slot in turn, and one ACK that closes gaps and reported
+                              holes together. Slot 2 is closed alone while slots 0 and 1 hold
+                              later holes, then slots 0 and 1 while slot 2 stays open.
+table full                    a fourth and a fifth loss with three holes open, which give
+                              overflow events and change no slot. Slots 1, 0 and 2 are then
+                              freed in turn, and each takes the next loss.
+samples beside holes          data in order with three holes open, which takes no sample, a
+                              sample in each of slots 0, 1 and 2 once a retransmit frees it, and
+                              a sample taken in each slot with gaps opened before and after it.
+                              The sample is completed by its ACK, or taken by a fourth loss,
+                              after which its ACK sends nothing.
+forwarding of every slot      data into the hole of slot 0, 1 or 2, an ACK of its end or a SACK
+                              block from its end, issued 1 to 4 cycles after the third loss so
+                              that its entry comes from S3, a history register or the SRAM
+============================  ===================================================================
+
+Results
+~~~~~~~
+
+The figures are from the bench run of the derivative, ``make holes3-bench THREADS=4``
+(``signoff run signoff/bream_ftc_holes3.toml --only lock,design,bench,coverage,mutants``), and
+from its faults run, ``signoff run signoff/bream_ftc_holes3.toml -j 4 --only faults``.
+
+=====================================  ========================================================
+Figure                                 Value
+=====================================  ========================================================
+bench runs passing                     12 of 12
+``test=directed`` simulated time       17 us, of which the hole-table cases take 10 us
+Verilator run time of all 12 runs      3.0 s (limit 40 s)
+line coverage                          100% (730 of 730)
+branch coverage                        100% (310 of 310)
+mutants caught, all                    28 of 30 (93.3%), survivors 10 and 26
+mutants caught, control                20 of 20 (100%)
+faults caught                          11 of 11, the five below and release 1.1's six
+=====================================  ========================================================
+
+Before the hole-table cases, the derivative's bench (release 1.1's with ``HOLES`` = 3 alone)
+caught 28 of 30 and 20 of 20, and left mutant 13 besides the scan output gate. Mutant 13 inverts
+``seq_before`` in the S3 candidate's compare of the operation's sequence against the end of the
+hole in slot 2, so data into slot 2 that issues in the cycle after another operation on its
+connection misses the hole. The gaps-filled case now catches it, where the first half of slot 2
+issues in the cycle after the fill of slot 1, and the forwarding cases reach the same compare
+right behind the third loss.
+
+The draw changed between two runs of the same sources, as the release's draws do. The first run
+with the cases drew the same 30 mutants as the run before them and left survivor 10 alone (29 of
+30). The second, whose figures are above, drew a few others in their place, among them tap B's
+request mutant as number 26, which survives as described under "Mutants and coverage". Survivor
+10 is the scan output gate, whose chain input the RTL ties low. Neither has a case, for the
+reasons given there.
+
+Faults
+~~~~~~
+
+Five faults of slot 2 are planted in the copy by ``signoff/bream_ftc_holes3.toml``
+(``tests/cases/faults/holes3_*.patch``), and each fails ``test=directed``:
+
+=====================================  ===================================  ===================================
+Fault                                  Also fails                           Seen first as
+=====================================  ===================================  ===================================
+slot 2 never taken                     ``test=random`` (both seeds),        overflow event in place of a loss
+                                       ``test=learned``, ``test=axi``       (connection 41, the third gap)
+full at two holes (free test reads     ``test=random`` (both seeds),        as above
+slots 0 and 1 alone)                   ``test=learned``, ``test=axi``
+retransmit misses slot 2, which only   ``test=random`` (both seeds),        retransmit event in place of a
+an ACK closes                          ``test=learned``                     reorder (gaps filled, slot 2)
+SACK never reports slot 2              ``test=random,seed=1``               slot 2 still a gap after its SACK
+                                                                            block (holes reported)
+slot 2 never taken, in the RTL and     none                                 model slot states 000101, expected
+the model alike                                                             010101 (gaps filled)
+=====================================  ===================================  ===================================
+
+The first two are caught before the hole-table cases by the saturating counters case, in which
+connection 41 opens more gaps than it has slots, and the hole-table cases fail on them again
+from their first case. The last fault shows that the hand-worked slot states and event
+counts catch what the model comparison cannot, because the model shares the fault.
+
+Weak points:
+
+- A flow read returns the records but not the slot contents, so the start and end of each hole
+  are checked only through the events of later data.
+- The cases run with ``evt_ready`` always high and without resets.
+- The gate-level runs, ``make reset-start`` and ``make sync-jitter-bench`` were not run on the
+  derivative's copy.

@@ -2,7 +2,8 @@
 # Release 1.1's function at 850 MHz with HOLES = 3: four flow, six hole and four FIFO register
 # files in an outline of its own. The derivative's copy of the sources holds release 1.1's
 # patches and the derivative's own (holes3/*.patch), which set HOLES to 3 in the RTL and in the
-# bench and its reference model. It is built in build/holes3 with its own flow settings.
+# bench and its reference model, and add the bench's hole-table cases to test=directed. It is
+# built in build/holes3 with its own flow settings.
 HOLES3_DIR := $(BUILD_DIR)/holes3
 HOLES3_SRC := $(HOLES3_DIR)/src
 HOLES3_CONFIG := signoff/bream_ftc_holes3.toml

@@ -141,3 +141,32 @@ fails = "bench"
 name = "waiting_without_output"
 patch = "build/holes3/faults/eco1_waiting_without_output.patch"
 fails = "bench"
+
+# THIRD HOLE SLOT
+# Faults of the derivative's slot 2, each caught by test=directed. The last is planted in the
+# reference model as well, so the model agrees with the design and only the bench's own slot
+# states and event counts can catch it.
+[[fault]]
+name = "slot2_never_taken"
+patch = "tests/cases/faults/holes3_slot2_never_taken.patch"
+fails = "bench:run/test=directed"
+
+[[fault]]
+name = "full_at_two_holes"
+patch = "tests/cases/faults/holes3_full_at_two_holes.patch"
+fails = "bench:run/test=directed"
+
+[[fault]]
+name = "retransmit_misses_slot2"
+patch = "tests/cases/faults/holes3_retransmit_misses_slot2.patch"
+fails = "bench:run/test=directed"
+
+[[fault]]
+name = "sack_misses_slot2"
+patch = "tests/cases/faults/holes3_sack_misses_slot2.patch"
+fails = "bench:run/test=directed"
+
+[[fault]]
+name = "slot2_never_taken_in_model"
+patch = "tests/cases/faults/holes3_slot2_never_taken_in_model.patch"
+fails = "bench:run/test=directed"
