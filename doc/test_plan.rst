@@ -702,9 +702,10 @@ forwarding of every slot      data into the hole of slot 0, 1 or 2, an ACK of it
 Results
 ~~~~~~~
 
-The figures are from the bench run of the derivative, ``make holes3-bench THREADS=4``
+The figures are from the bench run of the derivative at ``b4f95f7``, ``make holes3-bench``
 (``signoff run signoff/bream_ftc_holes3.toml --only lock,design,bench,coverage,mutants``), and
-from its faults run, ``signoff run signoff/bream_ftc_holes3.toml -j 4 --only faults``.
+from its faults run, ``signoff run signoff/bream_ftc_holes3.toml --only faults``, on the same
+sources.
 
 =====================================  ========================================================
 Figure                                 Value
@@ -714,7 +715,7 @@ bench runs passing                     12 of 12
 Verilator run time of all 12 runs      3.0 s (limit 40 s)
 line coverage                          100% (730 of 730)
 branch coverage                        100% (310 of 310)
-mutants caught, all                    28 of 30 (93.3%), survivors 10 and 26
+mutants caught, all                    28 of 30 (93.3%), survivors 10 and 25
 mutants caught, control                20 of 20 (100%)
 faults caught                          11 of 11, the five below and release 1.1's six
 =====================================  ========================================================
@@ -727,12 +728,12 @@ connection misses the hole. The gaps-filled case now catches it, where the first
 issues in the cycle after the fill of slot 1, and the forwarding cases reach the same compare
 right behind the third loss.
 
-The draw changed between two runs of the same sources, as the release's draws do. The first run
+The draw changed between runs of the same sources, as the release's draws do. One earlier run
 with the cases drew the same 30 mutants as the run before them and left survivor 10 alone (29 of
-30). The second, whose figures are above, drew a few others in their place, among them tap B's
-request mutant as number 26, which survives as described under "Mutants and coverage". Survivor
-10 is the scan output gate, whose chain input the RTL ties low. Neither has a case, for the
-reasons given there.
+30). The run above drew a few others in their place, among them tap B's request mutant as
+number 25 (``request`` stuck at 0 in ``request || !finished``), which survives as described under
+"Mutants and coverage". Survivor 10 is the scan output gate, whose chain input the RTL ties low.
+Neither has a case, for the reasons given there.
 
 Faults
 ~~~~~~
