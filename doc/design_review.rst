@@ -503,8 +503,8 @@ in the same way.
        the grade's limit is corrected to 1.0%. The integration notes give
        the top its share per rail.
      - sign-off's static drop check on the derivative (not yet run), and on
-       the grade at its next sign-off run (not yet run, R22's 0.94% and
-       0.90% meet 1.0%)
+       the grade: the check alone on R22's layout passed at 0.939% and 0.896%
+       against 1.0% (R26)
      - open until the derivative's sign-off
    * - DV-02
      - The plan fixed the outline before the RTL that it is sized from was

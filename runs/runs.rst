@@ -33,3 +33,4 @@ and before it at the slow corner with ideal clocks.
    R23, 1cb2ff5 (working tree), "scoreboard and merge cones timed in the synthesized and routed netlists at 1.176 and 1.0 ns: synthesis mapped them again, 94 to 186 ps shorter at 1.0 ns", "+47.1 (grade, routed cones)", n/a, n/a, n/a, n/a, n/a, r23_grade_cones.rst
    R24, 1cb2ff5, "derivative at HOLES = 3: synthesis (48,265 cells) and trial placement at 51.3%; RTL frozen, outline kept; FIFO pair 7.568 um outside the row's halo against 8", +53.4, 0, -199.2 (tap inputs before the tree), n/a, n/a, "23,575", r24_holes3_placement.rst
    R25, 3bd5d86, "derivative placed with the FIFO rule: floorplan check, placed-netlist proof and early check pass", +79.0, 0, -199.3 (tap inputs before the tree), n/a, n/a, "23,575", r24_holes3_placement.rst
+   R26, 07b7750, "sign-off's ir check alone on the grade's R22 layout at the corrected 1.0% limit: passes, 0.939% VDD and 0.896% VSS", n/a, n/a, n/a, n/a, n/a, "20,701", r26_grade_drop_limit.rst
