@@ -18,6 +18,10 @@ proc is_register { inst } {
   return [regexp {^(SDF|DFF|DLL)} [[$inst getMaster] getName]]
 }
 
+proc is_clock_gate { inst } {
+  return [regexp {^ICG} [[$inst getMaster] getName]]
+}
+
 proc output_iterm { inst } {
   foreach iterm [$inst getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -28,28 +32,31 @@ proc output_iterm { inst } {
 }
 
 # TREE BELOW A DRIVER
-# Walks from a cell's output through the tree's buffers. Returns a dict with the tree's nets
-# (net, driving pin and depth) and its register clock pins.
+# Walks from a cell's output through the tree's buffers and functional clock gates. Returns a dict
+# with the tree's nets (net, driving pin, depth and whether a gate lies above it) and its register
+# clock pins.
 proc clock_tree_below { driver } {
   set nets {}
   set sinks {}
-  set frontier [list [list [output_iterm $driver] 0]]
+  set frontier [list [list [output_iterm $driver] 0 0]]
   while { [llength $frontier] > 0 } {
     set next {}
     foreach item $frontier {
-      lassign $item source depth
+      lassign $item source depth gated
       set net [$source getNet]
       if { $net eq "NULL" } {
         continue
       }
-      lappend nets [list $net $source $depth]
+      lappend nets [list $net $source $depth $gated]
       foreach iterm [$net getITerms] {
         if { $iterm eq $source || ![$iterm isInputSignal] } {
           continue
         }
         set inst [$iterm getInst]
         if { [is_tree_buffer $inst] } {
-          lappend next [list [output_iterm $inst] [expr {$depth + 1}]]
+          lappend next [list [output_iterm $inst] [expr {$depth + 1}] $gated]
+        } elseif { [is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK" } {
+          lappend next [list [output_iterm $inst] [expr {$depth + 1}] 1]
         } elseif { [is_register $inst] } {
           lappend sinks $iterm
         }

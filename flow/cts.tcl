@@ -6,10 +6,36 @@ source [file join [file dirname [info script]] clock_util.tcl]
 # M5, so the tree is balanced against M5's values.
 set_wire_rc -clock -layer M5
 
+# FUNCTIONAL CLOCK GATES
+# The gates come out of synthesis as the smallest regular-threshold cell. As tree nodes they take
+# the tree's threshold, and a gate that drives register file clock pins alone gets the drive of a
+# tree buffer, since a pin loads a net like forty flops.
+set gate_sizes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![is_clock_gate $inst] || [string match u_clocking.* [$inst getName]] } {
+    continue
+  }
+  set size ICGx2_ASAP7_75t_SL
+  set loads [[[$inst findITerm GCLK] getNet] getITerms]
+  set macro_loads 0
+  foreach load $loads {
+    if { [[[$load getInst] getMaster] isBlock] } {
+      incr macro_loads
+    }
+  }
+  if { $macro_loads > 0 && $macro_loads == [llength $loads] - 1 } {
+    set size ICGx4_ASAP7_75t_SL
+  }
+  $inst swapMaster [[ord::get_db] findMaster $size]
+  dict incr gate_sizes $size
+}
+utl::info FLW 935 "Functional clock gates: $gate_sizes"
+
 # REGISTER FILE CLOCK PINS
 # The tree builder would give the register files a tree of their own, clocked well ahead of the
 # flops that drive them. Their clock pins are taken off here and hung on the register tree after
-# it is built.
+# it is built. Where a port's own clock gate drives the pin, the gate's clock input is taken off
+# instead, and the gate stays between the tree and the pin.
 set ::sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { ![[$inst getMaster] isBlock] } {
@@ -20,8 +46,18 @@ foreach inst [[ord::get_db_block] getInsts] {
     if { $net eq "NULL" || ![$iterm isInputSignal] || ![get_property [sta_pin $iterm] is_clock] } {
       continue
     }
-    lappend ::sram_clock_pins [list $iterm [[net_driver $net] getName]]
-    $iterm disconnect
+    set gate [net_driver $net]
+    if { [is_clock_gate $gate] } {
+      set gate_clock [$gate findITerm CLK]
+      if { ![info exists gate_root($gate)] } {
+        set gate_root($gate) [[net_driver [$gate_clock getNet]] getName]
+        $gate_clock disconnect
+      }
+      lappend ::sram_clock_pins [list $iterm $gate_root($gate) $gate_clock]
+    } else {
+      lappend ::sram_clock_pins [list $iterm [$gate getName] $iterm]
+      $iterm disconnect
+    }
   }
 }
 utl::info FLW 930 "Took [llength $::sram_clock_pins] register file clock pins off the clock nets."

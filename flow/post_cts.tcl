@@ -60,8 +60,9 @@ set sram_reach [expr {40 * $dbu}]
 set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set groups {}
 foreach item $::sram_clock_pins {
-  lassign $item iterm root
+  lassign $item iterm root connect
   dict lappend groups [list [[$iterm getInst] getName] $root] $iterm
+  dict set connects [[$iterm getInst] getName] $root $connect 1
 }
 
 proc pins_lead { pins driver_mean } {
@@ -127,8 +128,8 @@ dict for {key pins} $groups {
   set best NULL
   set best_cost 1e30
   foreach entry [dict get $tree nets] {
-    lassign $entry net source depth
-    if { $depth == 0 } {
+    lassign $entry net source depth gated
+    if { $depth == 0 || $gated } {
       continue
     }
     lassign [[$source getInst] getLocation] x y
@@ -152,15 +153,18 @@ dict for {key pins} $groups {
     utl::error FLW 932 "No clock net of the tree under $root within reach of $inst_name."
   }
 
-  # Own buffer at the clock pins
+  # Own buffer at the clock pins, or at the port's clock gates, which move beside the pins
   set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$index]
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   set sram_net [odb::dbNet_create $block sram_clock_$index]
   $sram_net setSigType CLOCK
   [$buffer findITerm Y] connect $sram_net
-  foreach iterm $pins {
+  foreach iterm [dict keys [dict get $connects $inst_name $root]] {
     $iterm connect $sram_net
+    if { $iterm ni $pins } {
+      [$iterm getInst] setLocation $pin_x $pin_y
+    }
   }
   [$buffer findITerm A] connect $best
   lappend sram_groups [list $pins $drivers $buffer $root_cell [list $pin_x $pin_y]]
