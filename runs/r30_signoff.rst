@@ -1,8 +1,8 @@
 R30 and R31 make signoff with the derivative, and the derivative's release run
 ==============================================================================
 
-R30 is ``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` on a clean checkout of ``319e6d6`` beside
-the lock folder, in ``/work/r30`` with an empty build folder. It built release 1.0, the release
+R30 is ``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` on a clean checkout of ``319e6d6`` in a
+folder of its own beside the lock folder, with an empty build folder. It built release 1.0, the release
 1.1 ECO, the 1.0 GHz grade and the derivative, and judged the four configurations with eight
 jobs each, one after the other. It took 115 min. The summary::
 
