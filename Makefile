@@ -17,6 +17,7 @@ include eco/eco1.mk
 include grade/grade.mk
 include holes3/holes3.mk
 include holes3/tests.mk
+include lp/lp.mk
 include views/views.mk
 include views/signoff.mk
 include model/model.mk

@@ -1323,3 +1323,190 @@ The first placement (R24) met placed setup at SS with +53.4 ps on
 the uncertainty in, and R25, with the FIFO pairs placed from the rule, met it
 with +79.0 ps. No RTL patch was needed, and the derivative's RTL is frozen as
 release 1.1's with ``HOLES`` = 3 (``holes3/rtl.patch``, commit ``1cb2ff5``).
+
+Clock gating
+------------
+
+Release 1.4 recovers power from release 1.1's function at 850 MHz, in release
+1.1's outline and pins. Release 1.1 gates no functional clock, so all 12 SRAM
+clock pins and about 10,500 registers are clocked in every cycle, and an
+enable is only a hold mux in front of a register. In release 1.4 every SRAM
+port and every register group with an enable of its own is clocked through a
+gate, ``ftc_clock_gate``, the project's wrapper of the kit's latch-based
+integrated clock gate (``ICGx1_ASAP7_75t_R``). The function and every cycle
+of it at every port are release 1.1's with ``HOLES`` = 2, and the locked
+testbench runs unchanged. The release has its own sign-off configuration
+(``signoff/bream_ftc_lp.toml``) and the specification's limits of the release
+(``signoff/bream_ftc_lp.limits.toml``). Its copy of the sources is release
+1.1's with ``lp/rtl.patch`` applied, built in ``build/lp``.
+
+Gates
+~~~~~
+
+A gate passes a clock pulse when its enable, sampled while the clock is low,
+is high, or when its test enable is high. Every gate named ``u_cg_*`` below is
+functional, and its test enable is ``scan_en``. Instance paths are from the
+top, ``X`` is ``a`` or ``b``, ``i`` is 0 to 7 and ``n`` is 0 to 15. An exact
+enable is high in exactly the cycles in which the registers or the port load.
+A superset enable is a register that is high in every such cycle and in some
+others, and the hold mux of the group is kept, so the extra pulses load the
+value already held.
+
+==========================================  =========  ==============================================  ==================================  ==========================================
+Gate                                        Clock      Enable                                          Feeds                               Why the enable is safe
+==========================================  =========  ==============================================  ==================================  ==========================================
+``u_ingress_X.u_ram.u_cg_write_low``,       clk_tap    ``u_ingress_X.in_valid``                        ``wclk`` of the FIFO's low and      exact, the port's write enable
+``u_ingress_X.u_ram.u_cg_write_high``                                                                  high macro (1 each)
+``u_ingress_X.u_ram.u_cg_read_low``,        clk_core   ``u_ingress_X.fetch_en``                        ``rclk`` of the FIFO's low and      exact, the port's read enable
+``u_ingress_X.u_ram.u_cg_read_high``                                                                   high macro (1 each)
+``u_scoreboard.g_ram[i].u_ram.u_cg_read``   clk_core   ``u_scoreboard.op_valid``                       ``rclk`` of scoreboard SRAM ``i``   exact, the port's read enable (a register)
+``u_scoreboard.g_ram[i].u_ram.u_cg_write``  clk_core   ``u_scoreboard.ram_write_en[i]``                ``wclk`` of scoreboard SRAM ``i``   exact, the port's write enable
+``u_ingress_X.u_cg_type_memory``            clk_tap    ``u_ingress_X.in_valid``                        ``type_mem``, 64 x 15 = 960         exact, the address decode is kept
+``u_ingress_X.u_cg_head_entries``           clk_core   ``u_ingress_X.head_enable``                     ``entry_data``, ``entry_type``,     superset, hold muxes kept
+                                                       (``ram_valid | valid[0]``)                      4 x 143 = 572
+``u_merge.u_cg_operation``                  clk_core   ``u_merge.merge_busy`` (``head_valid_a |        ``op_kind``, ``op_tap``,            superset, hold mux kept
+                                                       head_valid_b | fr_req``)                        ``op_flow``, ``op_flags``,
+                                                                                                       ``op_ts``, ``op_data``, 191
+``u_merge.u_cg_marks``                      clk_core   ``u_merge.merge_busy``                          ``mark_a``, ``mark_b``, 96          superset, hold mux kept
+``u_merge.u_cg_open_packet``                clk_core   ``u_merge.merge_busy``                          ``open_flow``, ``open_ts``, 56      superset, hold mux kept
+``u_formatter.u_cg_even_storage``           clk_core   ``u_formatter.even_en``                         ``storage`` even entries,           exact, the slot decode is kept
+                                                                                                       8 x 128 = 1024
+``u_formatter.u_cg_odd_storage``            clk_core   ``u_formatter.odd_en``                          ``storage`` odd entries,            exact, the slot decode is kept
+                                                                                                       8 x 128 = 1024
+``u_stats.g_count[n].u_cg_count``           clk_core   ``u_stats.count_enable[n]`` (``core_rst |       ``count[n]``, 32                    exact
+                                                       snap_start & snap_clear | inc[n]``)
+``u_stats.u_cg_snapshot``                   clk_core   ``u_stats.snapshot_enable``                     ``snapshot``, ``snap_seen``, 513    exact
+                                                       (``cfg_rst | snap_start``)
+``u_regs.u_cg_config``                      clk_cfg    ``u_regs.config_enable``                        ``cfg_enable``,                     exact, the address decode is kept
+                                                       (``cfg_rst | write_fire``)                      ``cfg_wait_limit``,
+                                                                                                       ``flow_toggle``, ``flow_conn``,
+                                                                                                       ``snap_toggle``, ``snap_clear``,
+                                                                                                       ``event_mask``, 36
+==========================================  =========  ==============================================  ==================================  ==========================================
+
+There are 51 functional gates: 24 at SRAM ports (two per macro, placed beside
+it) and 27 in front of register groups, which hold 6,516 of the block's
+registers. A group with a synchronous reset has the reset in its enable, so
+that it is clocked while the reset is asserted. Where an exact enable only
+repeated a group's own load condition (``type_mem``, the configuration
+registers and ``snapshot``), that condition is left to the gate. Conditions
+that select an entry, a field or a value are kept.
+
+The scoreboard write enables are:
+
+* record SRAMs (``i`` = 0 to 3): ``sb_clearing | s3_valid & s3_write``, as in
+  release 1.1;
+* hole SRAMs (``i`` = 4 to 7, direction ``(i - 4) / 2``, slot ``(i - 4) % 2``):
+  ``sb_clearing | s3_valid & s3_write & slot_written[d][k]``.
+
+The scoreboard's pipeline and history registers (``s1_*`` to ``s3_*``,
+``history1``, ``history2``, ``ev0_data``, ``ev1_data``) load in every cycle
+under load and stay ungated, as do the ingress read-side registers
+``ram_type``, the formatter's ``evt_data`` and the flow read result
+``flow_data``.
+
+Late enables
+~~~~~~~~~~~~
+
+A gate samples its enable before its own clock rises, which is earlier than
+the registers behind it by the gate's delay and the tree stages after it
+(about 54 ps at SS). The merge's loads (``issue``, ``go_a``, ``go_b``) and
+the ingress pops (``head_pop_a``, ``head_pop_b``) come out of the merge's
+one-cycle select loop, whose worst path had +67.7 ps in release 1.1, so an
+exact enable would take up that margin. These groups take a registered
+superset:
+
+* the merge's operation, mark and open-packet registers take ``merge_busy``.
+  Every issue needs a visible head of a tap or a flow read request
+  (``fr_req``), and a flow read issues with both taps idle. The assertion
+  ``issue_in_gate`` checks that every issue falls within ``merge_busy``;
+* the head entries of a tap take ``ram_valid | valid[0]``. A beat loads only
+  with ``ram_valid``, and a pop needs a head (``valid[0]``, which the
+  assertion ``pop_needs_head`` checks).
+
+Every other enable is taken exactly. They start at registers and pass a few
+gates at most, except ``fetch_en`` (a 7-bit pointer compare) and
+``write_fire`` (AXI inputs, with half the ``clk_cfg`` period left after the
+input delay).
+
+Hole writes
+~~~~~~~~~~~
+
+Hole slot content changes at exactly three places in the rules, all in the
+data part and all in the direction of the operation. A slot is written when
+its content is replaced:
+
+==========================  ===============================================  ===========================
+Case                        Condition in ``ftc_sb_rules``                    Slot content written
+==========================  ===============================================  ===========================
+RTT sample start            in-order segment (``seq_equal``), no sample      end sequence and time
+                            held, lowest free slot (``free_pick[k]``)
+Gap opened by a loss        segment ahead (``seq_ahead``), picked slot       old ``nxt`` and sequence
+                            (``gap_pick[k]``)
+Gap trimmed                 old segment (``seq_old``), hit slot              the trimmed start or end
+                            (``hit_pick[k]``) not covered at both ends
+==========================  ===============================================  ===========================
+
+A close by data or by an ACK, a report by a SACK block, a record load and a
+connection reset change only the slot states, which live in the record, and
+write no hole SRAM. The rules give a flag per direction and slot
+(``slot_write``) in the orientation of S2. It is registered with
+``s3_entry`` as ``s3_slot_write`` and turned in the same way (``turn``), then
+taken to the stored orientation by ``s2_dir`` at the write
+(``slot_written``), as the written entry is. The record clear
+(``sb_clearing``) writes every SRAM.
+
+The hole SRAMs therefore hold at every cycle what release 1.1's hold. A slot
+that is not written keeps the content that the operation read, and that
+content is the SRAM's, because every operation before it on the connection
+either wrote the slot or left it as read. Operations that follow closely on
+the same connection take the whole entry from ``s3_entry``, ``history1`` or
+``history2``, which carry the rules' output as before, and a read from the
+SRAM is used only when none of the three operations ahead wrote the
+connection. The flow read returns records alone.
+
+SRAM ports
+~~~~~~~~~~
+
+A macro port whose clock is gated off behaves as a port clocked with its
+enable low: the read data holds and nothing is written. The write and read
+enable pins of each macro keep their release 1.1 signals, and the port's
+gate takes the same signal.
+
+Test
+~~~~
+
+In scan shift ``scan_en`` opens every functional gate, so every register
+shifts on ``scan_clk``. In capture ``scan_en`` is low and the functional
+enables act, so the two capture pulses test the enable logic as the function
+uses it. The clock controllers' own gates are unchanged. The scan enable
+windows and the clock report take the functional gates in, and each domain's
+insertion and skew are measured to the registers and SRAM clock pins behind
+the gates.
+
+Power budget
+~~~~~~~~~~~~
+
+The budget starts from release 1.1's figure on the workload run at TT
+(100.7 mW). The SRAM Liberty views charge 1.345 pJ for every edge of ``rclk``
+and ``wclk``, whether enabled or not, so each clock pin costs 2.29 mW at
+850 MHz and 2.10 mW at 781.25 MHz. In the workload a tap's FIFO pair is
+written in about 45% of ``clk_tap`` cycles and read in about 50% of core
+cycles. Each hole SRAM is written in about 4% of cycles.
+
+======================================  ==============  ==============================================
+Part                                    Release 1.1     Release 1.4
+                                        (mW)            (mW)
+======================================  ==============  ==============================================
+SRAMs, the specification's estimate     24.0            24.0
+SRAMs, Liberty                          55.9            about 39.5 (FIFO ports 4 x 2.10 x 0.45 +
+                                                        4 x 2.29 x 0.50 = 8.4 saved, hole writes
+                                                        about 8 saved)
+registers                               11.4            5 to 7 saved
+clock network                           4.6             about 1 added (51 gates and their buffers)
+combinational                           4.7             unchanged
+total                                   100.7           about 78 to 80
+======================================  ==============  ==============================================
+
+The goal is at most 82.0 mW on the workload run. The figures rest on the
+SRAMs' abstract views and are estimates.
