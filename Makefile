@@ -24,6 +24,7 @@ include model/model.mk
 include tb/clock_ctrl.mk
 include tb/sync_jitter.mk
 include tb/reset_start.mk
+include tb/activity.mk
 include tb/mutant_trial.mk
 include scripts/checks.mk
 include scripts/worst_paths.mk

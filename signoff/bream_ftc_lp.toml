@@ -177,6 +177,22 @@ command = "make scan-shift THREADS=1 CORE_CLK_PERIOD=1176 CHECK_DEF=$flow/result
 says = "1 of 16 chains failed to shift"
 needs = ["$flow/results/asap7/bream_ftc/lp/6_final.def", "$flow/results/asap7/bream_ftc/lp/6_final.v"]
 
+# ACTIVITY BENCH
+# A functional gate whose test enable is tied low, seen by the activity bench's scan shift case
+[[fault]]
+name = "lp_test_enable_low"
+patch = "build/lp/faults/lp_test_enable_low.patch"
+command = "make lp-activity-bench THREADS=1"
+says = "u_stats.u_cg_snapshot: 20 of 40 scan shift pulses missing"
+
+# The scoreboard read gated on a waiting head, which the locked bench misses: the activity
+# bench's flow read with both taps idle returns the last read's record
+[[fault]]
+name = "read_gate_on_waiting_heads_activity"
+patch = "build/lp/faults/lp_read_gate_on_waiting_heads.patch"
+command = "make lp-activity-bench THREADS=1"
+says = "flow read with both taps idle: flow read of 43 returned"
+
 # CLOCK GATING
 # Hole SRAM writes dropped, a FIFO write gate that loses the high half of some beats and a merge
 # gate that misses the load of a flow read, each caught by the bench

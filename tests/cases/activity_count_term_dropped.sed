@@ -1,0 +1,1 @@
+s/assign count_enable\[n\] = core_rst || (snap_start \&\& snap_clear) || inc\[n\];/assign count_enable[n] = core_rst || (snap_start \&\& snap_clear);/

@@ -1,0 +1,1 @@
+s/\.enable      (write_en),/.enable      (1'b1),/

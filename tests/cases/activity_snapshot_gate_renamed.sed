@@ -1,0 +1,1 @@
+s/u_cg_snapshot/u_gate_snapshot/
