@@ -204,6 +204,20 @@ proc size_down { buffer pins drivers sizes low high } {
   return $lead
 }
 
+proc add_delay { block buffer name sizes } {
+  set delay [odb::dbInst_create $block [lindex $sizes end] sram_clock_delay_$name]
+  $delay setLocation {*}[$buffer getLocation]
+  $delay setPlacementStatus PLACED
+  set delay_net [odb::dbNet_create $block sram_clock_delay_net_$name]
+  $delay_net setSigType CLOCK
+  [$delay findITerm A] connect [[$buffer findITerm A] getNet]
+  [$buffer findITerm A] disconnect
+  [$delay findITerm Y] connect $delay_net
+  [$buffer findITerm A] connect $delay_net
+  $buffer swapMaster [lindex $sizes 0]
+  estimate_parasitics -placement
+}
+
 proc nearest_child_net { net buffer x y } {
   set found NULL
   set nearest 1e30
@@ -224,6 +238,7 @@ proc nearest_child_net { net buffer x y } {
 }
 
 set index 0
+set gated_groups {}
 foreach group $sram_groups {
   lassign $group pins drivers buffer root_cell location
   lassign $location pin_x pin_y
@@ -261,18 +276,12 @@ foreach group $sram_groups {
   # Weaker buffer while early, then a delay buffer ahead of it
   set lead [size_down $buffer $pins $drivers $sram_sizes $sram_lead_low $sram_lead_high]
   for { set delays 0 } { $delays < 3 && $lead > $sram_lead_high } { incr delays } {
-    set delay [odb::dbInst_create $block [lindex $sram_sizes end] sram_clock_delay_${index}_$delays]
-    $delay setLocation {*}[$buffer getLocation]
-    $delay setPlacementStatus PLACED
-    set delay_net [odb::dbNet_create $block sram_clock_delay_net_${index}_$delays]
-    $delay_net setSigType CLOCK
-    [$delay findITerm A] connect [[$buffer findITerm A] getNet]
-    [$buffer findITerm A] disconnect
-    [$delay findITerm Y] connect $delay_net
-    [$buffer findITerm A] connect $delay_net
-    $buffer swapMaster [lindex $sram_sizes 0]
-    estimate_parasitics -placement
+    add_delay $block $buffer ${index}_$delays $sram_sizes
     set lead [size_down $buffer $pins $drivers $sram_sizes $sram_lead_low $sram_lead_high]
+  }
+  if { [llength [dict keys [dict get $connects $inst_name $root]]] > 0
+       && [lindex [dict keys [dict get $connects $inst_name $root]] 0] ni $pins } {
+    lappend gated_groups [list $pins $drivers $buffer $index]
   }
   incr index
 }
@@ -302,6 +311,17 @@ for { set round 0 } { $round < 2 } { incr round } {
       $buffer swapMaster [lindex $sram_sizes $best_size]
     }
     estimate_parasitics -placement
+  }
+}
+
+# A port's gate stands between its buffer and the pins and loads the buffer lightly, so a buffer
+# size moves the pins less than on an ungated port, and the buffers hung after a port's own can
+# leave it early by more than a size gives back. Such a gated port gets one more delay cell.
+foreach group $gated_groups {
+  lassign $group pins drivers buffer index
+  if { [pins_lead $pins [driver_mean $drivers]] > $sram_lead_high } {
+    add_delay $block $buffer ${index}_late $sram_sizes
+    size_down $buffer $pins $drivers $sram_sizes $sram_lead_low $sram_lead_high
   }
 }
 
