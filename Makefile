@@ -18,6 +18,7 @@ include grade/grade.mk
 include holes3/holes3.mk
 include holes3/tests.mk
 include lp/lp.mk
+include lp/layout.mk
 include views/views.mk
 include views/signoff.mk
 include model/model.mk
