@@ -120,3 +120,7 @@ EQUIV_DIR = $(EQCHECK_DIR)
 .PHONY: equiv equiv-place
 equiv: eqcheck
 equiv-place: eqcheck-place
+
+# Activity dump of a run (file) and the threads of a run (count)
+SIM_DUMP = -vcd $(1)
+SIM_THREADS = --threads $(1)
