@@ -38,6 +38,11 @@ check-def-exists: $(filter %.odb.def,$(CHECK_DEF))
 # The slow corner is the target's. Another corner's Liberty list can be given for its figures.
 CLOCK_REPORT_LIBS ?= $(ASAP7_SLOW_LIBS) $(MACRO_LIBS)
 CLOCK_REPORT_CORNER ?= slow
+# A release with functional clock gates gives their count, the SRAM clock pins behind them and
+# the limits in ps of the SRAM clock lead, which is then reported and judged.
+CLOCK_GATES ?= 0
+CLOCK_GATED_SRAM_PINS ?= 0
+CLOCK_SRAM_LEAD ?=
 
 clock-report: check-def-exists
 	@mkdir -p $(CHECKS_DIR)
@@ -47,6 +52,7 @@ clock-report: check-def-exists
 	    CHECK_RC_TCL=$(CHECK_PLATFORM_DIR)/setRC.tcl CHECK_SDC=$(CONSTRAINTS_DIR)/$$mode.sdc \
 	    CHECK_MODE=$$mode CHECK_CORNER=$(CLOCK_REPORT_CORNER) \
 	    CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	    CLOCK_GATES=$(CLOCK_GATES) CLOCK_GATED_SRAM_PINS=$(CLOCK_GATED_SRAM_PINS) CLOCK_SRAM_LEAD="$(CLOCK_SRAM_LEAD)" \
 	        $(CHECK_TIMEOUT) $(OPENROAD) -no_init -exit $(PROJECT_ROOT)/scripts/clock_report.tcl \
 	        > $(CHECKS_DIR)/clock_$$mode.log 2>&1; \
 	    result=$$?; \
@@ -63,6 +69,61 @@ clock-report: check-def-exists
 clock-report-fast:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-report CHECKS_DIR=$(CHECKS_DIR)/fast \
 	    CLOCK_REPORT_CORNER=fast CLOCK_REPORT_LIBS="$(CHECK_FAST_LIBS) $(MACRO_LIBS)"
+
+# CLOCK GATING CHECKS
+# The worst setup and hold at the enable of every functional clock gate, per mode and corner, one
+# session each. In shift the tester holds scan_en high, which opens every gate through its test
+# enable, so a gate's enable may go untimed there.
+GATING_MODES ?= func shift capture
+GATING_CORNERS ?= ss ff
+GATING_GATES ?= $(CLOCK_GATES)
+GATING_UNTIMED_MODES ?= shift
+GATING_CASE_TCL ?=
+
+.PHONY: gating-table
+gating-table: check-def-exists
+	@mkdir -p $(CHECKS_DIR)/gating
+	@printf '%-8s %-6s %6s %6s %8s %-40s %8s %s\n' Mode Corner Gates Timed Setup "Worst setup gate" Hold "Worst hold gate" \
+	    > $(CHECKS_DIR)/gating_table.rpt; \
+	status=0; \
+	for corner in $(GATING_CORNERS); do \
+	    case $$corner in \
+	        ss) libs="$(ASAP7_SLOW_LIBS) $(MACRO_LIBS)" ;; \
+	        ff) libs="$(CHECK_FAST_LIBS) $(MACRO_LIBS)" ;; \
+	        *) echo "FAIL gating table: no libraries for corner $$corner"; status=1; continue ;; \
+	    esac; \
+	    for mode in $(GATING_MODES); do \
+	        untimed=0; case " $(GATING_UNTIMED_MODES) " in *" $$mode "*) untimed=1 ;; esac; \
+	        log=$(CHECKS_DIR)/gating/$${mode}_$$corner.log; \
+	        $(CHECK_ENV) CHECK_LIBS="$$libs" CHECK_SPEF="$(CHECK_SPEF)" CHECK_SDC=$(CONSTRAINTS_DIR)/$$mode.sdc \
+	        CHECK_MODE=$$mode CHECK_CORNER=$$corner GATING_GATES=$(GATING_GATES) GATING_UNTIMED_OK=$$untimed \
+	        GATING_CASE_TCL=$(GATING_CASE_TCL) \
+	            $(CHECK_TIMEOUT) $(OPENROAD) -no_init -threads $(THREADS) -exit $(PROJECT_ROOT)/scripts/gating_table.tcl \
+	            > $$log 2>&1; \
+	        result=$$?; \
+	        sed -n 's/^Gating //p' $$log >> $(CHECKS_DIR)/gating_table.rpt; \
+	        if [ $$result -ne 0 ] || ! grep -q '^PASS gating table' $$log; then \
+	            grep -A20 -E '^Gating ' $$log | grep -E '^  |^FAIL' || { tail -5 $$log; echo "FAIL gating table: $$mode at $$corner, exit $$result"; }; \
+	            status=1; \
+	        fi; \
+	    done; \
+	done; \
+	cat $(CHECKS_DIR)/gating_table.rpt; \
+	[ $$(grep -c . $(CHECKS_DIR)/gating_table.rpt) -gt 1 ] || { echo "FAIL gating table: no row"; exit 1; }; \
+	if [ $$status -ne 0 ]; then echo "FAIL gating table"; exit 1; fi; \
+	echo "PASS gating table: $(GATING_MODES) at $(GATING_CORNERS)"
+
+# The table must fail where one gate's enable is due a whole period earlier than the gate allows.
+.PHONY: gating-table-case
+gating-table-case: check-def-exists
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gating-table GATING_MODES=func GATING_CORNERS=ss \
+	    GATING_CASE_TCL=$(PROJECT_ROOT)/tests/cases/gating_late_enable.tcl CHECKS_DIR=$(CHECKS_DIR)/gating_case \
+	    > $(CHECKS_DIR)/gating_case.out 2>&1; then \
+	    echo "FAIL gating table case: the late enable passed"; exit 1; \
+	fi; \
+	line=$$(grep -m1 -E '^  setup -?[0-9.]+ ps at ' $(CHECKS_DIR)/gating_case.out); \
+	[ -n "$$line" ] || { tail -5 $(CHECKS_DIR)/gating_case.out; echo "FAIL gating table case: no setup miss at a gate"; exit 1; }; \
+	echo "PASS gating table case:$$line"
 
 # THRESHOLD VOLTAGE MIX
 vt-share: check-def-exists
@@ -129,6 +190,10 @@ SCAN_CLK_PERIOD ?= 10000
 SCAN_ENABLE_CAPTURE_GAP ?= 15000
 # Setup or hold time at a sink, above the largest SE setup in the kit's tables (122 ps)
 SCAN_ENABLE_ALLOWANCE ?= 150
+# The clock controllers' two test clock gates, and the functional clock gates of a release with
+# gated clocks, whose test enable is scan_en
+SCAN_ENABLE_TEST_GATES ?= 2
+SCAN_ENABLE_FUNCTIONAL_GATES ?= 0
 
 # The kit has two fast views of the RVT simple cells. The first, of the same release as the
 # others, is taken.
@@ -148,7 +213,8 @@ scan-enable: check-def-exists
 	    $(CHECK_ENV) CHECK_LIBS="$$libs" CHECK_SPEF="$(SCAN_ENABLE_SPEF)" SCAN_ENABLE_CORNER=$$corner \
 	    SCAN_CLK_PERIOD=$(SCAN_CLK_PERIOD) CORE_CLK_PERIOD=$(CORE_CLK_PERIOD) TAP_CLK_PERIOD=$(TAP_CLK_PERIOD) \
 	    SCAN_ENABLE_CAPTURE_GAP=$(SCAN_ENABLE_CAPTURE_GAP) SCAN_ENABLE_ALLOWANCE=$(SCAN_ENABLE_ALLOWANCE) \
-	    CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
+	    CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) SCAN_ENABLE_TEST_GATES=$(SCAN_ENABLE_TEST_GATES) \
+	    SCAN_ENABLE_FUNCTIONAL_GATES=$(SCAN_ENABLE_FUNCTIONAL_GATES) \
 	        $(CHECK_TIMEOUT) $(OPENROAD) -no_init -threads $(THREADS) -exit $(PROJECT_ROOT)/scripts/scan_enable.tcl \
 	        > $(CHECKS_DIR)/scan_enable_$$corner.log 2>&1; \
 	    result=$$?; \
@@ -173,6 +239,24 @@ scan-enable-case: check-def-exists
 	    echo "FAIL scan enable case: the damaged layout passed"; exit 1; \
 	fi; \
 	echo "PASS scan enable case: the damaged layout fails"
+
+# The check must also fail on a copy of the layout in which one functional clock gate's SE pin is
+# off the scan_en net. It runs on a layout with such gates.
+SCAN_ENABLE_GATE_CASE_DIR = $(CHECKS_DIR)/scan_enable_gate_case
+
+.PHONY: scan-enable-gate-case
+scan-enable-gate-case: check-def-exists
+	@mkdir -p $(SCAN_ENABLE_GATE_CASE_DIR)
+	@sed -f $(PROJECT_ROOT)/tests/cases/scan_enable_gate_open_se.sed $(CHECK_DEF) > $(SCAN_ENABLE_GATE_CASE_DIR)/gate_open_se.def
+	@! cmp -s $(CHECK_DEF) $(SCAN_ENABLE_GATE_CASE_DIR)/gate_open_se.def || { echo "FAIL scan enable gate case: the edit changed nothing"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-enable SCAN_ENABLE_CORNERS=ss \
+	    CHECK_DEF=$(SCAN_ENABLE_GATE_CASE_DIR)/gate_open_se.def SCAN_ENABLE_SPEF="$(SCAN_ENABLE_SPEF)" \
+	    CHECKS_DIR=$(SCAN_ENABLE_GATE_CASE_DIR) > $(SCAN_ENABLE_GATE_CASE_DIR)/run.out 2>&1; then \
+	    echo "FAIL scan enable gate case: the damaged layout passed"; exit 1; \
+	fi; \
+	line=$$(grep -m1 'functional clock gates, first missed' $(SCAN_ENABLE_GATE_CASE_DIR)/run.out); \
+	[ -n "$$line" ] || { tail -5 $(SCAN_ENABLE_GATE_CASE_DIR)/run.out; echo "FAIL scan enable gate case: the failure does not name the gate"; exit 1; }; \
+	echo "PASS scan enable gate case:$$line"
 
 # ALL CHECKS
 # Every check runs even when an earlier one fails, and the summary names those that failed.

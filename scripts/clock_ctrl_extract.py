@@ -43,6 +43,8 @@ CLOCKING_PREFIX = r"\u_clocking."
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL)")
 RISING_EDGE_FLOP = re.compile(r"^(DFFH|SDFH)")
 TREE_CELL = re.compile(r"^(BUF|HB|INV|CKINV)")
+CLOCK_GATE = re.compile(r"^ICG")
+MACRO_CLOCK_PINS = ("rclk", "wclk")
 INVERTING = re.compile(r"^(INV|CKINV)")
 GATE = re.compile(r"\b(and|or|not|buf|nand|nor|xor|xnor)\s*\(([^()]*)\)\s*;")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d+'[bhd][0-9a-fA-FxXzZ_]+|\d+|[(),.;:\[\]{}=]")
@@ -357,24 +359,35 @@ def reset_point(logic, output, port, named):
     return first[0], second[0], net, inverted, held, cell_count
 
 
-def tree_leaves(root, instances, outputs_of, loads):
-    """Rising-edge flops clocked from the root through buffers and inverters, with their paths."""
+def tree_leaves(root, instances, outputs_of, loads, through_gates=False):
+    """Rising-edge flops clocked from the root through buffers and inverters, with their paths.
+    Through gates, the walk also passes functional clock gates from CLK to GCLK and takes the
+    register file clock pins as leaves."""
     leaves = []
     stack = [(root, [])]
     while stack:
         net, path = stack.pop()
         for name, pin in loads.get(net, []):
             cell, pins = instances[name]
+            if through_gates and cell.startswith("fakeregfile_") and pin in MACRO_CLOCK_PINS:
+                inversions = sum(1 for hop in path if INVERTING.match(rvt_name(instances[hop[0]][0])))
+                if inversions % 2 == 0:
+                    leaves.append((name, path, pin))
+                continue
             model = rvt_name(cell)
+            if model not in outputs_of:
+                continue
             inputs = [p for p in pins if p not in outputs_of[model]]
             if TREE_CELL.match(model) and len(inputs) == 1:
                 for out_pin in outputs_of[model]:
                     if out_pin in pins:
                         stack.append((pins[out_pin], path + [(name, pin, out_pin)]))
+            elif through_gates and CLOCK_GATE.match(model) and pin == "CLK" and "GCLK" in pins:
+                stack.append((pins["GCLK"], path + [(name, pin, "GCLK")]))
             elif RISING_EDGE_FLOP.match(model) and pin == "CLK":
                 inversions = sum(1 for hop in path if INVERTING.match(rvt_name(instances[hop[0]][0])))
                 if inversions % 2 == 0:
-                    leaves.append((name, path))
+                    leaves.append((name, path, "CLK"))
     return leaves
 
 
@@ -407,23 +420,25 @@ def read_tree_delays(path, wanted, triple):
                         wires[(plain(match.group(1)), plain(load))] = (sdf_value(match.group(3), triple),
                                                                        sdf_value(fall, triple))
                     continue
+                # A clock gate lists its arc once plainly and then under conditions, some with
+                # one edge only, so the plain one is kept.
                 match = iopath.match(line)
                 if match and current in wanted:
                     fall = match.group(4) or match.group(3)
-                    arcs[(current, match.group(1), match.group(2))] = (sdf_value(match.group(3), triple),
-                                                                      sdf_value(fall, triple))
+                    arcs.setdefault((current, match.group(1), match.group(2)), (sdf_value(match.group(3), triple),
+                                                                               sdf_value(fall, triple)))
     except (OSError, EOFError) as error:
         fail(f"cannot read {path}: {error}")
     return arcs, wires
 
 
-def leaf_arrivals(root_driver, leaf, path, instances, arcs, wires):
+def leaf_arrivals(root_driver, leaf, path, instances, arcs, wires, leaf_pin="CLK"):
     """Arrival at the leaf clock pin of a root rise and of a root fall, in ps after the root."""
     arrivals = []
     for edge in (0, 1):
         time = 0.0
         source = root_driver
-        hops = path + [(leaf, "CLK", None)]
+        hops = path + [(leaf, leaf_pin, None)]
         for name, in_pin, out_pin in hops:
             key = (source, f"{plain(name)}/{in_pin}")
             if key not in wires or wires[key][edge] is None:
@@ -452,6 +467,8 @@ def main():
     parser.add_argument("--leaf-triple", choices=["min", "max"], default="max")
     parser.add_argument("--leaf-list", required=True, help="chosen leaves, a line each")
     parser.add_argument("--reset-list", required=True, help="nets taken for the resets, a line each")
+    parser.add_argument("--through-gates", action="store_true",
+                        help="follow the trees through functional clock gates to every sink, register file pins included")
     args = parser.parse_args()
 
     outputs_of, gates = cell_models(args.models)
@@ -465,6 +482,7 @@ def main():
     driver = {}
     loads = {}
     macro_nets = set()
+    macro_clock_loads = {}
     for name, (cell, pins) in instances.items():
         model = rvt_name(cell)
         if model not in outputs_of:
@@ -472,6 +490,9 @@ def main():
                 fail(f"{name}: no model of cell {cell}")
             for value in pins.values():
                 macro_nets.update([value] if isinstance(value, str) else value)
+            for pin in MACRO_CLOCK_PINS:
+                if isinstance(pins.get(pin), str):
+                    macro_clock_loads.setdefault(pins[pin], []).append((name, pin))
             continue
         for pin, net in pins.items():
             if not isinstance(net, str):
@@ -535,13 +556,19 @@ def main():
     # clocking unit that drives the cone is passed over, because its output would meet a cut net.
     candidates = {}
     for domain, root, _ in TREES:
-        found = [(name, path) for name, path in tree_leaves(root, instances, outputs_of, loads)
-                 if name in taken or not any(net in seen for pin, net in instances[name][1].items()
-                                             if pin in outputs_of[rvt_name(instances[name][0])])]
+        walk_loads = loads
+        if args.through_gates:
+            walk_loads = {net: loads.get(net, []) + macro_clock_loads.get(net, [])
+                          for net in set(loads) | set(macro_clock_loads)}
+        found = [(name, path, pin) for name, path, pin in tree_leaves(root, instances, outputs_of, walk_loads,
+                                                                      args.through_gates)
+                 if name in taken or pin != "CLK" or not any(
+                     net in seen for out_pin, net in instances[name][1].items()
+                     if out_pin in outputs_of[rvt_name(instances[name][0])])]
         if not found:
             fail(f"no register clock pin in the {domain} tree")
         candidates[domain] = found
-    wanted = {plain(name) for found in candidates.values() for leaf, path in found
+    wanted = {plain(name) for found in candidates.values() for leaf, path, _ in found
               for name in [leaf] + [hop[0] for hop in path]}
     arcs, wires = read_tree_delays(args.leaf_sdf, wanted, args.leaf_triple)
     chosen = []
@@ -549,24 +576,55 @@ def main():
         root_driver = f"{plain(driver[root])}/" + next(
             pin for pin, net in instances[driver[root]][1].items() if net == root)
         ranked = []
-        for leaf, path in sorted(candidates[domain]):
-            rise, fall = leaf_arrivals(root_driver, leaf, path, instances, arcs, wires)
-            ranked.append((rise, fall - rise, leaf, path))
+        for leaf, path, leaf_pin in sorted(candidates[domain]):
+            rise, fall = leaf_arrivals(root_driver, leaf, path, instances, arcs, wires, leaf_pin)
+            ranked.append((rise, fall - rise, leaf, path, leaf_pin))
         picks = [min(ranked, key=lambda r: r[0]), max(ranked, key=lambda r: r[0]),
                  max(ranked, key=lambda r: abs(r[1]))]
-        for role, (rise, change, leaf, path) in zip(LEAF_ROLES, picks):
-            chosen.append((domain, probe, role, leaf, path, rise, change, len(ranked)))
-            taken.add(leaf)
+        for role, (rise, change, leaf, path, leaf_pin) in zip(LEAF_ROLES, picks):
+            chosen.append((domain, probe, role, leaf, path, rise, change, len(ranked), leaf_pin))
+            if leaf_pin == "CLK":
+                taken.add(leaf)
             taken.update(hop[0] for hop in path)
 
-    # A chosen flop keeps only its clock. Its other inputs are held low unless a cell of the
-    # module or one of its ports drives them.
-    for domain, probe, role, leaf, path, *_ in chosen:
+    # A functional clock gate on a chosen path has its enable held high, and its test enable
+    # keeps scan_en through the cells that carry it from the port.
+    held_enables = set()
+    gates_on_paths = sorted({hop[0] for *_, path, _, _, _, _ in chosen for hop in path
+                             if CLOCK_GATE.match(rvt_name(instances[hop[0]][0]))})
+    for name in gates_on_paths:
+        pins = instances[name][1]
+        if "ENA" not in pins or "SE" not in pins:
+            fail(f"{plain(name)}: clock gate without ENA or SE")
+        held_enables.add(pins["ENA"])
+        queue = deque([pins["SE"]])
+        while queue:
+            net = queue.popleft()
+            if net in INPUTS or net in held_enables:
+                continue
+            if net in ports:
+                fail(f"port {net} reaches the test enable of {plain(name)}")
+            if net not in driver or SEQUENTIAL.match(instances[driver[net]][0]):
+                fail(f"the test enable of {plain(name)} does not come from scan_en through cells")
+            source = driver[net]
+            if source in taken:
+                continue
+            taken.add(source)
+            queue.extend(value for pin, value in instances[source][1].items()
+                         if pin not in outputs_of[rvt_name(instances[source][0])])
+
+    # A chosen flop keeps only its clock. Its other inputs are held_enables low unless a cell of the
+    # module or one of its ports drives them. A register file leaf is probed at the net on its
+    # clock pin, because the macro has no cell model.
+    for domain, probe, role, leaf, path, *_, leaf_pin in chosen:
+        if leaf_pin != "CLK":
+            continue
         for pin, net in instances[leaf][1].items():
             model = rvt_name(instances[leaf][0])
             if pin != "CLK" and pin not in outputs_of[model] and net not in INPUTS \
                     and driver.get(net) not in taken:
                 cut.add(net)
+    cut -= held_enables
 
     # MODULE
     nets = set()
@@ -584,8 +642,13 @@ def main():
     lines += [f"  assign {port} = {'~' if port in inverted else ''}{net} ;" for port, net in outputs]
     lines += [f"  wire {probe} = {net} ;" for probe, net in PROBES]
     for domain, _, probe in TREES:
-        pins = [f"{leaf} .CLK" for d, p, role, leaf, *_ in chosen if d == domain]
+        pins = [f"{leaf} .CLK" if leaf_pin == "CLK" else f"{instances[leaf][1][leaf_pin]} "
+                for d, p, role, leaf, *_, leaf_pin in chosen if d == domain]
         lines.append(f"  wire [{len(pins) - 1}:0] {probe} = {{{', '.join(reversed(pins))}}};")
+    if held_enables:
+        lines.append("")
+        lines.append("  // HELD ENABLES")
+        lines += [f"  assign {net} = 1'b1;" for net in sorted(held_enables)]
     if cut:
         lines.append("")
         lines.append("  // CUT NETS")
@@ -601,9 +664,14 @@ def main():
     Path(args.output).write_text(
         f"// Written by scripts/clock_ctrl_extract.py from {args.netlist}\n" + "\n".join(lines) + "\n")
     Path(args.instances).write_text("".join(f"{instances[name][0]} {name}\n" for name in sorted(taken)))
+    def gate_of(path):
+        gates = [plain(hop[0]) for hop in path if CLOCK_GATE.match(rvt_name(instances[hop[0]][0]))]
+        return gates[-1] if gates else "ungated"
+
     Path(args.leaf_list).write_text("".join(
-        f"{domain} {role} {plain(leaf)} {len(path)} {rise:.1f} {change:+.1f}\n"
-        for domain, _, role, leaf, path, rise, change, _ in chosen))
+        f"{domain} {role} {plain(leaf)}{'' if leaf_pin == 'CLK' else '/' + leaf_pin} {len(path)} {rise:.1f} {change:+.1f}"
+        f"{' ' + gate_of(path) if args.through_gates else ''}\n"
+        for domain, _, role, leaf, path, rise, change, _, leaf_pin in chosen))
     Path(args.reset_list).write_text("".join(
         f"{output} {plain(net)} {'inverted' if flipped else 'direct'} {count} {plain(driver[net])} "
         f"{instances[driver[net]][0]} held {','.join(plain(n) for n in held) or 'none'}\n"
@@ -620,9 +688,12 @@ def main():
         print(f"{output}: {plain(net)} from {instances[driver[net]][0]} {plain(driver[net])}"
               f"{', inverted' if flipped else ''}, {count} cells from {port}, {TEST_MODE} and {plain(second)} "
               f"(after {plain(first)}), held low: {', '.join(plain(n) for n in held) or 'none'}")
-    for domain, _, role, leaf, path, rise, change, count in chosen:
-        print(f"{domain} leaf {role} of {count}: {plain(leaf)}, {len(path)} tree cells, "
-              f"{rise:.1f} ps after the mux at {args.leaf_triple}, width {change:+.1f} ps")
+    if args.through_gates:
+        print(f"functional clock gates on the chosen paths: {len(gates_on_paths)}, enables held high: {len(held_enables)}")
+    for domain, _, role, leaf, path, rise, change, count, leaf_pin in chosen:
+        print(f"{domain} leaf {role} of {count}: {plain(leaf)}{'' if leaf_pin == 'CLK' else '/' + leaf_pin}, "
+              f"{len(path)} tree cells, {rise:.1f} ps after the mux at {args.leaf_triple}, width {change:+.1f} ps"
+              f"{', behind ' + gate_of(path) if args.through_gates else ''}")
 
 
 if __name__ == "__main__":

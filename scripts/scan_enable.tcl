@@ -120,6 +120,7 @@ foreach sink $scan_clk_sinks {
 }
 
 set se_sinks {}
+array set functional_gate_sinks {}
 set gate_names {}
 set sync_domains {}
 set others {}
@@ -141,8 +142,18 @@ foreach sink $scan_en_sinks {
     continue
   }
 
-  # A flop clocked straight from a fast clock port is a clock controller's synchronizer.
+  # A clock gate on a tree below a clock mux is a functional gate, and scan_en is its test enable.
   set clock_pin [$inst findITerm CLK]
+  if { [regexp {^ICG} [$master getName]] && [[$iterm getMTerm] getName] eq "SE" && $clock_pin ne "NULL" } {
+    set domain [clock_domain [clock_root $clock_pin]]
+    if { [regexp {^cell } [clock_root $clock_pin]] && $domain ne "" } {
+      lappend functional_gate_sinks($domain) $sink
+      set functional_reached([$inst getName]) 1
+      continue
+    }
+  }
+
+  # A flop clocked straight from a fast clock port is a clock controller's synchronizer.
   if { $clock_pin ne "NULL" && [regexp {^port (clk_core|clk_tap)$} [clock_root $clock_pin] -> domain] } {
     if { [lsearch -exact $sync_domains $domain] < 0 } {
       lappend sync_domains $domain
@@ -154,11 +165,20 @@ foreach sink $scan_en_sinks {
 }
 
 set scan_flops 0
+set functional_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if { [$master findMTerm SE] ne "NULL" && [$master findMTerm SI] ne "NULL" } {
     incr scan_flops
   }
+  if { [regexp {^ICG} [$master getName]] && [regexp {^cell } [clock_root [$inst findITerm CLK]]] } {
+    lappend functional_gates [$inst getName]
+  }
+}
+set functional_domains [lsort [array names functional_gate_sinks]]
+set functional_count 0
+foreach domain $functional_domains {
+  incr functional_count [llength $functional_gate_sinks($domain)]
 }
 
 # ANNOTATION
@@ -265,7 +285,55 @@ foreach name $gate_names {
   }
 }
 
+# Functional clock gates
+# In shift a gate's latch is open while its clock is low, and scan_en must reach it before the
+# gate's clock rises, which comes no earlier than the scan_clk rise at the port. Its hold side is
+# that of the SE pins. In capture the fall must reach every gate of a fast domain before that
+# domain's first pulse, and every gate of clk_cfg before the scan_clk capture edge.
+set gate_unreached 0
+foreach domain $functional_domains {
+  set name "$domain gate SE pins"
+  set gate_sinks $functional_gate_sinks($domain)
+  lassign [extreme $gate_sinks rise latest] value unreached
+  incr gate_unreached $unreached
+  judge $name rise latest $value <= [expr {$half - $scan_uncertainty - $allowance}]
+  foreach change {rise fall} {
+    lassign [extreme $gate_sinks $change earliest] value unreached
+    incr gate_unreached $unreached
+    judge $name $change earliest $value >= [expr {$insertion + $hold_uncertainty + $allowance - $half}]
+  }
+  lassign [extreme $gate_sinks fall latest] value unreached
+  incr gate_unreached $unreached
+  if { $domain eq "clk_cfg" } {
+    judge "$name (capture edge)" fall latest $value <= [expr {$capture_gap - $scan_uncertainty - $allowance - $insertion}]
+  } elseif { [info exists sync_sinks($domain)] } {
+    set fast $period($domain)
+    lassign [extreme $sync_sinks($domain) fall earliest] sync_earliest unreached_early
+    judge "$name ($domain pulse)" fall latest $value <= \
+      [expr {$sync_earliest + 3 * $fast - 0.03 * $fast - $allowance - $insertion}]
+  } else {
+    lappend failures "$name: no window for the domain"
+  }
+}
+
 # COVERAGE
+set expected_test_gates $::env(SCAN_ENABLE_TEST_GATES)
+set expected_functional_gates $::env(SCAN_ENABLE_FUNCTIONAL_GATES)
+set cut_gates {}
+foreach gate $functional_gates {
+  if { ![info exists functional_reached($gate)] } {
+    lappend cut_gates $gate
+  }
+}
+if { [llength $cut_gates] } {
+  lappend failures "scan_en reaches the SE pin of [expr {[llength $functional_gates] - [llength $cut_gates]}] of [llength $functional_gates] functional clock gates, first missed [lindex $cut_gates 0]"
+}
+if { $functional_count != $expected_functional_gates } {
+  lappend failures "$functional_count functional clock gates found, $expected_functional_gates expected"
+}
+if { $gate_unreached } {
+  lappend failures "$gate_unreached functional gate SE arrivals missing"
+}
 if { [llength $se_sinks] == 0 } {
   lappend failures "no SE pin reached from scan_en"
 }
@@ -275,8 +343,8 @@ if { [llength $se_sinks] != $scan_flops } {
 if { $se_unreached } {
   lappend failures "$se_unreached SE pins without an arrival from scan_en"
 }
-if { [llength $gate_names] != 2 } {
-  lappend failures "[llength $gate_names] test clock gates found, 2 expected"
+if { [llength $gate_names] != $expected_test_gates } {
+  lappend failures "[llength $gate_names] test clock gates found, $expected_test_gates expected"
 }
 if { [llength $others] } {
   lappend failures "scan_en reaches [llength $others] pins outside every window, first [lindex $others 0]"
@@ -294,6 +362,10 @@ puts "Scan enable arrival, $corner corner, parasitics from [file tail $spef] (ps
 puts [format "Sinks of scan_en: %d SE pins of %d scan flops, %d synchronizers, %d test clock gates, %d others" \
   [llength $se_sinks] $scan_flops [llength [concat {*}[lmap domain $sync_domains {set sync_sinks($domain)}]]] \
   [llength $gate_names] [llength $others]]
+if { [llength $functional_gates] || $expected_functional_gates } {
+  puts [format "Functional clock gates: %d, SE reached on %d (%s)" [llength $functional_gates] $functional_count \
+    [join [lmap domain $functional_domains {format "%s %d" $domain [llength $functional_gate_sinks($domain)]}] ", "]]
+}
 puts [format "Repeater tree drivers: %d, %d without parasitics" [llength $tree_drivers] $unannotated_drivers]
 foreach line $clock_lines {
   puts $line

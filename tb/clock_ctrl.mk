@@ -77,8 +77,12 @@ CLOCK_CTRL_RESET_SYNCS := u_clocking\.u_(core|tap|cfg)_reset_sync\.
 .PHONY: clock-ctrl-netlist clock-ctrl-netlist-run clock-ctrl-netlist-case
 .PRECIOUS: $(CLOCK_CTRL_NETLIST_DIR)/block_%.sdf.gz
 
-# The leaf clock pins of the fast trees are ranked by their arrival at this corner.
+# The leaf clock pins of the fast trees are ranked by their arrival at this corner. With functional
+# clock gates the walk passes them, with their enables held high, and ranks every register and
+# register file clock pin.
 CLOCK_CTRL_LEAF_CORNER ?= $(firstword $(CLOCK_CTRL_CORNERS))
+CLOCK_CTRL_THROUGH_GATES ?= 0
+CLOCK_CTRL_EXTRACT_ARGS = $(if $(filter 1,$(CLOCK_CTRL_THROUGH_GATES)),--through-gates)
 
 $(CLOCK_CTRL_GATES): $(wildcard $(CLOCK_CTRL_LAYOUT).v) $(CLOCK_CTRL_NETLIST_DIR)/block_$(CLOCK_CTRL_LEAF_CORNER).sdf.gz \
     scripts/clock_ctrl_extract.py
@@ -88,7 +92,7 @@ $(CLOCK_CTRL_GATES): $(wildcard $(CLOCK_CTRL_LAYOUT).v) $(CLOCK_CTRL_NETLIST_DIR
 	python3 scripts/clock_ctrl_extract.py $(CLOCK_CTRL_LAYOUT).v $(CELL_MODELS) $@ $(@D)/cells.txt \
 	    --leaf-sdf $(CLOCK_CTRL_NETLIST_DIR)/block_$(CLOCK_CTRL_LEAF_CORNER).sdf.gz \
 	    --leaf-triple $(CLOCK_CTRL_TRIPLE_$(CLOCK_CTRL_LEAF_CORNER)) --leaf-list $(@D)/leaves.txt \
-	    --reset-list $(@D)/resets.txt
+	    --reset-list $(@D)/resets.txt $(CLOCK_CTRL_EXTRACT_ARGS)
 
 $(CLOCK_CTRL_NETLIST_DIR)/block_%.sdf.gz: $(wildcard $(CLOCK_CTRL_LAYOUT).v $(CLOCK_CTRL_LAYOUT).spef) scripts/clock_ctrl_sdf.tcl
 	@test -f $(CLOCK_CTRL_LAYOUT).spef || { echo "FAIL clock controller netlist: no parasitics at $(CLOCK_CTRL_LAYOUT).spef"; exit 1; }
@@ -119,8 +123,9 @@ $(CLOCK_CTRL_NETLIST_DIR)/files.f: tb/ftc_clock_ctrl_tb.sv $(CLOCK_CTRL_GATES) $
 CLOCK_CTRL_CORNER ?= ss
 CLOCK_CTRL_SDF ?= $(CLOCK_CTRL_NETLIST_DIR)/$(CLOCK_CTRL_CORNER).sdf
 CLOCK_CTRL_RUN ?= $(CLOCK_CTRL_NETLIST_DIR)/$(CLOCK_CTRL_CORNER)
+CLOCK_CTRL_RUN_FILES ?= $(CLOCK_CTRL_NETLIST_DIR)/files.f
 
-clock-ctrl-netlist-run: $(CLOCK_CTRL_NETLIST_DIR)/files.f
+clock-ctrl-netlist-run: $(CLOCK_CTRL_RUN_FILES)
 	@test -n "$(SIM_SDF)" || { echo "FAIL: SIM_SDF is not set"; exit 1; }
 	@test -n "$(CLOCK_CTRL_TRIPLE_$(CLOCK_CTRL_CORNER))" || { echo "FAIL clock controller netlist: no corner $(CLOCK_CTRL_CORNER)"; exit 1; }
 	@test -f $(CLOCK_CTRL_SDF) || { echo "FAIL clock controller netlist: no SDF at $(CLOCK_CTRL_SDF)"; exit 1; }
@@ -152,7 +157,7 @@ clock-ctrl-netlist: $(foreach corner,$(CLOCK_CTRL_CORNERS),$(CLOCK_CTRL_NETLIST_
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-ctrl-netlist-run CLOCK_CTRL_CORNER=$$corner \
 	        CLOCK_CTRL_NETLIST_DIR=$(CLOCK_CTRL_NETLIST_DIR) || failed="$$failed $$corner"; \
 	done; \
-	echo "leaf clock pins (tree cells, rise after the mux and width change in ps at $(CLOCK_CTRL_LEAF_CORNER)):"; \
+	echo "leaf clock pins (tree cells, rise after the mux and width change in ps at $(CLOCK_CTRL_LEAF_CORNER)$(if $(CLOCK_CTRL_EXTRACT_ARGS),$(comma) gate)):"; \
 	sed 's/^/  /' $(CLOCK_CTRL_NETLIST_DIR)/leaves.txt; \
 	echo "reset nets (net, polarity, cells in its fan-in, driver, flop outputs held low):"; \
 	sed 's/^/  /' $(CLOCK_CTRL_NETLIST_DIR)/resets.txt; \
@@ -223,3 +228,29 @@ clock-ctrl-netlist-edit-case-%: $(CLOCK_CTRL_NETLIST_DIR)/block_$(CLOCK_CTRL_LEA
 	line=$$(grep -m1 -e '$(CLOCK_CTRL_CASE_SEEN_$*)' $(CLOCK_CTRL_NETLIST_DIR)/$*.out); \
 	[ -n "$$line" ] || { tail -5 $(CLOCK_CTRL_NETLIST_DIR)/$*.out; echo "FAIL clock controller case $*: no '$(CLOCK_CTRL_CASE_SEEN_$*)'"; exit 1; }; \
 	echo "PASS clock controller case $*: $$line"
+
+# With functional clock gates, the run must fail on a copy of the extracted module in which every
+# held enable is low instead, so that each chosen leaf behind a gate gets no clock. At least one
+# chosen leaf must be behind a gate for the case to mean anything.
+CLOCK_CTRL_GATE_CASE_DIR = $(CLOCK_CTRL_NETLIST_DIR)/clock_ctrl_gate_off
+
+.PHONY: clock-ctrl-netlist-gate-case
+clock-ctrl-netlist-gate-case: $(CLOCK_CTRL_NETLIST_DIR)/ss.sdf $(CLOCK_CTRL_NETLIST_DIR)/files.f
+	@grep -q '// HELD ENABLES' $(CLOCK_CTRL_GATES) \
+	    || { echo "FAIL clock controller gate case: no held enable in $(CLOCK_CTRL_GATES)"; exit 1; }
+	@awk 'NF > 6 && $$7 != "ungated" { found = 1 } END { exit !found }' $(CLOCK_CTRL_NETLIST_DIR)/leaves.txt \
+	    || { echo "FAIL clock controller gate case: no chosen leaf behind a functional gate"; exit 1; }
+	@mkdir -p $(CLOCK_CTRL_GATE_CASE_DIR)
+	@sed -f tests/cases/clock_ctrl_gate_off.sed $(CLOCK_CTRL_GATES) > $(CLOCK_CTRL_GATE_CASE_DIR)/ftc_clocking.v
+	@! cmp -s $(CLOCK_CTRL_GATES) $(CLOCK_CTRL_GATE_CASE_DIR)/ftc_clocking.v \
+	    || { echo "FAIL clock controller gate case: the edit changed nothing"; exit 1; }
+	@sed 's#^$(abspath $(CLOCK_CTRL_GATES))$$#$(abspath $(CLOCK_CTRL_GATE_CASE_DIR))/ftc_clocking.v#' \
+	    $(CLOCK_CTRL_NETLIST_DIR)/files.f > $(CLOCK_CTRL_GATE_CASE_DIR)/files.f
+	@if $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-ctrl-netlist-run CLOCK_CTRL_CORNER=ss \
+	    CLOCK_CTRL_RUN_FILES=$(CLOCK_CTRL_GATE_CASE_DIR)/files.f CLOCK_CTRL_RUN=$(CLOCK_CTRL_GATE_CASE_DIR)/ss \
+	    CLOCK_CTRL_NETLIST_DIR=$(CLOCK_CTRL_NETLIST_DIR) > $(CLOCK_CTRL_GATE_CASE_DIR)/ss.out 2>&1; then \
+	    echo "FAIL clock controller gate case: the run passed"; exit 1; \
+	fi; \
+	line=$$(cat $(CLOCK_CTRL_GATE_CASE_DIR)/ss.out $(CLOCK_CTRL_GATE_CASE_DIR)/ss.log | grep -m1 -E 'leaf [a-z]*: 0 pulses|leaf [a-z]* rose 0 times'); \
+	[ -n "$$line" ] || { tail -5 $(CLOCK_CTRL_GATE_CASE_DIR)/ss.out; echo "FAIL clock controller gate case: no leaf without pulses"; exit 1; }; \
+	echo "PASS clock controller gate case: $$line"
