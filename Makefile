@@ -29,6 +29,7 @@ include tb/activity.mk
 include tb/mutant_trial.mk
 include scripts/checks.mk
 include scripts/worst_paths.mk
+include scripts/power.mk
 include tools/eco1_tools.mk
 
 # TESTS AND SPECIFICATION CHECKS
@@ -45,7 +46,7 @@ early: $(PLACED_DEF)
 # bits, then the grade's synthesis and placement, the proof that its placed netlist equals its
 # RTL, and its floorplan and early constraint checks. Release 1.0's layout is built by make
 # signoff; with it CI took 30 minutes. The derivative with three holes runs its bench at
-# HOLES = 3.
+# HOLES = 3, and the clock-gated release runs the locked bench and the activity bench on its copy.
 ci:
 	$(MAKE) bench
 	$(MAKE) eco1-src
@@ -54,6 +55,9 @@ ci:
 	$(MAKE) grade-ci-bench
 	$(MAKE) holes3-src
 	$(MAKE) holes3-ci-bench
+	$(MAKE) lp-src
+	$(MAKE) lp-ci-bench
+	$(MAKE) lp-activity-bench
 	$(MAKE) reset-start
 	$(MAKE) sync-jitter-bench
 	$(MAKE) grade-synth

@@ -1,0 +1,1 @@
+s/^\$scope module dut \$end$/$scope module dut_renamed $end/
