@@ -1369,16 +1369,17 @@ Gate                                        Clock      Enable                   
                                                                                                        ``op_ts``, ``op_data``, 191
 ``u_merge.u_cg_marks``                      clk_core   ``u_merge.merge_busy``                          ``mark_a``, ``mark_b``, 96          superset, hold mux kept
 ``u_merge.u_cg_open_packet``                clk_core   ``u_merge.merge_busy``                          ``open_flow``, ``open_ts``, 56      superset, hold mux kept
-``u_formatter.u_cg_even_storage``           clk_core   ``u_formatter.even_en``                         ``storage`` even entries,           exact, the slot decode is kept
+``u_formatter.u_cg_even_storage``           clk_core   ``u_formatter.even_en``                         ``even_storage``,                   exact, the slot decode is kept
                                                                                                        8 x 128 = 1024
-``u_formatter.u_cg_odd_storage``            clk_core   ``u_formatter.odd_en``                          ``storage`` odd entries,            exact, the slot decode is kept
+``u_formatter.u_cg_odd_storage``            clk_core   ``u_formatter.odd_en``                          ``odd_storage``,                    exact, the slot decode is kept
                                                                                                        8 x 128 = 1024
-``u_stats.g_count[n].u_cg_count``           clk_core   ``u_stats.count_enable[n]`` (``core_rst |       ``count[n]``, 32                    exact
-                                                       snap_start & snap_clear | inc[n]``)
-``u_stats.u_cg_snapshot``                   clk_core   ``u_stats.snapshot_enable``                     ``snapshot``, ``snap_seen``, 513    exact
-                                                       (``cfg_rst | snap_start``)
-``u_regs.u_cg_config``                      clk_cfg    ``u_regs.config_enable``                        ``cfg_enable``,                     exact, the address decode is kept
-                                                       (``cfg_rst | write_fire``)                      ``cfg_wait_limit``,
+``u_stats.g_count[n].u_cg_count``           clk_core   ``u_stats.count_enable[n]``                     ``count[n]``, 32                    superset on the reset copy, the
+                                                       (``core_rst_copy |                                                                  increment's hold kept
+                                                       snap_request & snap_clear | inc[n]``)
+``u_stats.u_cg_snapshot``                   clk_core   ``u_stats.snapshot_enable``                     ``snapshot``, ``snap_seen``, 513    superset on the reset copy, hold
+                                                       (``cfg_rst_copy | snap_request``)                                                     mux kept
+``u_regs.u_cg_config``                      clk_cfg    ``u_regs.config_enable``                        ``cfg_enable``,                     superset on the reset copy, hold
+                                                       (``cfg_rst_copy | write_fire``)                 ``cfg_wait_limit``,                 mux and address decode kept
                                                                                                        ``flow_toggle``, ``flow_conn``,
                                                                                                        ``snap_toggle``, ``snap_clear``,
                                                                                                        ``event_mask``, 36
@@ -1386,11 +1387,22 @@ Gate                                        Clock      Enable                   
 
 There are 51 functional gates: 24 at SRAM ports (two per macro, placed beside
 it) and 27 in front of register groups, which hold 6,516 of the block's
-registers. A group with a synchronous reset has the reset in its enable, so
-that it is clocked while the reset is asserted. Where an exact enable only
-repeated a group's own load condition (``type_mem``, the configuration
-registers and ``snapshot``), that condition is left to the gate. Conditions
-that select an entry, a field or a value are kept.
+registers. Where an exact enable only repeated a group's own load condition
+(``type_mem``), that condition is left to the gate. Conditions that select an
+entry, a field or a value are kept.
+
+A gate's enable must start at flops. The reset synchronizer's output may reach
+only flops, so the groups with a synchronous reset (the counters, the snapshot
+and the configuration registers) open their gates on a copy of the reset
+taken one cycle later (``core_rst_copy``, ``cfg_rst_copy``, one flop each in
+the group's clock domain). These groups therefore reset from the second cycle
+of a reset on, while the reset and its copy are both high, and the pulse in
+the cycle after the release finds their hold conditions. For the same reason
+the counters and the snapshot open on a snapshot request without its reset
+term (``snap_request``, ``snap_toggle != snap_seen``), a superset of the
+``snap_start`` that loads them. The resets are held
+for many cycles, so every register still leaves the reset with its reset
+value.
 
 The scoreboard write enables are:
 

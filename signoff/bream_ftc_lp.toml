@@ -112,7 +112,8 @@ min = 20701.0
 max = 20701.6
 
 # FAULTS
-# Release 1.1's faults of the event mask, with their paths moved into the copy.
+# Release 1.1's faults of the event mask, with their paths moved into the copy. The copy splits
+# the event storage into even and odd halves, so mask_at_output has a version of its own.
 [[fault]]
 name = "mask_ignored"
 patch = "build/lp/faults/eco1_mask_ignored.patch"
@@ -125,7 +126,7 @@ fails = "bench"
 
 [[fault]]
 name = "mask_at_output"
-patch = "build/lp/faults/eco1_mask_at_output.patch"
+patch = "tests/cases/faults/lp_mask_at_output.patch"
 fails = "bench"
 
 [[fault]]
@@ -183,7 +184,7 @@ needs = ["$flow/results/asap7/bream_ftc/lp/6_final.def", "$flow/results/asap7/br
 name = "lp_test_enable_low"
 patch = "build/lp/faults/lp_test_enable_low.patch"
 command = "make lp-activity-bench THREADS=1"
-says = "u_stats.u_cg_snapshot: 20 of 40 scan shift pulses missing"
+says = "u_stats.u_cg_snapshot: 40 of 40 scan shift pulses missing"
 
 # The scoreboard read gated on a waiting head, which the locked bench misses: the activity
 # bench's flow read with both taps idle returns the last read's record

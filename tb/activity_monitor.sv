@@ -320,21 +320,43 @@ module activity_monitor;
     .load(bream_ftc.u_formatter.odd_en), .enable(bream_ftc.u_formatter.odd_en), .scan_shift(shift));
 
   // STATISTICS AND CONFIGURATION
+  // These groups reset only while the reset and its copy of one cycle later are both high. The
+  // copies are taken here again at each group's clock, and the pulse after a release is a superset
+  // extra.
+  logic core_reset_copy;
+  logic stats_config_reset_copy;
+  logic config_reset_copy;
+
+  always @(posedge bream_ftc.u_stats.clk) begin
+    core_reset_copy <= bream_ftc.u_stats.core_rst;
+    stats_config_reset_copy <= bream_ftc.u_stats.cfg_rst;
+  end
+
+  always @(posedge bream_ftc.u_regs.clk) begin
+    config_reset_copy <= bream_ftc.u_regs.cfg_rst;
+  end
+
+  logic count_reset;
+  logic snapshot_reset;
+  logic config_reset;
+  assign count_reset = bream_ftc.u_stats.core_rst && core_reset_copy;
+  assign snapshot_reset = bream_ftc.u_stats.cfg_rst && stats_config_reset_copy;
+  assign config_reset = bream_ftc.u_regs.cfg_rst && config_reset_copy;
+
   for (genvar n = 0; n < 16; n++) begin : g_stats
-    activity_gate #(.NAME("u_stats.g_count"), .INDEX(n), .SUFFIX(".u_cg_count")) u_count (
+    activity_gate #(.NAME("u_stats.g_count"), .INDEX(n), .SUFFIX(".u_cg_count"), .EXACT(1'b0)) u_count (
       .clk(bream_ftc.u_stats.g_count[n].u_cg_count.clk), .gated_clk(bream_ftc.u_stats.g_count[n].u_cg_count.gated_clk),
-      .load(bream_ftc.u_stats.core_rst || (bream_ftc.u_stats.snap_start && bream_ftc.u_stats.snap_clear)
-            || bream_ftc.u_stats.inc[n]),
+      .load(count_reset || (bream_ftc.u_stats.snap_start && bream_ftc.u_stats.snap_clear) || bream_ftc.u_stats.inc[n]),
       .enable(bream_ftc.u_stats.count_enable[n]), .scan_shift(shift));
   end
 
-  activity_gate #(.NAME("u_stats.u_cg_snapshot")) u_snapshot (
+  activity_gate #(.NAME("u_stats.u_cg_snapshot"), .EXACT(1'b0)) u_snapshot (
     .clk(bream_ftc.u_stats.u_cg_snapshot.clk), .gated_clk(bream_ftc.u_stats.u_cg_snapshot.gated_clk),
-    .load(bream_ftc.u_stats.cfg_rst || bream_ftc.u_stats.snap_start), .enable(bream_ftc.u_stats.snapshot_enable),
+    .load(snapshot_reset || bream_ftc.u_stats.snap_start), .enable(bream_ftc.u_stats.snapshot_enable),
     .scan_shift(shift));
-  activity_gate #(.NAME("u_regs.u_cg_config")) u_config (
+  activity_gate #(.NAME("u_regs.u_cg_config"), .EXACT(1'b0)) u_config (
     .clk(bream_ftc.u_regs.u_cg_config.clk), .gated_clk(bream_ftc.u_regs.u_cg_config.gated_clk),
-    .load(bream_ftc.u_regs.cfg_rst || bream_ftc.u_regs.write_fire), .enable(bream_ftc.u_regs.config_enable),
+    .load(config_reset || bream_ftc.u_regs.write_fire), .enable(bream_ftc.u_regs.config_enable),
     .scan_shift(shift));
 
   // REPORT
