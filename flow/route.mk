@@ -33,6 +33,18 @@ eco: final
 	$(FLOW_ROUTE_MAKE) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl \
 	    ECO_INPUT=$(FLOW_RESULTS_DIR)/6_final.odb ECO_DIR=$(ECO_DIR) RUN_LOG_NAME_STEM=7_eco
 
+# ECO RESULT AS THE FINAL LAYOUT
+# Where a release makes its last fixes by the ECO, the ECO's database takes the place of the filled
+# database, and the flow's final report and GDS stages run again on it. The filled database from
+# detailed routing is kept beside it.
+.PHONY: eco-final
+eco-final: eco
+	cp $(FLOW_RESULTS_DIR)/6_1_fill.odb $(FLOW_RESULTS_DIR)/6_1_fill_routed.odb
+	cp $(ECO_DIR)/bream_ftc_eco.odb $(FLOW_RESULTS_DIR)/6_1_fill.odb
+	$(FLOW_ROUTE_MAKE) do-6_report do-gds
+	cp $(FLOW_RESULTS_DIR)/6_final.def $(FINAL_DEF)
+	cp $(FLOW_RESULTS_DIR)/6_final.gds $(FINAL_GDS)
+
 # PICTURE
 routed-picture: final
 	QT_QPA_PLATFORM=offscreen $(OPEN_TOOL_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/picture.tcl \

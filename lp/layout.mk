@@ -67,19 +67,28 @@ lp-tree-timing:
 	$(LP_MAKE) mode-timing MODE_TIMING_DEF=$(LP_RESULTS_DIR)/5_1_grt.odb.def MODE_CLOCK_TREE_BUILT=1 \
 	    MODE_PATH_COUNT=8 CHECKS_DIR=$(LP_DIR)/checks_tree
 
+# The last hold misses against release 1.1's 10 ps margin are fixed by the ECO on the routed
+# database, which becomes the final layout.
+LP_ECO_HOLD_MARGIN := 15
+
 lp-final:
-	$(LP_MAKE) final
+	$(LP_MAKE) eco-final ECO_HOLD_MARGIN=$(LP_ECO_HOLD_MARGIN)
 
 lp-picture:
 	$(LP_MAKE) placed-picture
 	convert $(LP_FLOW_DIR)/place.png -resize 1000x -colors 256 $(LP_FLOW_DIR)/place_small.png
 
 # PROJECT CHECKS ON THE LAYOUT
-# Release 1.1's checks and limits, read on the clock-gated layout.
-LP_CHECK_ARGS = XCHECK_DESIGN=$(LP_SRC)/design.json
+# Release 1.1's checks and limits, read on the clock-gated layout. The clock report counts every
+# sink behind the 51 functional gates, 24 of them register file clock pins, and holds those pins to
+# the lead of 0 to 30 ps. The scan enable windows take in every gate's test enable.
+LP_GATES := 51
+LP_CHECK_ARGS = XCHECK_DESIGN=$(LP_SRC)/design.json CLOCK_GATES=$(LP_GATES) CLOCK_GATED_SRAM_PINS=24 \
+    CLOCK_SRAM_LEAD="0 30" SCAN_ENABLE_FUNCTIONAL_GATES=$(LP_GATES)
 
 .PHONY: lp-project-checks lp-clock-report lp-scan-shift lp-event-ports lp-event-ports-case lp-eco lp-views \
-    lp-worst-paths lp-routed-paths lp-hold-table lp-drop-map lp-routed-picture
+    lp-worst-paths lp-routed-paths lp-hold-table lp-drop-map lp-routed-picture lp-gating-table lp-gating-table-case \
+    lp-scan-enable-gate-case
 
 lp-project-checks:
 	@$(LP_LAYOUT_CHECKS)
@@ -90,6 +99,16 @@ lp-clock-report:
 
 lp-scan-shift:
 	$(LP_MAKE) scan-shift $(LP_CHECK_ARGS)
+
+# Worst clock gating setup and hold at each gate by mode at SS and FF, on the routed layout
+lp-gating-table:
+	$(LP_MAKE) gating-table $(LP_CHECK_ARGS)
+
+lp-gating-table-case:
+	$(LP_MAKE) gating-table-case $(LP_CHECK_ARGS)
+
+lp-scan-enable-gate-case:
+	$(LP_MAKE) scan-enable-gate-case $(LP_CHECK_ARGS)
 
 lp-event-ports:
 	$(LP_MAKE) event-ports $(LP_CHECK_ARGS)
@@ -135,10 +154,12 @@ lp-routed-picture:
 	convert $(LP_FLOW_DIR)/route.png -resize 1000x -colors 256 $(LP_FLOW_DIR)/route_small.png
 
 # CLOCK CONTROLLERS ON THE ROUTED NETLIST
+# The leaf walk passes through the functional gates, with their enables held on, to every sink.
 LP_CLOCK_CTRL_NETLIST_ARGS = CLOCK_CTRL_CORE_PERIOD_PS=1176 CLOCK_CTRL_LAYOUT=$(LP_RESULTS_DIR)/6_final \
-    CLOCK_CTRL_CONSTRAINTS=$(LP_SRC)/constraints CLOCK_CTRL_NETLIST_DIR=$(LP_DIR)/clockctrl_netlist
+    CLOCK_CTRL_CONSTRAINTS=$(LP_SRC)/constraints CLOCK_CTRL_NETLIST_DIR=$(LP_DIR)/clockctrl_netlist \
+    CLOCK_CTRL_THROUGH_GATES=1
 
-.PHONY: lp-clock-ctrl-netlist lp-clock-ctrl-netlist-case
+.PHONY: lp-clock-ctrl-netlist lp-clock-ctrl-netlist-case lp-clock-ctrl-netlist-gate-case
 lp-clock-ctrl-netlist:
 	@$(LP_LAYOUT_CHECKS)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) clock-ctrl-netlist $(LP_CLOCK_CTRL_NETLIST_ARGS)
@@ -146,3 +167,7 @@ lp-clock-ctrl-netlist:
 lp-clock-ctrl-netlist-case:
 	@$(LP_LAYOUT_CHECKS)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) clock-ctrl-netlist-case $(LP_CLOCK_CTRL_NETLIST_ARGS)
+
+lp-clock-ctrl-netlist-gate-case:
+	@$(LP_LAYOUT_CHECKS)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) clock-ctrl-netlist-gate-case $(LP_CLOCK_CTRL_NETLIST_ARGS)

@@ -17,11 +17,11 @@ signoff:
 
 # CLEAN BUILD
 # Release 1.0 is built first, then the release 1.1 ECO on its final database, then the 1.0 GHz
-# grade and the derivative with three holes as layouts of their own. The hand-off views are
-# release 1.1's, the grade's and the derivative's.
+# grade, the derivative with three holes and the clock-gated release as layouts of their own. The
+# hand-off views are release 1.1's, the grade's, the derivative's and the clock-gated release's.
 signoff-build:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(FLOW_WORK_DIR) $(VIEWS_DIR) $(CHECKS_DIR) $(CLOCK_CTRL_BUILD) $(BUILD_DIR)/signoff $(ECO1_DIR) $(GRADE_DIR) \
-	    $(HOLES3_DIR)
+	    $(HOLES3_DIR) $(LP_DIR)
 	$(SIGNOFF_MAKE) synth
 	$(SIGNOFF_MAKE) equiv
 	$(SIGNOFF_MAKE) place
@@ -42,6 +42,12 @@ signoff-build:
 	$(SIGNOFF_MAKE) holes3-place
 	$(SIGNOFF_MAKE) holes3-final
 	$(SIGNOFF_MAKE) holes3-views
+	$(SIGNOFF_MAKE) lp-src
+	$(SIGNOFF_MAKE) lp-synth
+	$(SIGNOFF_MAKE) lp-equiv
+	$(SIGNOFF_MAKE) lp-place
+	$(SIGNOFF_MAKE) lp-final
+	$(SIGNOFF_MAKE) lp-views
 
 # SIGN-OFF AND PROJECT CHECKS
 # Each configuration is judged by the sign-off command and by the project's checks on its own
@@ -54,6 +60,9 @@ GRADE_SIGNOFF_CHECKS := grade-project-checks grade-event-ports grade-clock-ctrl-
 # The derivative's checks run on its own layout and sign-off run (holes3/holes3.mk, holes3/tests.mk).
 HOLES3_SIGNOFF_CHECKS := holes3-project-checks holes3-event-ports holes3-clock-ctrl-netlist holes3-sync-jitter-bench \
     holes3-reset-start holes3-mode-timing holes3-hold-table
+# The clock-gated release's checks run on its own layout and sign-off run (lp/*.mk, tb/activity.mk).
+LP_SIGNOFF_CHECKS := lp-project-checks lp-macro-places lp-event-ports lp-clock-ctrl-netlist lp-activity-bench \
+    lp-sync-jitter-bench lp-reset-start lp-mode-timing lp-hold-table
 
 signoff_level = \
 	$(SIGNOFF) run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG_DIR)/$(2).log 2>&1; \
@@ -79,6 +88,7 @@ signoff-judge:
 	$(call signoff_level,$(ECO1_CONFIG),bream_ftc_eco1,$(ECO1_CHECKS),$(ECO1_CHECK_ARGS)) \
 	$(call signoff_level,$(GRADE_CONFIG),bream_ftc_1g,$(GRADE_SIGNOFF_CHECKS),) \
 	$(call signoff_level,$(HOLES3_CONFIG),bream_ftc_holes3,$(HOLES3_SIGNOFF_CHECKS),) \
+	$(call signoff_level,$(LP_CONFIG),bream_ftc_lp,$(LP_SIGNOFF_CHECKS),) \
 	if [ -n "$$failed" ]; then echo "NOT SIGNED OFF:$$failed" >> $(SIGNOFF_SUMMARY); \
 	else echo "SIGNED OFF" >> $(SIGNOFF_SUMMARY); fi; \
 	cat $(SIGNOFF_SUMMARY); \
