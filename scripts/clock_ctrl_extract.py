@@ -515,6 +515,20 @@ def main():
     # keep their netlist names so that the block's SDF annotates them. Flops outside the clocking
     # unit are not followed. Their nets are cut and held low, which
     # only reaches the scan inputs of the reset synchronizers.
+    # A chain may begin at a reset synchronizer, whose scan input then comes from a scan_in port
+    # through the port's buffers. Those nets are cut and held low in the same way.
+    scan_input_nets = set()
+    frontier = [net for net in ports if net.startswith("scan_in[")]
+    while frontier:
+        net = frontier.pop()
+        if net in scan_input_nets:
+            continue
+        scan_input_nets.add(net)
+        for name, pin in loads.get(net, []):
+            cell, pins = instances[name]
+            if re.match(r"^(BUF|HB|INV)", cell):
+                frontier += [pin_net for out_pin, pin_net in pins.items() if out_pin in outputs_of[rvt_name(cell)]]
+
     taken = set()
     cut = set()
     queue = deque(net for _, net in outputs + PROBES)
@@ -527,6 +541,9 @@ def main():
         if net in seen:
             continue
         seen.add(net)
+        if net in scan_input_nets:
+            cut.add(net)
+            continue
         if net in ports:
             if net not in INPUTS:
                 fail(f"port {net} reaches the clocking outputs")
