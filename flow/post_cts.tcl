@@ -167,7 +167,8 @@ dict for {key pins} $groups {
     }
   }
   [$buffer findITerm A] connect $best
-  lappend sram_groups [list $pins $drivers $buffer $root_cell [list $pin_x $pin_y]]
+  set gated [expr {[lindex [dict keys [dict get $connects $inst_name $root]] 0] ni $pins}]
+  lappend sram_groups [list $pins $drivers $buffer $root_cell [list $pin_x $pin_y] $gated]
   incr index
 }
 
@@ -240,7 +241,7 @@ proc nearest_child_net { net buffer x y } {
 set index 0
 set gated_groups {}
 foreach group $sram_groups {
-  lassign $group pins drivers buffer root_cell location
+  lassign $group pins drivers buffer root_cell location gated
   lassign $location pin_x pin_y
   set net [[$buffer findITerm A] getNet]
   estimate_parasitics -placement
@@ -279,8 +280,7 @@ foreach group $sram_groups {
     add_delay $block $buffer ${index}_$delays $sram_sizes
     set lead [size_down $buffer $pins $drivers $sram_sizes $sram_lead_low $sram_lead_high]
   }
-  if { [llength [dict keys [dict get $connects $inst_name $root]]] > 0
-       && [lindex [dict keys [dict get $connects $inst_name $root]] 0] ni $pins } {
+  if { $gated } {
     lappend gated_groups [list $pins $drivers $buffer $index]
   }
   incr index
