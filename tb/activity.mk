@@ -109,8 +109,9 @@ lp-activity-bench:
 #   record_gate_open       the scoreboard SRAM write gates forced open
 #   snapshot_gate_renamed  the snapshot gate under another name
 #   test_enable_low        the snapshot gate's test enable tied low
+#   count_gate_open        the counters' enables stuck high in place of the reset copy
 ACTIVITY_CASES := count_term_dropped flow_read_unissued trim_unwritten rtt_start_unwritten record_gate_open \
-    snapshot_gate_renamed test_enable_low
+    snapshot_gate_renamed test_enable_low count_gate_open
 ACTIVITY_CASE_FILE_count_term_dropped := rtl/ftc_stats.sv
 ACTIVITY_CASE_SEEN_count_term_dropped := u_cg_count: [0-9]* loads without a pulse
 ACTIVITY_CASE_FILE_flow_read_unissued := rtl/ftc_merge.sv
@@ -125,6 +126,8 @@ ACTIVITY_CASE_FILE_snapshot_gate_renamed := rtl/ftc_stats.sv
 ACTIVITY_CASE_SEEN_snapshot_gate_renamed := not found in the design
 ACTIVITY_CASE_FILE_test_enable_low := rtl/ftc_stats.sv
 ACTIVITY_CASE_SEEN_test_enable_low := u_stats.u_cg_snapshot: [0-9]* of [0-9]* scan shift pulses missing
+ACTIVITY_CASE_FILE_count_gate_open := rtl/ftc_stats.sv
+ACTIVITY_CASE_SEEN_count_gate_open := u_stats.g_count\[[0-9]*\].u_cg_count: [0-9]* pulses with its enable low
 
 lp-activity-bench-case: $(addprefix lp-activity-bench-case-,$(ACTIVITY_CASES))
 

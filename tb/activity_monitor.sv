@@ -343,20 +343,33 @@ module activity_monitor;
   assign snapshot_reset = bream_ftc.u_stats.cfg_rst && stats_config_reset_copy;
   assign config_reset = bream_ftc.u_regs.cfg_rst && config_reset_copy;
 
+  // Enables from their terms
+  // The design's own enables are not used here, because a gate judged against them can never
+  // pulse outside its enable.
+  logic        snap_request;
+  logic [15:0] count_enable;
+  logic        snapshot_enable;
+  logic        config_enable;
+  assign snap_request = bream_ftc.u_stats.snap_toggle != bream_ftc.u_stats.snap_seen;
+  assign count_enable = {16{core_reset_copy || (snap_request && bream_ftc.u_stats.snap_clear)}}
+      | bream_ftc.u_stats.inc;
+  assign snapshot_enable = stats_config_reset_copy || snap_request;
+  assign config_enable = config_reset_copy || bream_ftc.u_regs.write_fire;
+
   for (genvar n = 0; n < 16; n++) begin : g_stats
     activity_gate #(.NAME("u_stats.g_count"), .INDEX(n), .SUFFIX(".u_cg_count"), .EXACT(1'b0)) u_count (
       .clk(bream_ftc.u_stats.g_count[n].u_cg_count.clk), .gated_clk(bream_ftc.u_stats.g_count[n].u_cg_count.gated_clk),
       .load(count_reset || (bream_ftc.u_stats.snap_start && bream_ftc.u_stats.snap_clear) || bream_ftc.u_stats.inc[n]),
-      .enable(bream_ftc.u_stats.count_enable[n]), .scan_shift(shift));
+      .enable(count_enable[n]), .scan_shift(shift));
   end
 
   activity_gate #(.NAME("u_stats.u_cg_snapshot"), .EXACT(1'b0)) u_snapshot (
     .clk(bream_ftc.u_stats.u_cg_snapshot.clk), .gated_clk(bream_ftc.u_stats.u_cg_snapshot.gated_clk),
-    .load(snapshot_reset || bream_ftc.u_stats.snap_start), .enable(bream_ftc.u_stats.snapshot_enable),
+    .load(snapshot_reset || bream_ftc.u_stats.snap_start), .enable(snapshot_enable),
     .scan_shift(shift));
   activity_gate #(.NAME("u_regs.u_cg_config"), .EXACT(1'b0)) u_config (
     .clk(bream_ftc.u_regs.u_cg_config.clk), .gated_clk(bream_ftc.u_regs.u_cg_config.gated_clk),
-    .load(config_reset || bream_ftc.u_regs.write_fire), .enable(bream_ftc.u_regs.config_enable),
+    .load(config_reset || bream_ftc.u_regs.write_fire), .enable(config_enable),
     .scan_shift(shift));
 
   // REPORT
