@@ -530,3 +530,76 @@ At 10 um from the row's macros (R24) the snap to the macros' track phase moved
 tap A's pair 0.432 um towards the row, 7.568 um outside the halo, which the
 floorplan check failed. At 10.5 um (R25) it lies 8.432 um outside the halo.
 This is the ``HOLES`` = 3 case of DR-19.
+
+Power recovery by clock gating
+------------------------------
+
+We read the plan of the clock-gated release against the requirements, the specification and
+release 1.1's records in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 34 7 27 19 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - LP-01
+     - A merge-side superset does not cover every scoreboard read. A flow
+       read issues with both taps idle, so read gates on "a head waiting"
+       stay closed and the flow read returns another connection's record.
+       A superset sampled in the read's own cycle also loses the read of a
+       tap's last buffered header.
+     - serious
+     - The scoreboard read gates take ``op_valid`` exactly. Only the groups
+       loaded from the merge's loop (operation, marks, open packet, head
+       entries) take a registered superset and keep their hold muxes.
+     - the activity bench's flow reads with both taps idle and lone headers
+       after an idle gap; the fault ``read_gate_on_waiting_heads_activity``,
+       which the locked bench misses and the activity bench catches (R34)
+     - passed (R34)
+   * - LP-02
+     - Slot content is written at three places in the rules (RTT sample
+       start, gap opened by a loss, gap trimmed by a partial fill). Enables
+       built from opens and closes miss the trim and the RTT start.
+     - serious
+     - A write flag per direction and slot from those three branches,
+       registered with ``s3_entry``, turned as the entry is and joined
+       with the record clear (``doc/spec.rst``, "Clock gating").
+     - the faults ``rtt_start_not_written``, ``loss_gap_not_written`` and
+       ``trim_not_written``, caught by the locked bench; the activity
+       bench's trim cases with old copies and its hole SRAM content check
+     - passed (R34)
+   * - LP-03
+     - The FIFO saving was overstated: 4 x 2.10 x 0.45 + 4 x 2.29 x 0.50 is
+       8.4 mW, not 8.8.
+     - minor
+     - Budget corrected to 78 to 80 mW in the specification.
+     - sign-off's power on the workload: 76.48 mW against 82.0, SRAM
+       Liberty power 36.3 mW against release 1.1's 55.9 (R34,
+       ``runs/r33_lp_layout.rst``)
+     - passed (R34)
+   * - LP-04
+     - A 2% drop limit ignores the top's share: at about 114 mA the top
+       takes 0.52% on ``VDD`` and 0.62% on ``VSS``.
+     - minor
+     - The locked limit is 1.3% per rail.
+     - sign-off's static drop check: 0.983% on ``VDD`` and 0.890% on ``VSS``
+       at 109.3 mA a rail (R34)
+     - passed (R34)
+   * - LP-05
+     - The clock controller netlist bench follows buffers and inverters
+       only, so it never checks a sink behind a gate, SRAM clock pins
+       included.
+     - minor
+     - The leaf walk passes through the functional gates with their
+       enables held on and ranks every sink, SRAM clock pins included
+       (``make lp-clock-ctrl-netlist``), and a bad input that gates a leaf
+       off fails it.
+     - the bench on R33's layout: passes at FF; at SS every capture gives
+       two full-width pulses, but the latest tap leaves lag the port by 352
+       to 359 ps against the bench's bound of 350 ps
+     - open

@@ -723,3 +723,79 @@ VSS    6.31 mV (0.90%)       7.0 mV (1.0%)     5.96 mV (0.85%)   13.31 mV (1.90%
 The drop map is ``runs/holes3_drop_map.png``. Both rails' worst points lie in the SRAM row near the
 north edge, ``VDD`` at an SRAM clock buffer between the hole pairs (241.9, 67.2 um) and ``VSS``
 at (218.6, 67.5 um). The shares and the block's drop rest on the SRAM power estimate.
+
+Release 1.4, power recovery by clock gating
+-------------------------------------------
+
+Release 1.4 is release 1.1's function at 850 MHz with its SRAM ports and enabled register groups
+on gated clocks. It keeps release 1.1's outline (334.80 x 66.96 um), pins, pin order, register
+file places, power grid, clocks and port budgets, so the top places it in release 1.1's channel
+unchanged. ``make lp-views`` writes its hand-off views into ``build/lp/views`` and checks them
+against release 1.1's budgets. What the top sees differently is the clock insertion, the current
+and the drop.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The gates put one more level on every tree. The project's clock report on the routed layout
+(R33), controller and mux included, over every sink with the register file clock pins behind
+their gates:
+
+==========================  =======  ========================  =====  ========================  =====
+Clock                       Mode     SS min, mean, max (ps)    Skew   FF min, mean, max (ps)    Skew
+==========================  =======  ========================  =====  ========================  =====
+``clk_core``                func     292.3, 310.6, 330.5       38.2   174.8, 191.4, 209.2       34.4
+``clk_tap``                 func     262.6, 284.7, 289.9       27.3   160.4, 177.1, 181.7       21.3
+``clk_cfg``                 func     271.2, 281.5, 282.7       11.5   169.3, 176.8, 177.9       8.6
+``clk_core``, ``clk_cfg``   func     271.2, 310.3, 330.5       59.3   169.3, 191.3, 209.2       39.9
+``clk_core``                capture  291.9, 310.2, 330.1       38.2   168.0, 184.6, 202.3       34.4
+``clk_tap``                 capture  318.6, 340.7, 345.9       27.3   185.5, 202.1, 206.8       21.3
+``scan_clk``                capture  313.4, 323.7, 324.9       11.5   193.7, 201.3, 202.3       8.6
+==========================  =======  ========================  =====  ========================  =====
+
+The port budgets count from the clock at the pin, so the later tree is the block's own. A top
+that balances its clocks to the block should take the figures above, about 40 to 60 ps later
+than release 1.1's.
+
+Power and supply current
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off power check on the workload (``test=workload``, 5,163 ns, TT, every clock at its
+functional period) gave, beside release 1.1's R14:
+
+=======================================  ==============  ==============
+Part                                     Release 1.1     Release 1.4
+                                         (mW, R14)       (mW, R34)
+=======================================  ==============  ==============
+clock network                            4.6             3.7
+sequential cells                         11.4            7.6
+combinational cells                      4.7             4.9
+SRAMs, from their abstract Liberty       55.9            36.3
+SRAMs, the specification's estimate      24.0            24.0
+total                                    100.7           76.5
+current on each rail                     143.8 mA        109.3 mA
+=======================================  ==============  ==============
+
+The project's power script splits the SRAMs' Liberty power by clock pin on the same workload:
+27.45 mW on read clocks and 26.70 mW on write clocks for release 1.1, 21.02 and 13.49 mW for
+release 1.4. At ``test=random,seed=1``, lighter traffic with losses and SACK blocks, it gives
+99.57 mW for release 1.1 and 64.71 mW for release 1.4 (``runs/r33_lp_layout.rst``). The SRAM
+figures rest on the abstract views and are estimates.
+
+Static drop
+~~~~~~~~~~~
+
+The top's grid took 0.65% on ``VDD`` and 0.78% on ``VSS`` at release 1.1's 143.8 mA a rail. At
+release 1.4's 109.3 mA it takes 0.49% and 0.59%. The block's limit is 1.3% per rail.
+
+=====  ====================  ================  ================  ======================  ================
+Rail   Top's share           Block limit       Block (R34)       Sum, block at limit     Sum at R34
+=====  ====================  ================  ================  ======================  ================
+VDD    3.46 mV (0.49%)       9.1 mV (1.3%)     6.88 mV (0.98%)   12.56 mV (1.79%)        10.34 mV (1.48%)
+VSS    4.15 mV (0.59%)       9.1 mV (1.3%)     6.23 mV (0.89%)   13.25 mV (1.89%)        10.38 mV (1.48%)
+=====  ====================  ================  ================  ======================  ================
+
+The drop map is ``runs/lp_drop_map.png``. Both rails' worst points lie at scoreboard SRAM 2
+(126.8, 48 um). The current per M9 strap is in ``build/lp/strap_currents.txt`` (``make
+lp-drop-map``). No strap carries more than 15.2 mA, and the straps between x 93 and 162 um carry
+10.7 to 15.2 mA each, against 0.2 to 1.4 mA at the die's east and west ends.

@@ -1060,3 +1060,68 @@ Weak points:
   case with one seed.
 - The gate-level runs on the final netlist wait for the derivative's layout, and ``make
   mutant-trial`` was not run on the derivative's copy.
+
+Clock-gated release
+-------------------
+
+The clock-gated release runs release 1.1's locked bench unchanged on its copy (``make
+lp-bench``), with coverage and the mutant trial. A gate that opens more often than needed
+changes no port, so the locked bench cannot see it. The project's activity bench (``make
+lp-activity-bench``, ``tb/activity_monitor.sv`` and ``tb/activity_tb.sv``) covers the gates
+themselves. A monitor bound into the block finds every ``u_cg_*`` gate and compares it with the
+gate table of the specification ("Clock gating"). At each rising edge of a gate's own clock it
+takes the group's load (or the SRAM port's enable) and the enable that the specification states,
+and at the falling edge it judges the pulse:
+
+- a load without a pulse fails at every gate;
+- a pulse without a load fails at an exact gate, and is counted as a superset extra elsewhere;
+- a pulse with the stated enable low fails at every gate;
+- with ``test_mode`` and ``scan_en`` high every gate must pass every ``scan_clk`` pulse.
+
+The monitor runs with the locked bench's ``test=workload``, ``test=random`` with seeds 1 and 2,
+``test=directed`` and ``test=axi``, and with a directed bench of its own. Its cases are a flow read
+with both taps idle, lone headers after an idle gap, a trim of a gap at its start and at its end
+each followed by an old copy of the trimmed data (once drained after every step, so that the
+SRAM is read, and once back to back, so that the entry is forwarded), random traffic with losses
+and SACK blocks under back-pressure, a snapshot with clear, and the scan shift. After each
+directed step and after the traffic, the hole SRAMs' words are compared with the reference
+model's slots wherever a slot is in use. ``make lp-activity-bench-case`` runs the bench on the
+bad inputs below, and passes only if each fails it.
+
+================================  ======================================================  =======================
+Bad input                         Edit of the copy                                         The bench fails with
+================================  ======================================================  =======================
+``count_term_dropped``            a counter enable without its increment                  loads without a pulse
+``flow_read_unissued``            the merge's superset without the flow read request      the RTL's assertion
+                                                                                          ``issue_in_gate``
+``trim_unwritten``                hole write flag without the trims                       hole SRAM mismatch
+``rtt_start_unwritten``           hole write flag without the RTT start                   hole SRAM mismatch
+``record_gate_open``              record SRAM write gates forced open                     pulses without a load
+``snapshot_gate_renamed``         a gate of the table renamed                             gate not found
+``test_enable_low``               a gate's test enable tied low                           scan pulses missing
+``count_gate_open``               the counters' gates held open                           pulses with the enable
+                                                                                          low
+================================  ======================================================  =======================
+
+The configuration's faults of the release (R34, 18 of 18 caught) add the three hole writes
+dropped, a FIFO write gate that drops the high half of some beats and a merge gate that misses
+the load of a flow read, all caught by the locked bench, and a test enable tied low and the
+scoreboard read gate on waiting heads (LP-01), both caught only by the activity bench. Release
+1.1's faults are planted in the copy, ``mask_at_output`` in a version of its own for the split
+event storage.
+
+The mutant trial of R34 left five survivors (26 of 30, 19 of 20 in control logic). Numbers 10 and
+25 are release 1.1's. Number 14 (a gate's test enable inverted) fails the activity bench, number
+16 (the configuration reset's port input of the reset select held low) fails the clock controller
+RTL bench, and number 99 (the counters' gates held open) fails the activity bench since it
+compares those gates with the stated enables (``count_gate_open``).
+
+The copy also passes the four-state reset check, the resets from random starts (76 of 76), the
+late synchronizer bits (36 of 36) and the gate-level runs on the synthesized and final netlists
+(R34's ``gatesim``).
+
+Weak points:
+
+- The activity bench runs one seed of its own directed bench.
+- A superset gate's extra pulses are counted, not bounded, beyond the stated enable.
+- The clock controller netlist bench fails at SS on the latest tap leaves (``runs/r33_lp_layout.rst``).

@@ -39,3 +39,9 @@ and before it at the slow corner with ideal clocks.
    R29, 3dfda15, "derivative routed with the stitching fix: every sign-off check passes but record (no row yet); project checks pass", "+44.2", 0, "+14.1", "206 at global route, 124 handed on, 0 after", 0, "23,575", r27_holes3_routing.rst
    R30, 319e6d6, "make signoff from a clean checkout beside the lock, four configurations in 115 min: bream_ftc_holes3 and bream_ftc_eco1 SIGNOFF PASS, bream_ftc and bream_ftc_1g FAIL on faults (one fault's message cut from the bench's print); every project check passes", "+67.8, +67.7, +36.6, +44.2", 0, "+12.1, +11.7, +12.7, +14.1", "124 handed on, 0 after (derivative)", 0, "20,701; 23,575", r30_signoff.rst
    R31, 799ef1d on R30's build, "bream_ftc_holes3 --release with the new bench; faults of bream_ftc and bream_ftc_1g again: SIGNOFF PASS with nothing open; faults 6 of 6 and 11 of 11", n/a, n/a, n/a, n/a, n/a, "23,575", r30_signoff.rst
+   R32, d70f143, "make signoff from a clean checkout, four configurations in 153 min: SIGNOFF PASS for all four and SIGNED OFF", "+67.8, +67.7, +36.6, +44.2", 0, "+12.1, +11.7, +12.7, +14.1", "as R07, R14, R22 and R29", 0, "20,701; 23,575", r32_signoff.rst
+   R33, ddb7f42 to 04947cc, "clock-gated release: trials, placement, trees, routing and the ECO on the routed database; project checks pass but the clock controller netlist bench at SS", "+80.6 (flow)", 0, "+15.5 (flow)", "36 handed on, 0 after", not run, "20,701", r33_lp_layout.rst
+   R34, e109883, "bream_ftc_lp --release on R33's layout: every check passes but record (no row yet)", "+88.5", 0, "+14.9", "36 handed on, 0 after", 0, "20,701", r33_lp_layout.rst
+   R35, 04947cc, "make signoff from a clean checkout, five configurations: all five layouts rebuilt byte for byte as R32's and R33's; bream_ftc SIGNOFF PASS; stopped for time", "+67.8", 0, "+12.1", "as R32 and R33", 0, "20,701", r32_signoff.rst
+   R36, 0efdf67, "bream_ftc_lp --record on R33's layout: SIGNOFF PASS, 30 checks; row of runs/signoff.csv", "+88.5", 0, "+14.9", "36 handed on, 0 after", 0, "20,701", r32_signoff.rst
+   R37, cfff1c1, "bream_ftc_lp --release on R33's layout: SIGNOFF PASS, 31 checks, nothing open", "+88.5", 0, "+14.9", "36 handed on, 0 after", 0, "20,701", r32_signoff.rst
