@@ -31,6 +31,27 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 935 "Functional clock gates: $gate_sizes"
 
+# CLOCK ENTRY CELLS
+# Where the configuration asks for it, the clock controllers' gates and the clock muxes' cells take
+# the tree's threshold. A capture pulse passes the controller's gate and the test clock cell ahead
+# of the tree, and every regular-threshold stage there widens the gap between its rising and
+# falling edges at the leaves.
+if { [info exists ::env(CLOCK_ENTRY_SLVT)] && $::env(CLOCK_ENTRY_SLVT) eq "1" } {
+  set entry_swaps 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { ![regexp {^u_clocking\.u_[a-z]+_clock_(ctrl\.u_gate\.u_icg|mux\.u_test_clk|mux\.u_mux)$} $name] } {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if { [regsub {_ASAP7_75t_[RL]$} $master {_ASAP7_75t_SL} slvt] } {
+      $inst swapMaster [[ord::get_db] findMaster $slvt]
+      incr entry_swaps
+    }
+  }
+  utl::info FLW 936 "Clock entry cells at the tree's threshold: $entry_swaps"
+}
+
 # REGISTER FILE CLOCK PINS
 # The tree builder would give the register files a tree of their own, clocked well ahead of the
 # flops that drive them. Their clock pins are taken off here and hung on the register tree after

@@ -344,7 +344,8 @@ foreach group $sram_groups {
 # edges, and in shift mode scan_clk runs through all three trees. Buffers at the roots of the two
 # smaller trees make up the difference, all but 25 ps. In capture mode scan_clk reaches the
 # configuration tree through the port buffer and the test clock gate, and without that lead it
-# would miss the insertion target. The lead also spares delay cells at the tap inputs.
+# would miss the insertion target. The lead also spares delay cells at the tap inputs. A
+# configuration may give the tap tree a longer lead (CLOCK_TAP_TREE_LEAD, in ps).
 set core_root [net_driver [$block findNet u_clocking.u_core_clock_mux.clk_out]]
 set core_arrival [tree_arrival $core_root]
 set tree_lead 25.0
@@ -354,7 +355,11 @@ foreach {name net_name} {clk_cfg u_clocking.u_cfg_clock_mux.clk_out clk_tap u_cl
   set arrival [tree_arrival $root]
   lassign [$root getLocation] root_x root_y
   set location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
-  for { set count 0 } { $count < 40 && $core_arrival - $arrival - $tree_lead > 11 } { incr count } {
+  set lead $tree_lead
+  if { $name eq "clk_tap" && [info exists ::env(CLOCK_TAP_TREE_LEAD)] } {
+    set lead $::env(CLOCK_TAP_TREE_LEAD)
+  }
+  for { set count 0 } { $count < 40 && $core_arrival - $arrival - $lead > 11 } { incr count } {
     set root_net [[output_iterm $root] getNet]
     insert_buffer -net [get_nets [string map {[ \\[ ] \\]} [$root_net getName]]] \
       -buffer_cell $delay_buffer -buffer_name ${name}_delay -net_name ${name}_delay -location $location
