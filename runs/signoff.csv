@@ -76,16 +76,16 @@ bream_ftc_lp,bench_ops_per_cycle,1
 bream_ftc_lp,bench_window_cycles,3690
 bream_ftc_lp,bench_window_end_ns,4784.6
 bream_ftc_lp,bench_window_start_ns,445.2
-bream_ftc_lp,cell_area_um2,8121.57
+bream_ftc_lp,cell_area_um2,8090.85
 bream_ftc_lp,core_area_um2,20701.3
 bream_ftc_lp,die_area_um2,22418.2
 bream_ftc_lp,excepted_endpoints,12734
 bream_ftc_lp,exceptions,31
-bream_ftc_lp,hold_slack_ns,0.014882
+bream_ftc_lp,hold_slack_ns,0.015626
 bream_ftc_lp,max_delays_ns,9.808
 bream_ftc_lp,period_ns,1.176
-bream_ftc_lp,power_mw,76.4822
-bream_ftc_lp,setup_slack_ns,0.088512
+bream_ftc_lp,power_mw,76.4927
+bream_ftc_lp,setup_slack_ns,0.084778
 bream_ftc_lp,synth_cells,45809
 bream_ftc_lp,timed_endpoints,66607
-bream_ftc_lp,wire_length_um,379588
+bream_ftc_lp,wire_length_um,380141
