@@ -14,8 +14,9 @@ export SETUP_SLACK_MARGIN = 45
 # 2 to 3 ps further behind the rising one. In capture the tap's pulse also passes the controller's
 # gate and the test clock cell, so its latest falling leaf edge lagged the port by up to 370 ps by
 # the timer (R33), above the 350 ps that the clock controller netlist bench allows every edge. The
-# controllers' gates and the muxes' cells take the tree's threshold, and the tap tree leads the
-# core tree by 50 ps instead of 25, which spares one delay cell at its root. No limit binds the
-# tap tree to the core tree; the crossings between them are bounded without clock latency.
+# controllers' gates and the muxes' cells take the tree's threshold, and the tap tree may lead the
+# core tree by 50 ps instead of 25 before a delay cell goes in at its root (in R38 it needed none
+# either way). No limit binds the tap tree to the core tree; the crossings between them are
+# bounded without clock latency.
 export CLOCK_ENTRY_SLVT    = 1
 export CLOCK_TAP_TREE_LEAD = 50
