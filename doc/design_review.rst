@@ -599,7 +599,10 @@ release 1.1's records in the same way.
        enables held on and ranks every sink, SRAM clock pins included
        (``make lp-clock-ctrl-netlist``), and a bad input that gates a leaf
        off fails it.
-     - the bench on R33's layout: passes at FF; at SS every capture gives
-       two full-width pulses, but the latest tap leaves lag the port by 352
-       to 359 ps against the bench's bound of 350 ps
-     - open
+     - the bench on R33's layout: passes at FF; at SS the latest tap leaves
+       lagged the port by 352 to 359 ps against 350 ps (falling edges,
+       which the clock report does not rank). On R38's layout, with the
+       clock entry cells at the tree's threshold, it passes at SS (latest
+       lags 325 ps core, 294 ps tap) and FF, and the gate-off bad input
+       fails it; R39 ran it in ``make signoff``
+     - closed

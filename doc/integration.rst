@@ -738,24 +738,24 @@ Clock insertion
 ~~~~~~~~~~~~~~~
 
 The gates put one more level on every tree. The project's clock report on the routed layout
-(R33), controller and mux included, over every sink with the register file clock pins behind
+(R38), controller and mux included, over every sink with the register file clock pins behind
 their gates:
 
 ==========================  =======  ========================  =====  ========================  =====
 Clock                       Mode     SS min, mean, max (ps)    Skew   FF min, mean, max (ps)    Skew
 ==========================  =======  ========================  =====  ========================  =====
-``clk_core``                func     292.3, 310.6, 330.5       38.2   174.8, 191.4, 209.2       34.4
-``clk_tap``                 func     262.6, 284.7, 289.9       27.3   160.4, 177.1, 181.7       21.3
-``clk_cfg``                 func     271.2, 281.5, 282.7       11.5   169.3, 176.8, 177.9       8.6
-``clk_core``, ``clk_cfg``   func     271.2, 310.3, 330.5       59.3   169.3, 191.3, 209.2       39.9
-``clk_core``                capture  291.9, 310.2, 330.1       38.2   168.0, 184.6, 202.3       34.4
-``clk_tap``                 capture  318.6, 340.7, 345.9       27.3   185.5, 202.1, 206.8       21.3
-``scan_clk``                capture  313.4, 323.7, 324.9       11.5   193.7, 201.3, 202.3       8.6
+``clk_core``                func     269.6, 290.2, 306.4       36.8   158.9, 173.7, 183.2       24.3
+``clk_tap``                 func     250.9, 273.6, 277.2       26.4   149.0, 166.0, 168.8       19.7
+``clk_cfg``                 func     250.2, 260.5, 261.9       11.7   156.0, 163.5, 164.6       8.7
+``clk_core``, ``clk_cfg``   func     250.2, 289.9, 306.4       56.2   156.0, 173.6, 183.2       27.2
+``clk_core``                capture  269.7, 290.3, 306.4       36.8   158.8, 173.6, 183.1       24.3
+``clk_tap``                 capture  250.3, 273.0, 276.7       26.4   148.4, 165.4, 168.1       19.7
+``scan_clk``                capture  303.7, 314.0, 315.3       11.7   184.4, 192.0, 193.1       8.7
 ==========================  =======  ========================  =====  ========================  =====
 
 The port budgets count from the clock at the pin, so the later tree is the block's own. A top
-that balances its clocks to the block should take the figures above, about 40 to 60 ps later
-than release 1.1's.
+that balances its clocks to the block should take the figures above, about 25 to 45 ps later
+than release 1.1's at their latest sinks.
 
 Power and supply current
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -765,7 +765,7 @@ functional period) gave, beside release 1.1's R14:
 
 =======================================  ==============  ==============
 Part                                     Release 1.1     Release 1.4
-                                         (mW, R14)       (mW, R34)
+                                         (mW, R14)       (mW, R38)
 =======================================  ==============  ==============
 clock network                            4.6             3.7
 sequential cells                         11.4            7.6
@@ -779,8 +779,9 @@ current on each rail                     143.8 mA        109.3 mA
 The project's power script splits the SRAMs' Liberty power by clock pin on the same workload:
 27.45 mW on read clocks and 26.70 mW on write clocks for release 1.1, 21.02 and 13.49 mW for
 release 1.4. At ``test=random,seed=1``, lighter traffic with losses and SACK blocks, it gives
-99.57 mW for release 1.1 and 64.71 mW for release 1.4 (``runs/r33_lp_layout.rst``). The SRAM
-figures rest on the abstract views and are estimates.
+99.57 mW for release 1.1 and 64.75 mW for release 1.4 (R38's layout, ``runs/r38_lp_trees.rst``;
+R33's gave 64.71 mW), and 76.57 mW for release 1.4 on the workload, 0.08 mW above sign-off's. The
+SRAM figures rest on the abstract views and are estimates.
 
 Static drop
 ~~~~~~~~~~~
@@ -789,7 +790,7 @@ The top's grid took 0.65% on ``VDD`` and 0.78% on ``VSS`` at release 1.1's 143.8
 release 1.4's 109.3 mA it takes 0.49% and 0.59%. The block's limit is 1.3% per rail.
 
 =====  ====================  ================  ================  ======================  ================
-Rail   Top's share           Block limit       Block (R34)       Sum, block at limit     Sum at R34
+Rail   Top's share           Block limit       Block (R38)       Sum, block at limit     Sum at R38
 =====  ====================  ================  ================  ======================  ================
 VDD    3.46 mV (0.49%)       9.1 mV (1.3%)     6.88 mV (0.98%)   12.56 mV (1.79%)        10.34 mV (1.48%)
 VSS    4.15 mV (0.59%)       9.1 mV (1.3%)     6.23 mV (0.89%)   13.25 mV (1.89%)        10.38 mV (1.48%)

@@ -1111,7 +1111,8 @@ scoreboard read gate on waiting heads (LP-01), both caught only by the activity 
 event storage.
 
 The mutant trial of R34 left five survivors (26 of 30, 19 of 20 in control logic). Numbers 10 and
-25 are release 1.1's. Number 14 (a gate's test enable inverted) fails the activity bench, number
+25 are release 1.1's. R38's trial met the same bars with the same survivors, tap B's request
+held low in one term (``tests/cases/mutant_request_b.patch``) drawn as 26 instead of 25. Number 14 (a gate's test enable inverted) fails the activity bench, number
 16 (the configuration reset's port input of the reset select held low) fails the clock controller
 RTL bench, and number 99 (the counters' gates held open) fails the activity bench since it
 compares those gates with the stated enables (``count_gate_open``).
@@ -1124,4 +1125,7 @@ Weak points:
 
 - The activity bench runs one seed of its own directed bench.
 - A superset gate's extra pulses are counted, not bounded, beyond the stated enable.
-- The clock controller netlist bench fails at SS on the latest tap leaves (``runs/r33_lp_layout.rst``).
+- The clock controller netlist bench follows three leaves of each fast tree and none of the
+  configuration tree. On R33's layout it failed at SS on the latest tap leaves' falling edges; on
+  R38's it passes at SS and FF (``runs/r38_lp_trees.rst``), and the timer gives the configuration
+  tree's falling edge 346.9 ps behind ``scan_clk`` in shift, 3.1 ps inside the bench's bound.

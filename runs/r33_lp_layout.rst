@@ -4,7 +4,10 @@ R33 and R34 layout and sign-off of the clock-gated release
 R33 is the layout work on the clock-gated copy (``lp/rtl.patch`` on release 1.1's sources), in
 ``build/lp`` with ``lp/config.mk``, from synthesis to the ECO on the routed database, with four
 threads. R34 is ``signoff run signoff/bream_ftc_lp.toml --release -j 8`` on R33's last layout at
-commit ``e109883``. The figures below are R33's flow reports unless they name sign-off.
+commit ``e109883``. The figures below are R33's flow reports unless they name sign-off. Release
+1.4's final layout is R38's (``runs/r38_lp_trees.rst``), which builds the trees again from this
+placement, and the pictures ``runs/lp_routed.png``, ``runs/lp_congestion.png`` and
+``runs/lp_drop_map.png`` now show R38's layout.
 
 Placement and trees
 -------------------
@@ -154,10 +157,10 @@ passes. At SS it fails: every capture gives two full-width pulses at controllers
 leaves, but the latest tap leaves (``u_ingress_b.type_mem``, behind its gate) lag the port edge
 by 352 to 359 ps against the bench's bound of 350 ps, in shift and in capture, and the latest core
 leaf lags 347 ps. The project's clock report gives 345.9 ps for the latest tap sink in capture at
-SS, and the simulation with the timer's SDF lies about 10 ps above the report, as it does on the
-derivative's ungated leaves. The trees therefore meet the 350 ps limit by the timer with 4.1 ps
-left, and miss it by up to 9 ps in the simulation. The miss stays listed. With the simulator's
-negative timing limits off the lags were the same.
+SS, but it ranks rising edges only, and the bench judges falling edges too, which trail the rising
+ones by up to 24 ps there (R38, ``runs/r38_lp_trees.rst``, which withdraws the earlier reading of
+a simulation about 10 ps above the report). With the simulator's negative timing limits off the
+lags were the same. R38 fixed it in the layout.
 
 Power
 -----

@@ -45,3 +45,4 @@ and before it at the slow corner with ideal clocks.
    R35, 04947cc, "make signoff from a clean checkout, five configurations: all five layouts rebuilt byte for byte as R32's and R33's; bream_ftc SIGNOFF PASS; stopped for time", "+67.8", 0, "+12.1", "as R32 and R33", 0, "20,701", r32_signoff.rst
    R36, 0efdf67, "bream_ftc_lp --record on R33's layout: SIGNOFF PASS, 30 checks; row of runs/signoff.csv", "+88.5", 0, "+14.9", "36 handed on, 0 after", 0, "20,701", r32_signoff.rst
    R37, cfff1c1, "bream_ftc_lp --release on R33's layout: SIGNOFF PASS, 31 checks, nothing open", "+88.5", 0, "+14.9", "36 handed on, 0 after", 0, "20,701", r32_signoff.rst
+   R38, 5767432, "clock-gated release: trees built again from R33's placement with the clock entry cells at the tree's threshold, ECO on the routed database, project checks and the clock controller netlist bench at SS and FF pass; bream_ftc_lp --record: SIGNOFF PASS, 30 checks; row of runs/signoff.csv", "+84.8", 0, "+15.6", "97 handed on, 0 after", 0, "20,701", r38_lp_trees.rst
