@@ -146,3 +146,5 @@ Still open
   it. By the timer their falling edge in shift and capture lags ``scan_clk`` by 346.9 ps, 3.1 ps
   inside 350 ps, while the rising edge, which the insertion limit bounds, lags by 315.3 ps.
 - The global route overflow grew from 36 to 97 tracks.
+- ``lp-event-ports`` was not run on R38's layout before R39, which failed it against a 280 ps
+  limit that it had taken by mistake (``runs/r39_signoff.rst``).

@@ -46,3 +46,6 @@ and before it at the slow corner with ideal clocks.
    R36, 0efdf67, "bream_ftc_lp --record on R33's layout: SIGNOFF PASS, 30 checks; row of runs/signoff.csv", "+88.5", 0, "+14.9", "36 handed on, 0 after", 0, "20,701", r32_signoff.rst
    R37, cfff1c1, "bream_ftc_lp --release on R33's layout: SIGNOFF PASS, 31 checks, nothing open", "+88.5", 0, "+14.9", "36 handed on, 0 after", 0, "20,701", r32_signoff.rst
    R38, 5767432, "clock-gated release: trees built again from R33's placement with the clock entry cells at the tree's threshold, ECO on the routed database, project checks and the clock controller netlist bench at SS and FF pass; bream_ftc_lp --record: SIGNOFF PASS, 30 checks; row of runs/signoff.csv", "+84.8", 0, "+15.6", "97 handed on, 0 after", 0, "20,701", r38_lp_trees.rst
+   R39, 79c1276, "make signoff from a clean checkout, five configurations in 159 min (four threads, 14 jobs): layouts as R32 and R38; 1.0, 1.1 and 1.2 SIGNOFF PASS with all checks; the derivative's sign-off killed out of memory in faults; the clock-gated release's faults failed on a full disk and lp-event-ports against 280 ps; NOT SIGNED OFF", "as R32 and R38", 0, "as R32 and R38", "as R32 and R38", 0, "20,701", r39_signoff.rst
+   R40, 79c1276, "bream_ftc_holes3 on R39's build, eight jobs: SIGNOFF PASS, 30 checks", "+44.2", 0, "+14.1", "124 handed on, 0 after", 0, "23,575", r39_signoff.rst
+   R41, 95f0675, "bream_ftc_lp --release on R38's layout, eight jobs: SIGNOFF PASS, 31 checks, nothing open", "+84.8", 0, "+15.6", "97 handed on, 0 after", 0, "20,701", r39_signoff.rst
