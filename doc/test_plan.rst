@@ -796,11 +796,16 @@ Case                                  Edit of the SS SDF                        
                                       at 3000 ps                                      within 2500 ps in test mode``
 ``clock_ctrl_reset_setup``            a 2500 ps setup limit on the data input of the  8 violations at the reset synchronizers
                                       ``cfg_rst`` synchronizer's first flop           while checked, where the bench alone passed
+``clock_ctrl_late_cfg_leaf``          the root buffer of the ``clk_cfg`` tree at      ``clk_cfg leaf nearest lags its reference
+                                      400 ps, rise and fall                           by 635 ps`` (grade), 633 ps (derivative),
+                                                                                      687 ps (release 1.4)
 ====================================  ==============================================  ============================================
 
-``clock_ctrl_unsynchronized_reset`` edits the routed netlist instead. The loads of the inverted
-output of the ``core_rst`` synchronizer's second flop take ``core_rst_n``, so that the mux gives
-the port in both modes. The extraction must fail with the reset's name. On R22's netlist it
+``clock_ctrl_unsynchronized_reset`` edits the routed netlist instead. The loads of the output
+of the ``core_rst`` synchronizer's second flop take ``core_rst_n``, so that the mux gives the
+port in both modes. ``scripts/netlist_rewire.py`` writes the copy from
+``tests/cases/clock_ctrl_unsynchronized_reset.rewire``: it finds the flop by its instance name and
+its loads through its output pin, whatever the net is called. The extraction must fail with the reset's name. On R22's netlist it
 reports that ``u_clocking.u_core_reset_sync.rst`` does not compute the reset, and on the
 derivative's that no net does.
 
@@ -810,9 +815,10 @@ The case runs no longer echo their commands, because the echoed command held the
 What is left out
 ~~~~~~~~~~~~~~~~
 
-- Three clock pins per fast tree are simulated, ranked at the slow corner only. At FF the order
-  can differ, and no other branch of the trees is simulated. The ``clk_cfg`` tree, the SRAM clock
-  pins and the lockup latches are not followed.
+- Three clock pins per tree are simulated, ranked by their rising edge at the slow corner only.
+  At FF the order can differ, and no other branch of the trees is simulated. The lockup latches
+  are not followed, and the SRAM clock pins only where the walk passes the clock gates (release
+  1.4).
 - The ranking and the lag bound use the nominal delays of each corner, without OCV or crosstalk.
   There is no typical corner.
 - It runs in the simulator only, because Verilator takes no SDF. The simulator reports timing
@@ -831,8 +837,10 @@ What is left out
   the extraction took the same net and held that flop low. It was not simulated.
 - Where the RTL net is missing, the buffers and inverters between the chosen net and the reset
   loads are not simulated, as on R22 those after the RTL net are not.
-- ``clock_ctrl_unsynchronized_reset`` finds its loads by the net name
-  ``u_clocking.u_core_reset_sync.u_sync.q[0]``, which both netlists keep.
+- ``clock_ctrl_unsynchronized_reset`` finds the flop by its instance name
+  ``u_clocking.u_core_reset_sync.u_sync.q$_DFF_P_``, which every netlist so far keeps. Until it
+  did so, it found the loads by the net name ``u_clocking.u_core_reset_sync.u_sync.q[0]``, which
+  release 1.4's netlist does not keep, so the case changed nothing there.
 - The leaf cases find their cells by the clock tree buffers' names, which carry the name of their
   root net (``clkbuf_leaf_*_u_clocking_u_core_clock_mux_clk_out``), as the flow's clock tree step
   names them.
@@ -1125,7 +1133,9 @@ Weak points:
 
 - The activity bench runs one seed of its own directed bench.
 - A superset gate's extra pulses are counted, not bounded, beyond the stated enable.
-- The clock controller netlist bench follows three leaves of each fast tree and none of the
-  configuration tree. On R33's layout it failed at SS on the latest tap leaves' falling edges; on
-  R38's it passes at SS and FF (``runs/r38_lp_trees.rst``), and the timer gives the configuration
-  tree's falling edge 346.9 ps behind ``scan_clk`` in shift, 3.1 ps inside the bench's bound.
+- The clock controller netlist bench follows three leaves of each tree. On R33's layout it
+  failed at SS on the latest tap leaves' falling edges; on R38's it passes at SS and FF
+  (``runs/r38_lp_trees.rst``). The configuration tree's leaves joined it later
+  (``runs/r42_signoff.rst``): on R38's layout they lag their reference by 346, 345 and 346 ps at
+  SS, 4 ps inside the bound of 350 ps, as the timer's 346.9 ps for the falling edge behind
+  ``scan_clk`` gave.

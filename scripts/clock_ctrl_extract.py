@@ -20,10 +20,11 @@ PROBES = [
     ("tap_pulse_clk", r"\u_clocking.u_tap_clock_mux.pulse_clk"),
 ]
 
-# Clock tree roots of the fast domains, and the probe that carries their chosen leaf clock pins
+# Clock tree roots of the three domains, and the probe that carries their chosen leaf clock pins
 TREES = [
     ("clk_core", r"\u_clocking.u_core_clock_mux.clk_out", "core_leaf_clk"),
     ("clk_tap", r"\u_clocking.u_tap_clock_mux.clk_out", "tap_leaf_clk"),
+    ("clk_cfg", r"\u_clocking.u_cfg_clock_mux.clk_out", "cfg_leaf_clk"),
 ]
 LEAF_ROLES = ["nearest", "farthest", "distorted"]
 
@@ -568,7 +569,7 @@ def main():
         fail("no clock gate in the cone")
 
     # TREE LEAVES
-    # Each fast tree gives three register clock pins: the earliest and the latest rise, and the
+    # Each tree gives three register clock pins: the earliest and the latest rise, and the
     # pin whose pulse width changes most, at the ranking corner's delays. A flop outside the
     # clocking unit that drives the cone is passed over, because its output would meet a cut net.
     candidates = {}

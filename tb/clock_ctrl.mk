@@ -44,7 +44,7 @@ clock-ctrl-sim: $(CLOCK_CTRL_BUILD)/files.f
 
 # GATE-LEVEL RUN WITH DELAYS
 # The clocking cells are taken from a routed netlist back to the ports, with the tree paths to three
-# register clock pins of each fast domain, and run in the same bench with SDF delays. The timer
+# register clock pins of each domain, and run in the same bench with SDF delays. The timer
 # writes the SDF for the whole block with its parasitics, one corner per session, and the file is
 # cut down to those cells. The slow corner takes the late value of each triple and the fast corner
 # the early one.
@@ -77,7 +77,7 @@ CLOCK_CTRL_RESET_SYNCS := u_clocking\.u_(core|tap|cfg)_reset_sync\.
 .PHONY: clock-ctrl-netlist clock-ctrl-netlist-run clock-ctrl-netlist-case
 .PRECIOUS: $(CLOCK_CTRL_NETLIST_DIR)/block_%.sdf.gz
 
-# The leaf clock pins of the fast trees are ranked by their arrival at this corner. With functional
+# The leaf clock pins of the trees are ranked by their arrival at this corner. With functional
 # clock gates the walk passes them, with their enables held high, and ranks every register and
 # register file clock pin.
 CLOCK_CTRL_LEAF_CORNER ?= $(firstword $(CLOCK_CTRL_CORNERS))
@@ -171,23 +171,27 @@ clock-ctrl-netlist: $(foreach corner,$(CLOCK_CTRL_CORNERS),$(CLOCK_CTRL_NETLIST_
 #   sdf_unmatched         the core clock mux named wrongly, so that the mux is left without delays
 #   narrow_leaf           the wires into the tap tree's register clock pins 250 ps slower to rise
 #   swallowed_leaf        the last buffers of the core tree 700 ps slower to rise, longer than a pulse
+#   late_cfg_leaf         the root buffer of the clk_cfg tree at 400 ps, so that its leaves lag scan_clk
+#                         and clk_cfg by more than the insertion delay limit
 #   late_release          the second flop of the core reset synchronizer at 1200 ps from its clock
 #   slow_reset_port       the wire from tap_rst_n to its first cell at 3000 ps
 #   slow_core_reset_port  the wire from core_rst_n to its first cell at 3000 ps
 #   reset_setup           a setup limit of 2500 ps on the data input of the clk_cfg reset synchronizer
 CLOCK_CTRL_CASES := clock_ctrl_slow_gate clock_ctrl_sdf_unmatched clock_ctrl_narrow_leaf clock_ctrl_swallowed_leaf \
-    clock_ctrl_late_release clock_ctrl_slow_reset_port clock_ctrl_slow_core_reset_port clock_ctrl_reset_setup
+    clock_ctrl_late_cfg_leaf clock_ctrl_late_release clock_ctrl_slow_reset_port clock_ctrl_slow_core_reset_port clock_ctrl_reset_setup
 CLOCK_CTRL_CASE_SEEN_clock_ctrl_slow_gate := capture clk_core controller: 0 pulses
 CLOCK_CTRL_CASE_SEEN_clock_ctrl_sdf_unmatched := FAIL clock controller netlist: SDF not fully applied
 CLOCK_CTRL_CASE_SEEN_clock_ctrl_narrow_leaf := capture clk_tap leaf [a-z]*: pulse 1 high for;clk_tap leaf [a-z]* lags its reference
 CLOCK_CTRL_CASE_SEEN_clock_ctrl_swallowed_leaf := capture clk_core leaf [a-z]*: 0 pulses;functional: clk_core leaf [a-z]* rose 0 times
+CLOCK_CTRL_CASE_SEEN_clock_ctrl_late_cfg_leaf := clk_cfg leaf [a-z]* lags its reference
 CLOCK_CTRL_CASE_SEEN_clock_ctrl_late_release := core_rst fell [0-9]* clk_core edges after core_rst_n rose
 CLOCK_CTRL_CASE_SEEN_clock_ctrl_slow_reset_port := tap_rst did not follow tap_rst_n within
 CLOCK_CTRL_CASE_SEEN_clock_ctrl_slow_core_reset_port := core_rst did not follow core_rst_n within
 CLOCK_CTRL_CASE_SEEN_clock_ctrl_reset_setup := on the reset synchronizers while checked: [1-9];^BENCH PASS
 
 # The extraction must fail on each of these copies of the routed netlist, with the message listed
-# for it.
+# for it. Each copy is written by scripts/netlist_rewire.py from tests/cases/NAME.rewire, which
+# finds the loads through the driving cell's output pins, whatever the net's name.
 #   unsynchronized_reset  the loads of the core reset synchronizer's second flop take core_rst_n
 #                         instead, so that no net computes the reset
 CLOCK_CTRL_EDIT_CASES := clock_ctrl_unsynchronized_reset
@@ -213,16 +217,18 @@ clock-ctrl-netlist-case-%: $(CLOCK_CTRL_NETLIST_DIR)/ss.sdf $(CLOCK_CTRL_NETLIST
 	[ -z "$$missing" ] || { tail -5 $(CLOCK_CTRL_NETLIST_DIR)/$*.out; echo "FAIL clock controller case $*: no$$missing"; exit 1; }; \
 	echo "PASS clock controller case $*: $$seen"
 
-clock-ctrl-netlist-edit-case-%: $(CLOCK_CTRL_NETLIST_DIR)/block_$(CLOCK_CTRL_LEAF_CORNER).sdf.gz
+clock-ctrl-netlist-edit-case-%: $(CLOCK_CTRL_NETLIST_DIR)/block_$(CLOCK_CTRL_LEAF_CORNER).sdf.gz \
+    scripts/netlist_rewire.py scripts/clock_ctrl_extract.py
 	@test -n "$(CLOCK_CTRL_CASE_SEEN_$*)" || { echo "FAIL clock controller case: no case $*"; exit 1; }
 	@mkdir -p $(CLOCK_CTRL_NETLIST_DIR)/$*
-	@sed -f tests/cases/$*.sed $(CLOCK_CTRL_LAYOUT).v > $(CLOCK_CTRL_NETLIST_DIR)/$*/netlist.v
+	@python3 scripts/netlist_rewire.py tests/cases/$*.rewire $(CLOCK_CTRL_LAYOUT).v $(CLOCK_CTRL_NETLIST_DIR)/$*/netlist.v
 	@! cmp -s $(CLOCK_CTRL_LAYOUT).v $(CLOCK_CTRL_NETLIST_DIR)/$*/netlist.v \
 	    || { echo "FAIL clock controller case $*: the edit changed nothing"; exit 1; }
 	@if python3 scripts/clock_ctrl_extract.py $(CLOCK_CTRL_NETLIST_DIR)/$*/netlist.v $(CELL_MODELS) \
 	    $(CLOCK_CTRL_NETLIST_DIR)/$*/ftc_clocking.v $(CLOCK_CTRL_NETLIST_DIR)/$*/cells.txt --leaf-sdf $< \
 	    --leaf-triple $(CLOCK_CTRL_TRIPLE_$(CLOCK_CTRL_LEAF_CORNER)) --leaf-list $(CLOCK_CTRL_NETLIST_DIR)/$*/leaves.txt \
-	    --reset-list $(CLOCK_CTRL_NETLIST_DIR)/$*/resets.txt > $(CLOCK_CTRL_NETLIST_DIR)/$*.out 2>&1; then \
+	    --reset-list $(CLOCK_CTRL_NETLIST_DIR)/$*/resets.txt $(CLOCK_CTRL_EXTRACT_ARGS) \
+	    > $(CLOCK_CTRL_NETLIST_DIR)/$*.out 2>&1; then \
 	    echo "FAIL clock controller case $*: the extraction passed"; exit 1; \
 	fi; \
 	line=$$(grep -m1 -e '$(CLOCK_CTRL_CASE_SEEN_$*)' $(CLOCK_CTRL_NETLIST_DIR)/$*.out); \

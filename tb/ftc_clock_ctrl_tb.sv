@@ -11,8 +11,8 @@ module ftc_clock_ctrl_tb;
 
   localparam int DOMAINS = 3;             // core, tap, cfg
   localparam int FAST = 2;                // domains with a clock controller
-  localparam int LEAVES = 3;              // register clock pins taken from each fast tree
-  localparam int FOLLOWERS = DOMAINS + FAST * LEAVES;
+  localparam int LEAVES = 3;              // register clock pins taken from each tree
+  localparam int FOLLOWERS = DOMAINS + DOMAINS * LEAVES;
   localparam int RESET_CYCLES = 8;        // minimum reset length
 
   typedef enum logic [1:0] {
@@ -118,17 +118,20 @@ module ftc_clock_ctrl_tb;
   );
 `endif
 
-  // Register clock pins at the ends of the fast trees: the nearest, the farthest and the one whose
+  // Register clock pins at the ends of the trees: the nearest, the farthest and the one whose
   // pulse width changes most. The RTL has no tree, so there they are the domain clocks.
   logic [LEAVES-1:0] core_leaf;
   logic [LEAVES-1:0] tap_leaf;
+  logic [LEAVES-1:0] cfg_leaf;
 
 `ifdef CLOCK_CTRL_NETLIST
   assign core_leaf = u_clocking.core_leaf_clk;
   assign tap_leaf = u_clocking.tap_leaf_clk;
+  assign cfg_leaf = u_clocking.cfg_leaf_clk;
 `else
   assign core_leaf = {LEAVES{clk_core_i}};
   assign tap_leaf = {LEAVES{clk_tap_i}};
+  assign cfg_leaf = {LEAVES{clk_cfg_i}};
 `endif
 
   // CHECK STATE
@@ -143,7 +146,7 @@ module ftc_clock_ctrl_tb;
   assign domain_clk = {clk_cfg_i, clk_tap_i, clk_core_i};
   assign func_clk = {clk_cfg, clk_tap, clk_core};
   assign ctrl_clk = {tap_pulse, core_pulse};
-  assign follower_clk = {tap_leaf, core_leaf, domain_clk};
+  assign follower_clk = {cfg_leaf, tap_leaf, core_leaf, domain_clk};
 
   // In capture the fast clocks are compared with their functional clock, and the
   // pulse count and widths are checked separately.
@@ -174,7 +177,7 @@ module ftc_clock_ctrl_tb;
     endcase
   endfunction
 
-  // Index f counts the domain clocks below DOMAINS, and the leaves of the fast trees above.
+  // Index f counts the domain clocks below DOMAINS, and the leaves of the trees above.
   function automatic int follower_domain(int f);
     return f < DOMAINS ? f : (f - DOMAINS) / LEAVES;
   endfunction
@@ -290,7 +293,8 @@ module ftc_clock_ctrl_tb;
 
   // CAPTURE PULSES
   // Index p counts domain clock p below FAST, the output of controller p - FAST up to 2 * FAST,
-  // and the leaves of the fast trees above.
+  // and the leaves of the fast trees above. The clk_cfg leaves follow scan_clk in capture, which
+  // the follower check above judges.
   localparam int PULSED = FAST * (2 + LEAVES);
 
   int   pulses [PULSED];
@@ -719,8 +723,13 @@ module ftc_clock_ctrl_tb;
       $display("largest lag behind the reference: clk_core %0t ps, clk_tap %0t ps, clk_cfg %0t ps, bound %0d ps",
                largest_lag[0], largest_lag[1], largest_lag[2], latency);
       for (int f = DOMAINS; f < FOLLOWERS; f++) begin
-        $display("leaf %s %s: lag %0t ps, largest pulse width error %0d ps", domain_name(follower_domain(f)),
-                 leaf_role((f - DOMAINS) % LEAVES), largest_lag[f], largest_width_error[f - DOMAINS + 2 * FAST]);
+        if (follower_domain(f) < FAST) begin
+          $display("leaf %s %s: lag %0t ps, largest pulse width error %0d ps", domain_name(follower_domain(f)),
+                   leaf_role((f - DOMAINS) % LEAVES), largest_lag[f], largest_width_error[f - DOMAINS + 2 * FAST]);
+        end else begin
+          $display("leaf %s %s: lag %0t ps", domain_name(follower_domain(f)), leaf_role((f - DOMAINS) % LEAVES),
+                   largest_lag[f]);
+        end
       end
     end
     for (int d = 0; d < DOMAINS; d++) begin
