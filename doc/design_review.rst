@@ -604,5 +604,7 @@ release 1.1's records in the same way.
        which the clock report does not rank). On R38's layout, with the
        clock entry cells at the tree's threshold, it passes at SS (latest
        lags 325 ps core, 294 ps tap) and FF, and the gate-off bad input
-       fails it; R39 ran it in ``make signoff``
+       fails it; R39 and R42 ran it in ``make signoff``. With the
+       ``clk_cfg`` tree's leaves added (``bca9314``) it passes on the same
+       layout, those leaves at 346 ps at SS (R43)
      - closed
