@@ -569,8 +569,10 @@ def main():
         fail("no clock gate in the cone")
 
     # TREE LEAVES
-    # Each tree gives three register clock pins: the earliest and the latest rise, and the
-    # pin whose pulse width changes most, at the ranking corner's delays. A flop outside the
+    # Each tree gives three register clock pins: the earliest rise, the latest edge of either
+    # kind, and the pin whose pulse width changes most, at the ranking corner's delays. The
+    # falling edge counts for the latest, because at SS it trails the rising one by 2 to 3 ps a
+    # stage and the bench judges every edge. A flop outside the
     # clocking unit that drives the cone is passed over, because its output would meet a cut net.
     candidates = {}
     for domain, root, _ in TREES:
@@ -597,7 +599,7 @@ def main():
         for leaf, path, leaf_pin in sorted(candidates[domain]):
             rise, fall = leaf_arrivals(root_driver, leaf, path, instances, arcs, wires, leaf_pin)
             ranked.append((rise, fall - rise, leaf, path, leaf_pin))
-        picks = [min(ranked, key=lambda r: r[0]), max(ranked, key=lambda r: r[0]),
+        picks = [min(ranked, key=lambda r: r[0]), max(ranked, key=lambda r: max(r[0], r[0] + r[1])),
                  max(ranked, key=lambda r: abs(r[1]))]
         for role, (rise, change, leaf, path, leaf_pin) in zip(LEAF_ROLES, picks):
             chosen.append((domain, probe, role, leaf, path, rise, change, len(ranked), leaf_pin))
