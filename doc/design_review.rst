@@ -606,5 +606,6 @@ release 1.1's records in the same way.
        lags 325 ps core, 294 ps tap) and FF, and the gate-off bad input
        fails it; R39 and R42 ran it in ``make signoff``. With the
        ``clk_cfg`` tree's leaves added (``bca9314``) it passes on the same
-       layout, those leaves at 346 ps at SS (R43)
+       layout, those leaves at up to 348 ps at SS once the farthest is
+       taken by its latest edge of either kind (R43, R44)
      - closed

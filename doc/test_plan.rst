@@ -815,8 +815,9 @@ The case runs no longer echo their commands, because the echoed command held the
 What is left out
 ~~~~~~~~~~~~~~~~
 
-- Three clock pins per tree are simulated, ranked by their rising edge at the slow corner only.
-  At FF the order can differ, and no other branch of the trees is simulated. The lockup latches
+- Three clock pins per tree are simulated, ranked at the slow corner only: the earliest rise,
+  the latest edge of either kind and the largest change of pulse width. At FF the order can
+  differ, and no other branch of the trees is simulated. The lockup latches
   are not followed, and the SRAM clock pins only where the walk passes the clock gates (release
   1.4).
 - The ranking and the lag bound use the nominal delays of each corner, without OCV or crosstalk.
@@ -1136,6 +1137,7 @@ Weak points:
 - The clock controller netlist bench follows three leaves of each tree. On R33's layout it
   failed at SS on the latest tap leaves' falling edges; on R38's it passes at SS and FF
   (``runs/r38_lp_trees.rst``). The configuration tree's leaves joined it later
-  (``runs/r42_signoff.rst``): on R38's layout they lag their reference by 346, 345 and 346 ps at
-  SS, 4 ps inside the bound of 350 ps, as the timer's 346.9 ps for the falling edge behind
-  ``scan_clk`` gave.
+  (``runs/r42_signoff.rst``), and since ``799a4ac`` the farthest leaf is taken by its latest edge
+  of either kind, not by its rise. On R38's layout the configuration tree's leaves lag their
+  reference by 346, 348 and 346 ps at SS, 2 ps inside the bound of 350 ps (the timer gave
+  346.9 ps for the tree's latest falling edge behind ``scan_clk``).

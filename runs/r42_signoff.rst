@@ -107,3 +107,26 @@ are not among its sign-off checks, so this had not shown in any sign-off run.
 
 The bench change came after R42, so R42's project checks ran the bench without the
 configuration tree's leaves; R43 ran the new one on the same layouts.
+
+R44: the farthest leaf by its latest edge
+-----------------------------------------
+
+``799a4ac`` takes each tree's farthest leaf by its latest edge of either kind at
+SS instead of its latest rise, since the bench judges every edge and the falling edge trails the
+rising one further at each stage. R44 ran the netlist benches and their bad inputs at that commit
+on the working build, whose layouts of releases 1.2, 1.3 and 1.4 are R42's byte for byte.
+
+===================  ==========================================  ==============================
+Layout               Farthest leaves that changed                Lags at SS, nearest, farthest,
+                                                                 distorted
+===================  ==========================================  ==============================
+release 1.4          ``clk_cfg``: ``u_regs.axi_rdata[5]`` in     ``clk_core`` 281, 325, 308 ps;
+                     place of ``u_regs.snap_toggle``             ``clk_tap`` 261, 294, 288 ps;
+                                                                 ``clk_cfg`` 346, 348, 346 ps
+release 1.3          none                                        ``clk_cfg`` 284, 287, 287 ps
+release 1.2          none                                        ``clk_cfg`` 283, 285, 284 ps
+===================  ==========================================  ==============================
+
+All three pass at SS and FF, the ten bad inputs fail each of them with their messages, and the
+gate-off input fails release 1.4's. Release 1.4's ``clk_cfg`` leaf with the latest edge lags
+``scan_clk`` by 348 ps at SS, 2 ps inside the bench's 350 ps.
