@@ -8,3 +8,25 @@ CTS_TOOL_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP
 ROUTE_THREADS ?= 8
 
 FLOW_ROUTE_MAKE = $(FLOW_MAKE) CTS_ARGS='$(CTS_TOOL_ARGS)'
+
+# GLOBAL ROUTE PROBE
+# Routes a saved tree database as the flow does, then again with one cause taken away
+# (flow/grt_probe.tcl), and prints the overflow of each route. GRT_PROBE_RESULTS names the flow's
+# results folder and GRT_PROBE_DIR the folder for the logs and reports.
+GRT_PROBE_CASES ?= ndr clocks
+
+.PHONY: grt-probe
+grt-probe:
+	@test -f $(GRT_PROBE_RESULTS)/4_cts.odb || { echo "FAIL global route probe: no $(GRT_PROBE_RESULTS)/4_cts.odb"; exit 1; }
+	mkdir -p $(GRT_PROBE_DIR)
+	@for case in $(GRT_PROBE_CASES); do \
+	    GRT_PROBE_LIBS="$(ASAP7_SLOW_LIBS) $(MACRO_LIBS)" GRT_PROBE_DB=$(GRT_PROBE_RESULTS)/4_cts.odb \
+	    GRT_PROBE_SDC=$(GRT_PROBE_RESULTS)/4_cts.sdc GRT_PROBE_DIR=$(GRT_PROBE_DIR) GRT_PROBE_CASE=$$case \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
+	        $(LAYPNR) -threads $(THREADS) -exit $(PROJECT_ROOT)/flow/grt_probe.tcl > $(GRT_PROBE_DIR)/$$case.log 2>&1 \
+	        || { tail -5 $(GRT_PROBE_DIR)/$$case.log; echo "FAIL global route probe: $$case"; exit 1; }; \
+	    routes=$$(grep -c '^GRT PROBE route' $(GRT_PROBE_DIR)/$$case.log); \
+	    overflows=$$(grep -cE 'GRT-9010|GRT-9009|capacity by' $(GRT_PROBE_DIR)/$$case.log); \
+	    [ $$routes -eq 2 ] && [ $$overflows -eq 2 ] || { echo "FAIL global route probe: $$case gave $$routes routes and $$overflows overflow lines"; exit 1; }; \
+	    grep -E '^GRT PROBE|GRT-9010|GRT-9009|capacity by' $(GRT_PROBE_DIR)/$$case.log; \
+	done
