@@ -62,6 +62,12 @@ lp-mode-timing:
 lp-global-route:
 	$(LP_MAKE) global-route
 
+# The global route of the saved trees again, as the flow routes it and with the clock nets'
+# non-default rules or their layer limit taken away, to see what each adds to the overflow.
+.PHONY: lp-grt-probe
+lp-grt-probe:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) grt-probe GRT_PROBE_RESULTS=$(LP_RESULTS_DIR) GRT_PROBE_DIR=$(LP_DIR)/grt_probe
+
 # Setup by mode after the clock tree, with propagated clocks and placement parasitics.
 lp-tree-timing:
 	$(LP_MAKE) mode-timing MODE_TIMING_DEF=$(LP_RESULTS_DIR)/5_1_grt.odb.def MODE_CLOCK_TREE_BUILT=1 \
