@@ -104,6 +104,13 @@ low FIFO macro, as in R33, and in a band at 10 to 23 um between x 135 and 210 um
 scoreboard macros. The placement is R33's, so the change comes from the new trees. No attempt was
 made at it in R38.
 
+R45 (``make lp-grt-probe`` at ``8eee5e2``, on R38's saved trees, four threads) routed the trees'
+database again as the flow does and gave the same 97 tracks on 96 edges. Without the
+non-default rules of the 49 clock root nets (double spacing) it gave 84 tracks on 83 edges, and
+with the clock nets allowed down to M2 instead of M4, 96 tracks on 96 edges. The trees' wide root
+nets account for 13 of the 97 tracks; the rest lies with the placement, which the next attempt
+would take up (tap B's head entries, whose read data cross tap A's low FIFO macro on M6).
+
 Sign-off (R38)
 --------------
 

@@ -52,3 +52,4 @@ and before it at the slow corner with ideal clocks.
    R42, 5743909, "make signoff from a clean checkout, five configurations in 179 min (four threads, eight jobs): layouts as R32 and R38; SIGNOFF PASS for all five with every project check; SIGNED OFF", "as R32 and R38", 0, "as R32 and R38", "as R32 and R38", 0, "20,701 (23,575 for 1.3)", r42_signoff.rst
    R43, bca9314, "clock controller netlist bench with the clk_cfg tree's leaves on R42's layouts of 1.2, 1.3 and 1.4: passes at SS and FF, every bad input fails it", n/a, n/a, n/a, n/a, n/a, n/a, r42_signoff.rst
    R44, 799a4ac, "clock controller netlist bench with the farthest leaf taken by its latest edge, on the layouts of 1.2, 1.3 and 1.4 (R42's): passes at SS and FF, release 1.4's clk_cfg leaves at up to 348 ps against 350; every bad input fails it", n/a, n/a, n/a, n/a, n/a, n/a, r42_signoff.rst
+   R45, 8eee5e2, "global route probe of R38's saved trees: as the flow 97 tracks, without the clock root nets' non-default rules 84, with clocks down to M2 96", n/a, n/a, n/a, "97, 84, 96 over the adjusted capacity", n/a, "20,701", r38_lp_trees.rst
