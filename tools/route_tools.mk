@@ -30,3 +30,22 @@ grt-probe:
 	    [ $$routes -eq 2 ] && [ $$overflows -eq 2 ] || { echo "FAIL global route probe: $$case gave $$routes routes and $$overflows overflow lines"; exit 1; }; \
 	    grep -E '^GRT PROBE|GRT-9010|GRT-9009|capacity by' $(GRT_PROBE_DIR)/$$case.log; \
 	done
+
+# PLACED PARASITICS
+# Writes a placed database's netlist and the wire estimates of its placement as SPEF
+# (flow/placed_parasitics.tcl), for a power figure before the clock tree. PLACED_RESULTS names the
+# flow's results folder and PLACED_DIR the folder for the netlist, the SPEF and the log.
+.PHONY: placed-parasitics
+placed-parasitics:
+	@test -f $(PLACED_RESULTS)/3_place.odb || { echo "FAIL placed parasitics: no $(PLACED_RESULTS)/3_place.odb"; exit 1; }
+	mkdir -p $(PLACED_DIR)
+	@rm -f $(PLACED_DIR)/3_place.v $(PLACED_DIR)/3_place.spef
+	@PLACED_LIBS="$(ASAP7_SLOW_LIBS) $(MACRO_LIBS)" PLACED_DB=$(PLACED_RESULTS)/3_place.odb \
+	    PLACED_SDC=$(PLACED_RESULTS)/3_place.sdc PLACED_OUT=$(PLACED_DIR)/3_place \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    $(LAYPNR) -threads $(THREADS) -exit $(PROJECT_ROOT)/flow/placed_parasitics.tcl > $(PLACED_DIR)/parasitics.log 2>&1 \
+	    || { tail -5 $(PLACED_DIR)/parasitics.log; echo "FAIL placed parasitics: exit $$?"; exit 1; }
+	@grep -q '^PLACED PARASITICS written' $(PLACED_DIR)/parasitics.log && test -s $(PLACED_DIR)/3_place.v \
+	    && test -s $(PLACED_DIR)/3_place.spef \
+	    || { tail -5 $(PLACED_DIR)/parasitics.log; echo "FAIL placed parasitics: no netlist or SPEF written"; exit 1; }
+	@echo "PASS placed parasitics: $(PLACED_DIR)/3_place.v, $(PLACED_DIR)/3_place.spef"
