@@ -88,6 +88,27 @@ lp-power-random:
 lp-power-workload:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) power-workload $(POWER_LP_ARGS)
 
+# A first figure of the clock-gated release before its clock tree: the placed netlist, with the
+# wire estimates of its placement in place of extracted parasitics. Its clock nets are still
+# unbuffered, so the clock network holds the gates and the wires, not the tree's buffers. A dump
+# of an earlier netlist is removed with it.
+POWER_LP_PLACED_DIR = $(BUILD_DIR)/lp/placed_power
+POWER_LP_PLACED_ARGS = POWER_NETLIST=$(POWER_LP_PLACED_DIR)/3_place.v POWER_SPEF=$(POWER_LP_PLACED_DIR)/3_place.spef \
+    POWER_SDC=$(BUILD_DIR)/lp/src/constraints/func.sdc POWER_BENCH_DIR=$(BUILD_DIR)/lp/src/tb \
+    POWER_MODEL_DIR=$(BUILD_DIR)/lp/src/models POWER_DIR=$(POWER_LP_PLACED_DIR)
+
+.PHONY: lp-placed-parasitics lp-power-placed-workload lp-power-placed-random
+lp-placed-parasitics:
+	@rm -f $(POWER_LP_PLACED_DIR)/*.vcd
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) placed-parasitics \
+	    PLACED_RESULTS=$(BUILD_DIR)/lp/flow/results/asap7/bream_ftc/lp PLACED_DIR=$(POWER_LP_PLACED_DIR)
+
+lp-power-placed-workload: lp-placed-parasitics
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) power-workload $(POWER_LP_PLACED_ARGS)
+
+lp-power-placed-random: lp-placed-parasitics
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) power-random $(POWER_LP_PLACED_ARGS)
+
 # The report must fail on a dump whose testbench scope does not name the block, so that no pin
 # takes its activity from it, and on a dump that is missing. The first is cut from the head of a
 # dump of the same netlist, which holds every signal's first value.

@@ -27,8 +27,18 @@ read_sdc $::env(POWER_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(POWER_SPEF)
 
-# A driver whose net has no load (an unused adder carry or read data bit) has no parasitics in
-# the file and switches nothing, so it is passed over.
+# A driver whose net has no load (an unused adder carry or read data bit, or an input port that
+# nothing reads) has no parasitics in the file and switches nothing, so it is passed over. So is a
+# tie cell's output, whose net never switches: the placement's estimates leave those nets out.
+proc constant_driver { pin } {
+  set lib_cell [get_property [get_cells -of_objects $pin] liberty_cell]
+  set port [$lib_cell find_liberty_port [get_property $pin lib_pin_name]]
+  if { $port eq "NULL" } {
+    fail "no Liberty port for [get_full_name $pin]"
+  }
+  return [expr {[$port function] in {0 1}}]
+}
+set tie_drivers 0
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -42,12 +52,20 @@ foreach line [split $annotation "\n"] {
     if { ![llength $pin] } {
       set pin [get_pins -quiet $name]
     }
-    if { ![llength $pin] } {
+    if { [llength $pin] } {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif { [llength [get_ports -quiet $name]] } {
+      # An input port drives the net of its own name.
+      set net [get_nets -quiet $name]
+    } else {
       fail "unannotated driver $name not found"
     }
-    set net [get_nets -quiet -of_objects $pin]
     if { [llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] } {
-      lappend unannotated_drivers $name
+      if { [llength $pin] && [constant_driver $pin] } {
+        incr tie_drivers
+      } else {
+        lappend unannotated_drivers $name
+      }
     }
   } elseif { ![regexp {^Found \d+ (unannotated|partially unannotated) drivers\.$} [string trim $line]] \
       && [string trim $line] ne "" } {
@@ -56,6 +74,9 @@ foreach line [split $annotation "\n"] {
 }
 if { [llength $unannotated_drivers] } {
   fail "[llength $unannotated_drivers] drivers of loaded nets without parasitics, first [lindex $unannotated_drivers 0]"
+}
+if { $tie_drivers } {
+  puts "tie cell nets without parasitics, passed over: $tie_drivers"
 }
 
 # ACTIVITY
