@@ -97,7 +97,7 @@ POWER_LP_PLACED_ARGS = POWER_NETLIST=$(POWER_LP_PLACED_DIR)/3_place.v POWER_SPEF
     POWER_SDC=$(BUILD_DIR)/lp/src/constraints/func.sdc POWER_BENCH_DIR=$(BUILD_DIR)/lp/src/tb \
     POWER_MODEL_DIR=$(BUILD_DIR)/lp/src/models POWER_DIR=$(POWER_LP_PLACED_DIR)
 
-.PHONY: lp-placed-parasitics lp-power-placed-workload lp-power-placed-random
+.PHONY: lp-placed-parasitics lp-power-placed-workload lp-power-placed-random lp-power-placed-case
 lp-placed-parasitics:
 	@rm -f $(POWER_LP_PLACED_DIR)/*.vcd
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) placed-parasitics \
@@ -109,9 +109,14 @@ lp-power-placed-workload: lp-placed-parasitics
 lp-power-placed-random: lp-placed-parasitics
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) power-random $(POWER_LP_PLACED_ARGS)
 
+# The report's bad inputs on the placed netlist, from the workload's dump.
+lp-power-placed-case:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) power-case $(POWER_LP_PLACED_ARGS) POWER_TEST=workload
+
 # The report must fail on a dump whose testbench scope does not name the block, so that no pin
-# takes its activity from it, and on a dump that is missing. The first is cut from the head of a
-# dump of the same netlist, which holds every signal's first value.
+# takes its activity from it, on a dump that is missing, and on parasitics that lack one loaded
+# net (the first net of the file, dropped). The first dump is cut from the head of a dump of the
+# same netlist, which holds every signal's first value.
 POWER_CASE_DIR = $(POWER_DIR)/cases
 POWER_CASE_SOURCE ?= $(POWER_ACTIVITY)
 
@@ -123,10 +128,17 @@ power-case:
 	    > $(POWER_CASE_DIR)/scope_renamed.vcd
 	@grep -q 'scope module dut ' $(POWER_CASE_DIR)/scope_renamed.vcd \
 	    && { echo "FAIL power case: the edit left the block's scope"; exit 1; } || true
+	@awk -f $(PROJECT_ROOT)/tests/cases/power_spef_net_removed.awk $(POWER_SPEF) > $(POWER_CASE_DIR)/net_removed.spef \
+	    || { echo "FAIL power case: no net to drop in $(POWER_SPEF)"; exit 1; }
 	@status=0; \
-	for case in scope_renamed missing; do \
+	for case in scope_renamed missing net_removed; do \
+	    if [ $$case = net_removed ]; then \
+	        files="POWER_ACTIVITY=$(POWER_CASE_SOURCE) POWER_SPEF=$(POWER_CASE_DIR)/net_removed.spef"; \
+	    else \
+	        files="POWER_ACTIVITY=$(POWER_CASE_DIR)/$$case.vcd"; \
+	    fi; \
 	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) power POWER_SIMULATE=0 \
-	        POWER_ACTIVITY=$(POWER_CASE_DIR)/$$case.vcd POWER_DIR=$(POWER_CASE_DIR) POWER_TEST=$$case \
+	        $$files POWER_DIR=$(POWER_CASE_DIR) POWER_TEST=$$case \
 	        > $(POWER_CASE_DIR)/$$case.out 2>&1; then \
 	        echo "FAIL power case $$case: the report passed"; status=1; \
 	    else \
