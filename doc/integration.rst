@@ -781,7 +781,9 @@ The project's power script splits the SRAMs' Liberty power by clock pin on the s
 release 1.4. At ``test=random,seed=1``, lighter traffic with losses and SACK blocks, it gives
 99.57 mW for release 1.1 and 64.75 mW for release 1.4 (R38's layout, ``runs/r38_lp_trees.rst``;
 R33's gave 64.71 mW), and 76.57 mW for release 1.4 on the workload, 0.08 mW above sign-off's. The
-SRAM figures rest on the abstract views and are estimates.
+SRAM figures rest on the abstract views and are estimates. Release 1.4's placed netlist, with the
+placement's wire estimates and no clock tree yet, gives 77.13 mW on the workload and 64.85 mW at
+``test=random,seed=1`` (R47, ``runs/r46_signoff.rst``).
 
 Static drop
 ~~~~~~~~~~~

@@ -186,7 +186,8 @@ The script gives 100.75 and 76.53 mW on the workload, within 0.05 mW of sign-off
 Its split of the SRAMs' Liberty power on the workload is 21.02 mW read and 13.49 mW write for
 release 1.4, against 27.45 and 26.70 mW for release 1.1. The placed netlist was not run through
 the script, which needs extracted parasitics, so the first figure of the release is the routed
-one.
+one. R47 later ran the placed netlist with the placement's wire estimates in place
+of extracted parasitics: 77.13 mW on the workload (``runs/r46_signoff.rst``).
 
 The static drop (``runs/lp_drop_map.png``) is worst at scoreboard SRAM 2, 0.983% on ``VDD`` and
 0.890% on ``VSS``, with 109.3 mA a rail. The M9 straps carry at most 14.7 mA (``VDD``) and 15.2

@@ -53,3 +53,5 @@ and before it at the slow corner with ideal clocks.
    R43, bca9314, "clock controller netlist bench with the clk_cfg tree's leaves on R42's layouts of 1.2, 1.3 and 1.4: passes at SS and FF, every bad input fails it", n/a, n/a, n/a, n/a, n/a, n/a, r42_signoff.rst
    R44, 799a4ac, "clock controller netlist bench with the farthest leaf taken by its latest edge, on the layouts of 1.2, 1.3 and 1.4 (R42's): passes at SS and FF, release 1.4's clk_cfg leaves at up to 348 ps against 350; every bad input fails it", n/a, n/a, n/a, n/a, n/a, n/a, r42_signoff.rst
    R45, 8eee5e2, "global route probe of R38's saved trees: as the flow 97 tracks, without the clock root nets' non-default rules 84, with clocks down to M2 96", n/a, n/a, n/a, "97, 84, 96 over the adjusted capacity", n/a, "20,701", r38_lp_trees.rst
+   R46, 8a3c427, "make signoff from a clean checkout, five configurations in 153 min (four threads, eight jobs): layouts as R42; SIGNOFF PASS for all five with every project check, the clock controller netlist benches with the clk_cfg leaves among them; SIGNED OFF", "as R42", 0, "as R42", "as R42", 0, "20,701 (23,575 for 1.3)", r46_signoff.rst
+   R47, ff0bfa1 and b6a794b, "release 1.4's power from its placed netlist with the placement's wire estimates (R46's placed database): 77.13 mW on the workload, 64.85 mW at random seed 1 (routed: 76.54, 64.72); the script's three bad inputs fail it", n/a, n/a, n/a, n/a, n/a, "20,701", r46_signoff.rst
