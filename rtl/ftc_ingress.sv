@@ -55,6 +55,7 @@ module ftc_ingress (
   logic [6:0]   fill;
   logic         room_one;
   logic         room_two;
+  logic         ready_q;          // registered ready, before the reset gate
 
   // CORE DOMAIN SIGNALS
   logic [6:0]   write_gray_core;
@@ -157,13 +158,17 @@ module ftc_ingress (
 
   always_ff @(posedge clk_tap) begin
     if (request_next || clear_write) begin
-      tap_ready <= 1'b0;
-    end else if (tap_valid && tap_ready) begin
-      tap_ready <= room_two;
+      ready_q <= 1'b0;
+    end else if (tap_valid && ready_q) begin
+      ready_q <= room_two;
     end else begin
-      tap_ready <= room_one;
+      ready_q <= room_one;
     end
   end
+
+  // The register clears on the edge after the domain enters reset, so the reset also gates the
+  // port: no beat transfers from the first edge in reset on.
+  assign tap_ready = ready_q && !tap_rst;
 
   // FIFO STORAGE
   ftc_fifo_ram u_ram (

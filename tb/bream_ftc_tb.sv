@@ -324,7 +324,7 @@ module bream_ftc_tb;
         presenting[t] = 1'b0;
         -> beat_accepted;
       end
-      if (judge && tap_acted && tap_low_edges >= 4 && tap_ready[t] !== 1'b0) begin
+      if (judge && tap_acted && tap_low_edges >= 3 && tap_ready[t] !== 1'b0) begin
         fail($sformatf("tap %0d ready is %b while tap_rst_n is low", t, tap_ready[t]));
       end
 
@@ -549,7 +549,7 @@ module bream_ftc_tb;
       cfg_high_edges++;
     end
     if (judge && cfg_acted) begin
-      if ((cfg_low_edges >= 4 || (cfg_high_edges >= 1 && cfg_high_edges <= 2))
+      if ((cfg_low_edges >= 3 || (cfg_high_edges >= 1 && cfg_high_edges <= 2))
           && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)) begin
         fail($sformatf("AXI ready high with the register domain in reset: aw=%b w=%b ar=%b",
                        axi_awready, axi_wready, axi_arready));
