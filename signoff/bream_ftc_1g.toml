@@ -52,7 +52,10 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 
 [[allow]]
 what = "unread_input"
-names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wdata", "axi_wstrb"]
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]",
+         "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]",
+         "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]",
+         "axi_wstrb[2]", "axi_wstrb[3]"]
 reason = "byte offsets within a 32-bit register, and data bits and strobes above the widest register field"
 
 # CLOCK DOMAIN CROSSINGS
