@@ -7,7 +7,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_LOG_DIR = $(BUILD_DIR)/signoff/logs
 SIGNOFF_SUMMARY = $(BUILD_DIR)/signoff/summary.txt
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -C $(PROJECT_ROOT) -f $(firstword $(MAKEFILE_LIST))
-SIGNOFF_CHECKS := project-checks clock-ctrl-bench sync-jitter-bench mode-timing
+SIGNOFF_CHECKS := project-checks clock-ctrl-bench sync-jitter-bench mode-timing tap-reset-bench
 
 .PHONY: signoff signoff-build signoff-judge
 
@@ -52,17 +52,17 @@ signoff-build:
 # SIGN-OFF AND PROJECT CHECKS
 # Each configuration is judged by the sign-off command and by the project's checks on its own
 # layout, one after the other.
-ECO1_CHECKS := project-checks
+ECO1_CHECKS := project-checks eco1-tap-reset-bench
 ECO1_CHECK_ARGS = CHECK_DEF=$(ECO1_DEF) CHECKS_DIR=$(ECO1_DIR)/checks XCHECK_DESIGN=$(ECO1_SRC)/design.json
 # The grade's checks run at its period on its own layout and sign-off run (grade/grade.mk).
 GRADE_SIGNOFF_CHECKS := grade-project-checks grade-event-ports grade-clock-ctrl-bench grade-sync-jitter-bench \
-    grade-mode-timing grade-hold-table
+    grade-mode-timing grade-hold-table grade-tap-reset-bench
 # The derivative's checks run on its own layout and sign-off run (holes3/holes3.mk, holes3/tests.mk).
 HOLES3_SIGNOFF_CHECKS := holes3-project-checks holes3-event-ports holes3-clock-ctrl-netlist holes3-sync-jitter-bench \
-    holes3-reset-start holes3-mode-timing holes3-hold-table
+    holes3-reset-start holes3-mode-timing holes3-hold-table holes3-tap-reset-bench
 # The clock-gated release's checks run on its own layout and sign-off run (lp/*.mk, tb/activity.mk).
 LP_SIGNOFF_CHECKS := lp-project-checks lp-macro-places lp-event-ports lp-clock-ctrl-netlist lp-activity-bench \
-    lp-sync-jitter-bench lp-reset-start lp-mode-timing lp-hold-table
+    lp-sync-jitter-bench lp-reset-start lp-mode-timing lp-hold-table lp-tap-reset-bench
 
 signoff_level = \
 	$(SIGNOFF) run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG_DIR)/$(2).log 2>&1; \
