@@ -156,9 +156,9 @@ Front end
   ``d`` (bit 7). The block correlates only flows paired this way.
 * Timestamps are plain 48-bit counts. Their unit is the front end's, and the
   block never converts it, so RTT events are in the same counts. Both taps
-  must use one time base and stay within 2^47 counts of each other. RTT
-  samples keep the low 32 bits, so a round trip must be shorter than 2^32
-  counts to be measured.
+  must use one time base and stay less than 2^47 counts apart. RTT samples
+  keep the low 32 bits, so a round trip must be shorter than 2^32 counts to
+  be measured.
 * An idle tap must carry heartbeats. The interval must be at most 48
   ``clk_core`` cycles (about 56 ns) for full rate, and at most
   ``WAIT_LIMIT / 2 - 12`` cycles to keep the order, both converted to
@@ -184,13 +184,13 @@ scan_clk    100 MHz from the tester, tied low in the system
 ==========  ============================================================
 
 Each reset port is active low and may change at any time, since it is
-synchronized inside. The domain's outputs are low from the third edge of its
-clock after the fall. It must
-stay low for at least eight cycles of its own clock with that clock running.
-The block is ready for traffic 140 ``clk_core`` cycles after ``core_rst_n``
-rises, and the taps 12 ``clk_tap`` cycles after ``tap_rst_n`` rises. The
-resets may be applied in any order. The specification, under Resets, gives
-what each one clears.
+synchronized inside on both edges. The interface gives under Taps, Events
+and AXI4-Lite the edge after the fall from which each port transfers nothing.
+A reset port must stay low for at least eight cycles of its own clock with
+that clock running. The block is ready for traffic 140 ``clk_core`` cycles
+after ``core_rst_n`` rises, and the taps 12 ``clk_tap`` cycles after
+``tap_rst_n`` rises. The resets may be applied in any order. The
+specification, under Resets, gives what each one clears.
 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -41,9 +41,12 @@ Taps
 
 A beat transfers on a rising ``clk_tap`` edge with ``valid`` and ``ready``
 both high. ``ready`` comes from a register and may fall while ``valid`` is
-high. The tap may raise ``valid`` without waiting for ``ready``. Both ready
-outputs are low while ``tap_rst_n`` is low and until the reset handshake with
-the core domain has completed.
+high. The tap may raise ``valid`` without waiting for ``ready``.
+
+After ``tap_rst_n`` falls, the ports can still take beats on the first two
+``clk_tap`` edges, and these beats are written into the FIFO like any other.
+No beat transfers from the third edge until the reset handshake with the core
+domain has completed, and both ready outputs are low in that time.
 
 Each beat is ``tap_*_data[127:0]`` with its type word ``tap_*_type[14:0]``.
 Below, ``data`` and ``type`` stand for either tap's ports.
@@ -98,7 +101,10 @@ Events
 ``evt_data`` and ``evt_valid`` come straight from the formatter's output
 register. An event transfers on a rising ``clk_core`` edge with ``evt_valid``
 and ``evt_ready`` high. ``evt_data`` is held while ``evt_valid`` is high and
-``evt_ready`` is low. ``evt_valid`` is low while the core domain is in reset.
+``evt_ready`` is low. After ``core_rst_n`` falls, ``evt_valid`` falls just
+after the third ``clk_core`` edge, so an event can still transfer on that edge
+and none transfers from the fourth edge on. The events still waiting are
+dropped.
 
 Event word
 ~~~~~~~~~~
@@ -135,10 +141,12 @@ Code  Event                    ``a``, ``b``
 Codes 1 to 7 come from a header and carry its flow index and timestamp. An
 error event carries ``data[47:0]`` of the beat that caused it as its
 timestamp and that beat's ``type[10:3]`` as its flow, or flow 0 when the beat
-is a heartbeat. Events leave in the order of the operations that caused them,
-and a header that gives a data event and an ACK event sends the data event
-first. The Bream-FTC specification gives under "Scoreboard rules" which events
-an operation sends, and defines ``end`` and the hole and sample values.
+is a heartbeat. For reason 3 that beat is the header or heartbeat that found
+the packet open, and for an ordering error it is the released head. Events
+leave in the order of the operations that caused them, and a header that gives
+a data event and an ACK event sends the data event first. The Bream-FTC
+specification gives under "Scoreboard rules" which events an operation sends,
+and defines ``end`` and the hole and sample values.
 
 AXI4-Lite
 ---------
@@ -152,7 +160,13 @@ is held until ``axi_rready``. A new request is not accepted while its response
 is held. Addresses are byte addresses of 32-bit registers, and bits 1:0 are
 ignored. ``axi_wstrb`` selects the bytes written. An address not in the map
 returns ``SLVERR`` (2), reads as 0 and is not written. Every other response is
-``OKAY`` (0). All ready outputs are low while ``cfg_rst_n`` is low.
+``OKAY`` (0).
+
+After ``cfg_rst_n`` falls, requests and responses can still transfer on the
+first two ``clk_cfg`` edges. From the third edge the ready outputs,
+``axi_bvalid`` and ``axi_rvalid`` are low until the domain leaves reset on the
+second edge after ``cfg_rst_n`` rises, so nothing transfers. A response not
+taken by the second edge is dropped.
 
 Registers
 ---------
@@ -172,19 +186,28 @@ Address     Name             Type  Reset       Fields
 0x100 + 4n  ``COUNTn``       RO    0x00000000  n = 0 to 15: counter n as of the last snapshot
 ==========  ===============  ====  ==========  ================================================================================================================
 
+Bits not listed read 0 and ignore writes, and ``SNAPSHOT[1]`` reads 0.
 Commands act only on bytes that ``axi_wstrb`` enables, so ``FLOW_CMD`` and
 ``SNAPSHOT`` need ``axi_wstrb[0]``. A write to a read-only register returns
 ``OKAY`` and changes nothing. The snapshot copies, ``FLOW_STATUS`` and
 ``FLOW_DATAn`` are reset by ``cfg_rst_n``. A core reset clears the live
 counters and keeps the last snapshot.
 
+``STATUS`` follows its sources through registers in the ``clk_core`` domain,
+and a read returns the value held before the ``clk_cfg`` edge that accepts it.
+Bit 0 is set on the third ``clk_core`` edge after ``core_rst_n`` falls and
+cleared on the 131st edge after it rises, when the record clear has ended.
+Bit 1 is set on the third ``clk_core`` edge after the tap domain raises its
+request, which is within 3 ``clk_tap`` and 3 ``clk_core`` cycles of the fall
+of ``tap_rst_n``. It is cleared within 9 ``clk_tap`` and 13 ``clk_core``
+cycles of the rise, when the handshake has ended in both domains.
+
 Event mask
 ~~~~~~~~~~
 
 ``EVENT_MASK`` and ``STATUS.EVENTS_WAITING`` are added in release 1.1. Bits
 7:1 of ``EVENT_MASK`` are written with ``axi_wstrb[0]`` and bits 9:8 with
-``axi_wstrb[1]``. The other bits read 0 and ignore writes. The register is
-reset to 0 by ``cfg_rst_n`` alone.
+``axi_wstrb[1]``. The register is reset to 0 by ``cfg_rst_n`` alone.
 
 An event of code n whose bit stays the same from the acceptance of the beat
 that caused it until the event reaches the formatter is sent exactly when the

@@ -85,15 +85,16 @@ Arithmetic
 
 Timestamps are 48-bit counts and wrap. For timestamps ``a`` and ``b``, ``a`` is
 *earlier* than ``b`` when ``(b - a) mod 2^48`` lies in ``[1, 2^47 - 1]``. The
-front end must keep the two taps within ``2^47`` counts of each other.
+front end must keep the two taps' timestamps less than ``2^47`` counts apart.
 
 Sequence and acknowledgment numbers are 32-bit. ``a`` is *before* ``b``
 (written ``a < b`` below) when ``(b - a) mod 2^32`` lies in ``[1, 2^31 - 1]``,
 and ``a <= b`` means ``a == b`` or ``a < b``. ``a > b`` means ``b < a``. All sums
 are taken modulo ``2^32``. Two numbers exactly ``2^31`` apart are neither before
 nor after each other, so a rule that needs one of the two does not apply. Two
-timestamps exactly ``2^47`` apart are likewise unordered: tap A's head then
-goes first, so the merge never stalls on them.
+timestamps exactly ``2^47`` apart are likewise unordered. Of two such heads
+tap A's goes first. A time mark exactly ``2^47`` from a head does not let that
+head go, so the head can wait for the wait limit.
 
 Merge
 -----
@@ -140,11 +141,13 @@ is 0, or while the formatter has fewer than two unreserved entries.
    a packet when its last bit is 0. A heartbeat that goes is removed and no
    operation is issued. Either one sets ``X``'s time mark to ``t``.
 5. If some tap has a head and nothing went, the wait counter counts the cycle.
-   When it reaches ``WAIT_LIMIT`` (0 disables the limit), an ``ERROR``
-   (ordering error) is issued for that head and the timed-out flag of the tap
-   with the empty head is set, so the head goes in the next cycle. If the
-   quiet tap has a packet open, the ordering error also closes that packet,
-   because step 2 would otherwise hold the waiting head for good.
+   When the count reaches or passes ``WAIT_LIMIT`` (0 disables the limit), an
+   ``ERROR`` (ordering error) is issued for that head and the timed-out flag
+   of the tap with the empty head is set, so the head goes in the next cycle.
+   A limit written at or below the running count therefore fires in the next
+   waiting cycle. If the quiet tap has a packet open, the ordering error also
+   closes that packet, because step 2 would otherwise hold the waiting head
+   for good. The counter stops at 65,535.
 
 The wait counter clears in every cycle in which step 2, 3 or 4 acts. It holds
 in cycles in which the merge could not act at all (``CTRL.ENABLE`` low, the
@@ -410,25 +413,31 @@ Resets
 Each domain has its own active-low reset port, which may change at any time.
 Both of its edges pass a two-flop synchronizer, so the domain enters reset on
 the second clock edge after the port falls and leaves it on the second edge
-after the port rises. Outputs driven from the domain are low from the third
-edge after the fall. Every flop has a synchronous reset or none, and the raw
-reset reaches no flop but the synchronizer's first stage. In test mode the
-synchronizer is bypassed, so that the tester drives each domain's reset
-directly.
+after the port rises. The edge from which each port transfers nothing is given
+in the Bream-FTC interface document under "Taps", "Events" and "AXI4-Lite".
+Every flop has a synchronous reset or none, and the raw reset reaches no flop
+but the synchronizer's first stage. In test mode the synchronizer is bypassed,
+so that the tester drives each domain's reset directly.
 
 ===============  =========================================================
 Reset            Effect when asserted alone
 ===============  =========================================================
 ``core_rst_n``   drops the head buffers, the merge state, the operations in
                  flight, the formatter's events and the counters. The FIFOs
-                 and their contents are kept. After the record clear the
-                 merge resumes at the beat at each FIFO's read pointer, so a
-                 SACK beat there leaves as a descriptor error.
-``tap_rst_n``    holds both tap ready outputs low and drops a beat in the
-                 input register. The FIFO pointers and contents are kept.
+                 and their contents are kept. The read pointer passes a beat
+                 only when the merge takes it, so the beats left in the head
+                 buffers are read again, and a beat is lost only with its
+                 operation in flight or its event in the formatter. After
+                 the record clear the merge resumes at the beat at each
+                 FIFO's read pointer, so a SACK beat there leaves as a
+                 descriptor error.
+``tap_rst_n``    holds both tap ready outputs low until the handshake below
+                 has ended. The FIFO pointers and contents are kept, so every
+                 beat that the ports took is kept.
 ``cfg_rst_n``    returns the registers to their defaults and holds the AXI
-                 ready outputs low. A flow read in progress completes into
-                 the core domain and its result is discarded.
+                 ready and response valid outputs low. A flow read in
+                 progress completes into the core domain and its result is
+                 discarded.
 ===============  =========================================================
 
 The FIFO pointers are cleared by a handshake that the core domain decides.
@@ -436,10 +445,10 @@ The tap domain raises a request when its reset is asserted and holds it, and
 both ready outputs low, until the core domain answers. If the core domain is
 in reset or in the record clear that follows it in a cycle where it sees the
 request, it clears its read pointers and its head buffer and answers "clear",
-else it answers "keep". The tap domain clears its write
-pointers on "clear". The core domain stops FIFO reads from its decision until
-the tap domain has withdrawn its request. So both pointers of a FIFO are
-always cleared together, also when one reset ends as the other begins.
+else it answers "keep". The tap domain clears its write pointers on "clear".
+The core domain stops FIFO reads while it sees the request and resumes them
+after the tap domain has withdrawn it. So both pointers of a FIFO are always
+cleared together, also when one reset ends as the other begins.
 
 The core domain decides once per tap reset. It clears the pointers if it is
 in reset or in the record clear in any cycle from the one in which it first
@@ -454,9 +463,9 @@ At the ports, the pointers are cleared when ``core_rst_n`` falls while
 ``tap_rst_n`` is low, or ``tap_rst_n`` falls while ``core_rst_n`` is low or
 within 120 ``clk_core`` cycles after its rise. They are kept when
 ``core_rst_n`` stays high from 135 ``clk_core`` cycles before the fall of
-``tap_rst_n`` until eight after its rise. In between, either outcome is legal,
-and both pointers of a FIFO always agree. At power-up the two resets must
-overlap, so that the first tap reset clears the pointers.
+``tap_rst_n`` until eight ``clk_core`` cycles after its rise. In between,
+either outcome is legal, and both pointers of a FIFO always agree. At power-up
+the two resets must overlap, so that the first tap reset clears the pointers.
 
 A cleared pointer changes several Gray bits at once, so its synchronized copy
 can show a mix of old and new bits for a cycle. The tap domain clears its
@@ -774,23 +783,43 @@ each of the 952 SRAM inputs (about 1,500 cells, in the pair channels).
 Reset lengths
 ~~~~~~~~~~~~~
 
-A reset port asserts its domain's reset at once, so the logic is reset on the
-first clock edge while the port is low. The release passes two synchronizer
-flops, and up to one more cycle for the phase.
+Both edges of a reset port pass the two synchronizer flops, so a domain is in
+reset from the third edge of its clock after the fall through the second edge
+after the rise, as many edges as the port was low. Every flop takes its reset
+within the first two of these edges, so eight cycles of ``core_rst_n`` leave
+a wide margin.
 
-The pointer-clear request is set on the first ``clk_tap`` edge of a tap
-reset. The core domain sees it within 1.28 + 3 x 1.176 = 4.8 ns (4.1 core
-cycles), answers one core cycle later, and the tap domain sees the answer
-within three ``clk_tap`` cycles. The round trip is at most 9.8 ns, or 7.7
-``clk_tap`` cycles, so eight cycles of ``tap_rst_n`` have the answer in hand
-when the reset ends. Ready then rises after the release synchronizer and the
-ready register, well within 12 cycles.
+A tap reset may begin while the core domain still holds the answer to the one
+before. The tap domain changes its request state on the third ``clk_tap``
+edge after the fall, or on the fourth if it had already withdrawn its request.
+The core domain withdraws its answer on its third edge after that, within
+3 x 1.176 = 3.5 ns (2.8 ``clk_tap`` cycles), and the tap domain sees the
+withdrawal on its second edge after it, the eighth after the fall at the
+latest. Eight cycles of ``tap_rst_n`` keep the domain in reset through the
+tenth edge, so ready after the rise does not wait for an old answer.
 
-Eight ``clk_core`` cycles of ``core_rst_n`` exceed the 4.1 cycles that a
-request takes to arrive, and the core reset lasts two to three cycles beyond
-its port. The clear and keep conditions of the handshake follow from these
-two figures. After the release the record clear takes 128 cycles, so the
-block is ready for traffic 140 cycles after ``core_rst_n`` rises.
+After the rise the tap domain leaves reset on the second ``clk_tap`` edge and
+marks the reset over on the third. The core domain sees this on its second
+edge, decides on the third and answers on the fourth, within 4 x 1.176 =
+4.7 ns (3.7 ``clk_tap`` cycles). The tap domain sees the answer on its second
+edge after it and withdraws the request on the third, which is the ninth edge
+after the rise at the latest. Ready rises on that edge after "keep" and on the
+next after "clear", so a beat is taken by the eleventh edge, within the 12
+cycles stated.
+
+The clear and keep conditions do not depend on the length of ``core_rst_n``,
+because the record clear after it counts as reset. They come from three
+figures:
+
+* the core domain acts on the request at most 3 x 1.28 + 3 x 1.176 = 7.4 ns
+  (6.3 core cycles) after ``tap_rst_n`` falls, or one ``clk_tap`` cycle
+  later when the tap's previous handshake is still ending;
+* the record clear ends 130 to 131 cycles after ``core_rst_n`` rises;
+* the core domain takes the end of the tap reset into its decision at most
+  7.4 ns after ``tap_rst_n`` rises.
+
+The record clear takes 128 cycles after the release, so the block is ready
+for traffic 140 cycles after ``core_rst_n`` rises.
 
 Eight ``clk_cfg`` cycles of ``cfg_rst_n`` are 16 core cycles, which is ample
 for the core side of the registers to see the reset on the timed path.
@@ -938,24 +967,30 @@ again here. T is the core period and the tap period is 1.28 ns.
      - 1.0 GHz
      - Stated value
    * - Request arrival in the core domain
-     - 1.28 + 3 x 1.176 = 4.8 ns, 4.1 core cycles
-     - 1.28 + 3 x 1.0 = 4.3 ns, 4.3 core cycles
+     - 3 x 1.28 + 3 x 1.176 = 7.4 ns, 6.3 core cycles
+     - 3 x 1.28 + 3 x 1.0 = 6.8 ns, 6.8 core cycles
      - 
-   * - Handshake round trip
-     - 4.8 + 1.176 + 3 x 1.28 = 9.8 ns, 7.7 ``clk_tap`` cycles
-     - 4.3 + 1.0 + 3 x 1.28 = 9.1 ns, 7.1 ``clk_tap`` cycles
-     - 8 ``clk_tap`` cycles
+   * - Held answer withdrawn in a tap reset
+     - 3 x 1.176 = 2.8 ``clk_tap`` cycles after the request, eighth edge
+     - 3 x 1.0 = 2.3 ``clk_tap`` cycles after the request, eighth edge
+     - 8 ``clk_tap`` cycles, in reset through the tenth edge
+   * - Tap ready after ``tap_rst_n`` rises
+     - answer 4 x 1.176 = 3.7 ``clk_tap`` cycles after the tap marks the
+       reset over, ninth edge (tenth after a clear)
+     - answer 4 x 1.0 = 3.1 ``clk_tap`` cycles after the tap marks the reset
+       over, ninth edge (tenth after a clear)
+     - 12 ``clk_tap`` cycles
    * - ``core_rst_n`` minimum
-     - 8 cycles (9.4 ns) against 4.1
-     - 8 cycles (8.0 ns) against 4.3
+     - 8 cycles (9.4 ns)
+     - 8 cycles (8.0 ns)
      - 8 cycles
    * - ``cfg_rst_n`` minimum
      - 8 ``clk_cfg`` cycles, 16 core cycles
      - 8 ``clk_cfg`` cycles, 16 core cycles
      - 8 cycles
    * - Clear window after the core reset's rise
-     - 127 T - 1.28 ns = 125.9 cycles
-     - 127 T - 1.28 ns = 125.7 cycles
+     - 127 T - 4 x 1.28 ns = 122.6 cycles
+     - 127 T - 4 x 1.28 ns = 121.9 cycles
      - 120 cycles
    * - Keep window before the tap reset's fall
      - 131 cycles
@@ -986,16 +1021,18 @@ again here. T is the core period and the tap period is 1.28 ns.
      - 500 cycles (500 ns)
      - 
 
-The reset handshake keeps its margins. The request still arrives well
-within a minimum core reset, and the round trip takes 7.1 of the eight
-``clk_tap`` cycles of a minimum tap reset. The clear window comes from the
-end of the record clear at the earliest, two cycles and 128 cycles after the
-rise (130 T), less the latest arrival of the request (1.28 ns + 3 T). The keep
-window before the fall comes from the end of the record clear at the latest
-(131 T). The keep window after the rise covers the tap's release synchronizer
-and the withdrawal's crossing. The stated windows of 120, 135 and 8 cycles
-therefore hold at both periods, and the testbench's boundary sweeps use the
-same cycle counts.
+The reset handshake keeps its margins. A held answer is withdrawn by the
+eighth ``clk_tap`` edge of a minimum tap reset, which stays in reset through
+the tenth, and ready rises by the ninth edge after the release (the tenth
+after a clear) at both periods. The clear window comes from the end of the
+record clear at the earliest, two cycles and 128 cycles after the rise
+(130 T), less the latest arrival of the request (4 x 1.28 ns + 3 T, with the
+tap's previous handshake still ending). The keep window before the fall comes
+from the end of the record clear at the latest (131 T). The keep window after
+the rise covers the tap's release synchronizer and the crossing of the end of
+the tap reset into the core domain. The stated windows of 120, 135 and 8
+cycles therefore hold at both periods, and the testbench's boundary sweeps
+use the same cycle counts.
 
 A beat per ``clk_tap`` cycle is 0.92 beat per core cycle at 850 MHz and 0.78
 at 1.0 GHz, so the 64-entry FIFO and the heartbeat interval of 48 core cycles
@@ -1006,12 +1043,15 @@ merge takes, so the saturated workload still has beats waiting in every cycle.
 The head buffer's four entries and the formatter's 16 are counted in core
 cycles and do not change.
 
-A core reset drops, from each tap, at most what it finds in the head buffer,
-in the read in progress, in the operations in flight and in the formatter,
-which is 28 beats in all. The count is made in core cycles and holds at both
-periods. A tap that sends no event between two core resets has its lost beats
-in both resets' windows, so the testbench charges each lost beat to one of the
-resets that held it and requires a charge within 28 for every reset.
+A core reset loses, from each tap, only beats whose operations are in flight
+or whose events wait in the formatter, because the beats in the head buffer
+and in the read in progress are read again. The testbench allows each reset
+28 beats, which is what the head buffer, the read in progress, the operations
+in flight and the formatter hold together and more than a reset can lose. The
+count is made in core cycles and holds at both periods. A tap that sends no
+event between two core resets has its lost beats in both resets' windows, so
+the testbench charges each lost beat to one of the resets that held it and
+requires a charge within 28 for every reset.
 
 Scan enable windows
 ~~~~~~~~~~~~~~~~~~~

@@ -23,11 +23,13 @@ Every run checks the ports in every cycle, as well as the traffic.
   descriptor error and carry their tap and a running id. Ids must rise on
   each tap, every event must name an accepted beat, and a beat may be missing
   only inside a window that its reset allows.
-* Tap ready is low while ``tap_rst_n`` is low and in the two cycles after it
-  rises. After a tap reset each tap's ready rises within 12 ``clk_tap``
-  cycles, and the two taps at most one cycle apart, because each tap has its
-  own handshake. ``evt_valid`` is low while ``core_rst_n`` is low, the AXI ready
-  outputs are low while ``cfg_rst_n`` is low, an event is held while
+* Tap ready is low from the third ``clk_tap`` edge after ``tap_rst_n`` falls
+  while the port stays low, and in the two cycles after it rises. After a tap
+  reset each tap's ready rises within 12 ``clk_tap`` cycles, and the two taps
+  at most one cycle apart, because each tap has its own handshake. The AXI
+  ready outputs are low from the third ``clk_cfg`` edge after ``cfg_rst_n``
+  falls and ``evt_valid`` from the fourth ``clk_core`` edge after
+  ``core_rst_n`` falls, while the port stays low. An event is held while
   ``evt_ready`` is low, and AXI responses follow their requests as the
   interface document says.
 * Counters are read through snapshots and compared with the model, and flow
@@ -135,8 +137,9 @@ The bench takes the outcome of every tap reset that meets a core reset from
 their port edges, by the clear and keep rules of the specification (Resets),
 and checks it where the rules fix it.
 
-Kept pointers lose at most the beat in the input register, and each core
-reset drops at most the 28 beats that it finds in flight. Cleared pointers
+The bench allows kept pointers to lose one beat per tap reset, which is looser
+than the design, so ``make tap-reset-bench`` checks that a tap reset loses
+none. Each core reset drops at most the 28 beats that it finds in flight. Cleared pointers
 give no event from a beat accepted before the tap reset once the handshake is
 over. Where either outcome is legal, both pointers of a FIFO must still agree.
 A clear loses what was in the FIFO and the head buffer at the decision, which
@@ -234,6 +237,12 @@ Check                           Covers
 ``make clock-ctrl-bench``       each clock controller passes exactly two full-width pulses per
                                 capture and stays quiet in shift, in Verilator from random flops
                                 and in the simulator from unknown flops
+``make tap-reset-bench``        24 tap resets at 8 or 9 ``clk_tap`` cycles with a numbered stray
+                                SACK beat offered on both taps at every edge: no beat transfers
+                                from the third edge after the fall while ``tap_rst_n`` is low, and
+                                every beat taken gives exactly one descriptor error that names it.
+                                Its ``-case`` target runs it with the tap ready outputs ungated,
+                                where it must fail
 ``make xcheck``                 four-state simulation: no control output unknown after the
                                 minimum-length resets, with ``scan_clk`` running and held low
 ``make scan-shift``             a shift through every scan chain of a stage's netlist

@@ -105,7 +105,7 @@ module ftc_regs (
     end
   end
 
-  // The reset port reaches these outputs directly, so no transfer completes in a reset cycle.
+  // The registers clear one edge after the domain enters reset, so the reset gates these outputs.
   assign axi_awready = aw_ready & ~cfg_rst;
   assign axi_wready = aw_ready & ~cfg_rst;
   assign axi_bvalid = b_valid & ~cfg_rst;
