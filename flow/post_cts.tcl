@@ -371,9 +371,18 @@ foreach {name net_name} {clk_cfg u_clocking.u_cfg_clock_mux.clk_out clk_tap u_cl
 }
 
 # EVENT OUTPUT REGISTERS
-# Only where the configuration asks for it (the 1.0 GHz grade)
-if { [info exists ::env(EVENT_CLOCK_LEAVES)] && $::env(EVENT_CLOCK_LEAVES) eq "1" } {
+# Leaf buffers of their own for the 1.0 GHz grade, and evt_valid's port path kept apart from the
+# register's other loads where the configuration asks for it.
+set event_leaves [expr {[info exists ::env(EVENT_CLOCK_LEAVES)] && $::env(EVENT_CLOCK_LEAVES) eq "1"}]
+set event_valid_alone [expr {[info exists ::env(EVENT_VALID_ALONE)] && $::env(EVENT_VALID_ALONE) eq "1"}]
+if { $event_leaves || $event_valid_alone } {
+  source [file join [file dirname [info script]] event_chains.tcl]
+}
+if { $event_leaves } {
   source [file join [file dirname [info script]] event_ports.tcl]
+}
+if { $event_leaves || $event_valid_alone } {
+  source [file join [file dirname [info script]] event_valid_path.tcl]
 }
 
 unset_case_analysis [get_ports test_mode]

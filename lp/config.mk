@@ -20,3 +20,8 @@ export SETUP_SLACK_MARGIN = 45
 # bounded without clock latency.
 export CLOCK_ENTRY_SLVT    = 1
 export CLOCK_TAP_TREE_LEAD = 50
+
+# EVT_VALID'S PORT PATH
+# The repair can hang other loads on evt_valid's port path, which the event port check forbids, so
+# after the tree the register's other loads move behind a buffer of their own, as on the grade.
+export EVENT_VALID_ALONE = 1
