@@ -79,7 +79,12 @@ if {[info exists ::env(MODE_PATH_COUNT)] && $::env(MODE_PATH_COUNT) > 0} {
     set places {}
     set names {}
     foreach pin [list [get_property $path_end startpoint] [get_property $path_end endpoint]] {
-      set instance [get_cells -quiet -of_objects $pin]
+      # A port's pin gives the cells on its net, so a port is named and given no place.
+      if {[get_property $pin is_port]} {
+        set instance {}
+      } else {
+        set instance [get_cells -quiet -of_objects $pin]
+      }
       if {[llength $instance] == 0} {
         lappend names [get_full_name $pin]
         lappend places {}
