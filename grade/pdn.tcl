@@ -1,8 +1,10 @@
 # POWER GRID OF THE 1.0 GHZ GRADE
-# The release's grid (flow/pdn.tcl) with two changes for the grade's 17% more current, whose
+# The release's grid (flow/pdn.tcl) with three changes for the grade's 17% more current, whose
 # static drop must stay within 1.0% per rail: M9 straps at half the pitch, so that each M8 strap
-# is fed twice as often, and the register files' own M5 straps at half the pitch, which doubles
-# the vias from their M4 supply bars.
+# is fed twice as often, the register files' own M5 straps at half the pitch, which doubles
+# the vias from their M4 supply bars, and the core's M5 straps at half the pitch. The SRAM clock
+# buffers sit at the ends of the top rows beside the north register files, which one M5 strap at
+# the release's pitch leaves short of supply.
 # SUPPLY NETS
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -15,7 +17,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.08
+# Grade: pitch 2.7 (5.4 in the release)
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.08
 # An M8 strap over an M5 strap leaves an M6 pad as tall as the M8 strap, and M6 allows 0.64 um
 # at most across its direction, so M8 comes as narrow straps at twice the pitch.
