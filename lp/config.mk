@@ -25,3 +25,8 @@ export CLOCK_TAP_TREE_LEAD = 50
 # The repair can hang other loads on evt_valid's port path, which the event port check forbids, so
 # after the tree the register's other loads move behind a buffer of their own, as on the grade.
 export EVENT_VALID_ALONE = 1
+
+# INPUT PORT BUFFERS
+# The timing-driven placement can take the buffer of an input port away and hang logic on the
+# port (tap_rst_n and evt_ready here), so after it each such port gets a buffer again.
+export POST_GLOBAL_PLACE_TCL = $(LP_FLOW_CONFIG_DIR)/../flow/port_buffers.tcl
