@@ -127,7 +127,10 @@ event, and low where it is a stated limit.
        low and keeps the pointers.
      - ``test=reset_core`` and ``test=reset_tap`` (each reset alone at
        minimum length in each cycle of a pointer crossing, both taps at line
-       rate, every beat accepted after the reset reaches the merge)
+       rate, every beat accepted after the reset reaches the merge),
+       ``make tap-reset-bench`` (a beat offered at every edge across 24 tap
+       resets, none taken from the third edge after the fall, every beat
+       taken leaves as an event)
      - passed (bench)
    * - DR-09
      - A clock gate and two mux cells ahead of the tree cost about 100 ps at

@@ -9,6 +9,24 @@ Floorplan.
 
 .. |build| replace:: run R07 (commit ``ffd2521``)
 
+Layouts with the gated tap ready
+--------------------------------
+
+Each tap's ready output is gated by the tap domain's reset in every release, so each layout was
+made again from synthesis, release 1.1's as the ECO on release 1.0's new layout (run R51 at
+``eba9421``, the grade's grid at ``c8c5fa0`` in R53 and release 1.4's port buffers at
+``df295d7`` in R55). For the top:
+
+* Ports, pins, pin order, outline, register file places and supply straps on M8 and M9 are
+  unchanged, so each LEF is the same and each block drops into the same place.
+* The GDS, the scan-inserted netlist, the chain definition, the SPEF and every timing model are
+  renewed. ``tap_a_ready`` and ``tap_b_ready`` now pass one gate after their register.
+* In test mode the reset synchronizers are bypassed, so ``tap_rst_n`` reaches the tap ready
+  outputs through logic. The path is bounded in capture and shift like the other reset paths.
+
+Figures below name the run that made them. Those of runs before R51 are of the first hand-offs'
+layouts and were not renewed. Each hand-off view is written from the new layouts.
+
 Changes from release 1.0 to 1.1
 -------------------------------
 
