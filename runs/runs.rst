@@ -55,3 +55,11 @@ and before it at the slow corner with ideal clocks.
    R45, 8eee5e2, "global route probe of R38's saved trees: as the flow 97 tracks, without the clock root nets' non-default rules 84, with clocks down to M2 96", n/a, n/a, n/a, "97, 84, 96 over the adjusted capacity", n/a, "20,701", r38_lp_trees.rst
    R46, 8a3c427, "make signoff from a clean checkout, five configurations in 153 min (four threads, eight jobs): layouts as R42; SIGNOFF PASS for all five with every project check, the clock controller netlist benches with the clk_cfg leaves among them; SIGNED OFF", "as R42", 0, "as R42", "as R42", 0, "20,701 (23,575 for 1.3)", r46_signoff.rst
    R47, ff0bfa1 and b6a794b, "release 1.4's power from its placed netlist with the placement's wire estimates (R46's placed database): 77.13 mW on the workload, 64.85 mW at random seed 1 (routed: 76.54, 64.72); the script's three bad inputs fail it", n/a, n/a, n/a, n/a, n/a, "20,701", r46_signoff.rst
+   R48, e4c23e7, "five layouts built again from synthesis with the tap ready gated by the tap reset (make signoff-build, 27.5 min); every project check passes but release 1.4's event port check (evt_valid's path shared) and its mode timing (script stopped at a port)", "+50.7, +50.8, +33.2, +34.7, +72.3 (flow)", 0, "+13.7, +10.3, +13.1, +13.0, +16.4 (flow)", "96, 140, 191, 145 handed on, 0 after", 0, "20,701 (23,575 for 1.3)", r48_tap_reset.rst
+   R49, 7c8e56f, "release 1.4 with evt_valid's port path kept apart: event port, clock controller netlist, project, gating and macro place checks pass, and mode timing with eba9421's script", "+66.7 (flow)", 0, "+16.3 (flow)", "145 handed on, 0 after", 0, "20,701", r48_tap_reset.rst
+   R50, 51ec0c2, "make signoff from a clean checkout, stopped in its build for R48's findings; layouts of 1.0 to 1.3 as R48's", n/a, n/a, n/a, n/a, n/a, n/a, r48_tap_reset.rst
+   R51, eba9421, "make signoff --record from a clean checkout, five configurations in 202 min: SIGNOFF PASS for 1.0, 1.1 and 1.3 and every project check; the grade fails ir (1.18% against 1.0%) and release 1.4 electrical (two unbuffered input ports); NOT SIGNED OFF", "+65.5, +65.5, +45.1, +42.2, +76.7", 0, "+13.0, +9.1, +13.1, +10.7, +15.9", "as R48 and R49", 0, "20,701 (23,575 for 1.3)", r48_tap_reset.rst
+   R52, c8c5fa0 (working tree), "grade with the core M5 straps at 2.7 um, sign-off's ir check alone: 0.60% and 0.72%", "+36.0 (flow)", 0, "+13.8 (flow)", "142 handed on, 0 after", 0, "20,701", r48_tap_reset.rst
+   R53, c8c5fa0, "grade built again from synthesis with the denser M5 straps, its own sign-off run and project checks: 29 checks pass and every project check; frozen could not run without release 1.1's final DEF in the build folder, and passes alone on the same build with R51's DEF", "+45.6", 0, "+13.4", "142 handed on, 0 after", 0, "20,701", r48_tap_reset.rst
+   R54, df295d7 (working tree), "release 1.4 with its input ports buffered again after global placement, sign-off's electrical and structure checks alone: pass", "+64.8 (flow)", 0, "+16.8 (flow)", "120 handed on, 0 after", 0, "20,701", r48_tap_reset.rst
+   R55, df295d7, "release 1.4 built again with its input ports buffered, its own sign-off run --record and project checks: SIGNOFF PASS, 30 checks, and every project check", "+74.9", 0, "+15.6", "120 handed on, 0 after", 0, "20,701", r48_tap_reset.rst
