@@ -238,11 +238,16 @@ Check                           Covers
                                 capture and stays quiet in shift, in Verilator from random flops
                                 and in the simulator from unknown flops
 ``make tap-reset-bench``        24 tap resets at 8 or 9 ``clk_tap`` cycles with a numbered stray
-                                SACK beat offered on both taps at every edge: no beat transfers
-                                from the third edge after the fall while ``tap_rst_n`` is low, and
-                                every beat taken gives exactly one descriptor error that names it.
-                                Its ``-case`` target runs it with the tap ready outputs ungated,
-                                where it must fail
+                                SACK beat offered on both taps at every edge from 2 to 16 edges
+                                ahead of the fall, after light traffic that lets both FIFOs drain:
+                                no beat transfers from the third edge after the fall while
+                                ``tap_rst_n`` is low, every beat taken gives exactly one
+                                descriptor error that names it, and each tap takes a beat on the
+                                second edge in at least three resets in four. Its ``-case``
+                                target runs it with the tap ready outputs ungated, where both
+                                taps must take beats on the third edge and the bench must fail,
+                                and with a beat on every edge throughout, where tap B's count on
+                                the second edge must fail
 ``make xcheck``                 four-state simulation: no control output unknown after the
                                 minimum-length resets, with ``scan_clk`` running and held low
 ``make scan-shift``             a shift through every scan chain of a stage's netlist

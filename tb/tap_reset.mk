@@ -14,6 +14,9 @@ TAP_RESET_PERIOD_NS ?= $(shell $(PYTHON) -c 'import json, sys; d = json.load(ope
 # An edited ftc_ingress.sv that takes the place of the design's own
 TAP_RESET_INGRESS ?=
 
+# Further plusargs for the bench
+TAP_RESET_ARGS ?=
+
 .PHONY: tap-reset-bench tap-reset-bench-case
 
 # The bench runs on the files of the design description, with the kit cells that the clocking
@@ -57,7 +60,7 @@ tap-reset-bench:
 	@started=$$(date +%s); \
 	timeout $(TAP_RESET_TIMEOUT) $(SIM_RUN) -f $(TAP_RESET_BUILD)/files.f --top tap_reset_tb --seed $(TAP_RESET_SEED) \
 	    $(call SIM_THREADS,$(TAP_RESET_THREADS)) +seed=$(TAP_RESET_SEED) +resets=$(TAP_RESET_RESETS) \
-	    +period_ns=$(TAP_RESET_PERIOD_NS) > $(TAP_RESET_BUILD)/tap_reset.log 2>&1; \
+	    +period_ns=$(TAP_RESET_PERIOD_NS) $(TAP_RESET_ARGS) > $(TAP_RESET_BUILD)/tap_reset.log 2>&1; \
 	status=$$?; \
 	elapsed=$$(( $$(date +%s) - started )); \
 	log=$(TAP_RESET_BUILD)/tap_reset.log; \
@@ -83,11 +86,14 @@ tap-reset-bench:
 	} | tee $(TAP_RESET_BUILD)/tap_reset.rpt; \
 	grep -q '^tap reset bench passed' $(TAP_RESET_BUILD)/tap_reset.rpt
 
-# BAD INPUT
+# BAD INPUTS
 # The ingress of the description's folder with the port's ready no longer gated by the tap
-# domain's reset. The bench must fail on it with a beat taken on the third clk_tap edge after the
-# fall and with beats that have no event.
+# domain's reset. The bench must fail on it with beats of both taps taken on the third clk_tap
+# edge after the fall and with beats that have no event. With a beat on every edge throughout
+# (no light traffic ahead of the resets) tap B's FIFO stays full, and the bench must fail its
+# count of resets in which tap B took a beat on edge 2.
 TAP_RESET_CASE_BUILD = $(TAP_RESET_BUILD)/ungated
+TAP_RESET_DENSE_BUILD = $(TAP_RESET_BUILD)/dense
 TAP_RESET_CASE_INGRESS = $(dir $(TAP_RESET_DESIGN))rtl/ftc_ingress.sv
 
 tap-reset-bench-case:
@@ -108,10 +114,26 @@ tap-reset-bench-case:
 	lost=$$(grep -m1 'clk_tap edge 3 after the fall) has no event' $$out); \
 	[ -n "$$edge" ] || { tail -5 $$out; echo "FAIL tap reset case: no beat taken on edge 3 reported"; exit 1; }; \
 	[ -n "$$lost" ] || { tail -5 $$out; echo "FAIL tap reset case: no beat taken on edge 3 reported lost"; exit 1; }; \
+	for tap in A B; do \
+	    late=$$(sed -n "s/^TAP RESET tap $$tap: .*, \([0-9]*\) on edge 3 or later with tap_rst_n low.*/\1/p" $$out); \
+	    [ -n "$$late" ] && [ "$$late" -gt 0 ] \
+	        || { echo "FAIL tap reset case: tap $$tap took no beat on edge 3 ('$$late')"; exit 1; }; \
+	done; \
 	grep -q '^TAP RESET events:' $$out && grep -q '^FAIL tap reset bench: [0-9]* failed check' $$out \
 	    || { tail -5 $$out; echo "FAIL tap reset case: the bench did not finish with its own verdict"; exit 1; }; \
 	echo "PASS tap reset case: $$edge"; \
 	echo "PASS tap reset case: $$lost"
+	@rm -rf $(TAP_RESET_DENSE_BUILD)
+	@mkdir -p $(TAP_RESET_DENSE_BUILD)
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) tap-reset-bench \
+	    TAP_RESET_BUILD=$(TAP_RESET_DENSE_BUILD) TAP_RESET_ARGS=+sparse_percent=100 \
+	    > $(TAP_RESET_DENSE_BUILD)/case.out 2>&1; then \
+	    cat $(TAP_RESET_DENSE_BUILD)/case.out; echo "FAIL tap reset case: the bench passed with a beat on every edge throughout"; exit 1; \
+	fi; \
+	out=$(TAP_RESET_DENSE_BUILD)/case.out; \
+	short=$$(grep -m1 'tap B took a beat on edge 2 in [0-9]* of [0-9]* resets, at least three in four needed' $$out); \
+	[ -n "$$short" ] || { tail -5 $$out; echo "FAIL tap reset case: tap B's short count on edge 2 not reported"; exit 1; }; \
+	echo "PASS tap reset case: $$short"
 
 # OTHER CONFIGURATIONS
 # Each copy of the sources runs the bench at the clk_core period of its own description.

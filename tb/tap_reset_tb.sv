@@ -15,6 +15,10 @@ module tap_reset_tb;
   localparam int DRAIN_CYCLES = 4000;
   localparam int QUIET_CYCLES = 200;
   localparam int REPORT_LIMIT = 20;
+  localparam int SPARSE_EDGES = 120;          // light traffic ahead of a reset, so that both FIFOs drain
+  localparam int SPARSE_PERCENT = 20;         // chance of a new beat on an edge of light traffic
+  localparam int LEAD_MIN_EDGES = 2;          // a beat on every edge from this far ahead of the fall
+  localparam int LEAD_MAX_EDGES = 16;
 
   // Reset edges keep this far from every clk_tap edge, so that no edge sees the port change.
   localparam real EDGE_MARGIN = 0.060;
@@ -119,6 +123,8 @@ module tap_reset_tb;
   logic    watching;                 // bring-up over, outputs must be known
   logic    sending [TAPS];
   logic    stopping;
+  logic    dense;                    // a beat offered on every edge
+  int      sparse_percent;
   int      falls;
   int      long_resets;
   int      short_gaps;               // resets that fell 5 to 12 clk_tap edges after the last rise
@@ -212,11 +218,14 @@ module tap_reset_tb;
     end
 
     // NEXT BEAT
-    // A beat is held until it transfers, and the next number follows each handshake.
+    // A beat is held until it transfers, and the next number follows each handshake. In light
+    // traffic a new beat is offered on a share of the edges only.
     for (int t = 0; t < TAPS; t++) begin
       beat_t beat;
+      logic  held;
+      held = tap_valid[t] && tap_ready[t] !== 1'b1;
       beat = numbered_beat(t, events_named[t].size());
-      tap_valid[t] <= sending[t];
+      tap_valid[t] <= sending[t] && (held || dense || $urandom_range(99) < sparse_percent);
       tap_data[t] <= beat.data;
       tap_type[t] <= beat.beat_type;
     end
@@ -353,6 +362,12 @@ module tap_reset_tb;
       if (taken_after[t] == 0) begin
         fail($sformatf("tap %s took no beat after a tap reset", tap_name(t)));
       end
+      // A port that takes a beat on edge 2 still has room on edge 3, so the edge 3 check of that
+      // reset sees a ready that is not gated by the reset.
+      if (4 * taken_early[t][1] < 3 * falls) begin
+        fail($sformatf("tap %s took a beat on edge 2 in %0d of %0d resets, at least three in four needed",
+                       tap_name(t), taken_early[t][1], falls));
+      end
     end
 
     $display("TAP RESET %0d resets of tap_rst_n (%0d of 8 and %0d of 9 clk_tap cycles), falls %0.3f to %0.3f ns after a clk_tap edge, %0d of them %0d to %0d edges after the last rise, clk_core at %0.3f ns",
@@ -383,10 +398,13 @@ module tap_reset_tb;
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("resets=%d", resets));
+    sparse_percent = SPARSE_PERCENT;
+    void'($value$plusargs("sparse_percent=%d", sparse_percent));
     void'($urandom(seed));
     failures = 0;
     watching = 1'b0;
     stopping = 1'b0;
+    dense = 1'b1;
     falls = 0;
     long_resets = 0;
     short_gaps = 0;
@@ -411,12 +429,19 @@ module tap_reset_tb;
     bring_up();
 
     // TRAFFIC AND RESETS
-    // The merge serves tap B only while tap A has no head, so tap B's FIFO stays full under this
-    // traffic and its ready is high for a few edges after each tap reset alone. Every other reset
-    // therefore falls around the edge on which the taps become ready again.
+    // The merge serves tap B only while tap A has no head, so under a beat on every edge of both
+    // taps tap B's FIFO fills. Light traffic ahead of each reset that follows a long gap lets
+    // both FIFOs drain, and a beat is then offered on every edge from a few edges ahead of the
+    // fall. Every other reset falls around the edge on which the taps become ready again.
     sending = '{1'b1, 1'b1};
     repeat (FILL_EDGES) @(posedge clk_tap);
     for (int k = 0; k < resets; k++) begin
+      if (k % 2 == 0) begin
+        dense = 1'b0;
+        repeat (SPARSE_EDGES) @(posedge clk_tap);
+        dense = 1'b1;
+        repeat ($urandom_range(LEAD_MAX_EDGES, LEAD_MIN_EDGES)) @(posedge clk_tap);
+      end
       tap_reset(k);
       if (k % 2 == 0 || k == resets - 1) begin
         repeat ($urandom_range(GAP_MAX_EDGES, GAP_MIN_EDGES)) @(posedge clk_tap);
