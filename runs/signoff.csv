@@ -58,19 +58,19 @@ bream_ftc_holes3,bench_ops_per_cycle,1
 bream_ftc_holes3,bench_window_cycles,3690
 bream_ftc_holes3,bench_window_end_ns,4784.6
 bream_ftc_holes3,bench_window_start_ns,445.2
-bream_ftc_holes3,cell_area_um2,8528.61
+bream_ftc_holes3,cell_area_um2,8497.87
 bream_ftc_holes3,core_area_um2,23575.3
 bream_ftc_holes3,die_area_um2,25404.2
 bream_ftc_holes3,excepted_endpoints,12678
 bream_ftc_holes3,exceptions,31
-bream_ftc_holes3,hold_slack_ns,0.010689
+bream_ftc_holes3,hold_slack_ns,0.013541
 bream_ftc_holes3,max_delays_ns,9.808
 bream_ftc_holes3,period_ns,1.176
-bream_ftc_holes3,power_mw,116.716
-bream_ftc_holes3,setup_slack_ns,0.042245
+bream_ftc_holes3,power_mw,116.213
+bream_ftc_holes3,setup_slack_ns,0.04154
 bream_ftc_holes3,synth_cells,48317
 bream_ftc_holes3,timed_endpoints,70049
-bream_ftc_holes3,wire_length_um,466348
+bream_ftc_holes3,wire_length_um,464765
 bream_ftc_lp,bench_cycles,4391
 bream_ftc_lp,bench_ops_per_cycle,1
 bream_ftc_lp,bench_window_cycles,3690
