@@ -177,5 +177,6 @@ controller netlist bench's latest leaf is ``clk_core``'s farthest, 334 ps behind
 
 No whole ``make signoff`` ran at ``df295d7``: releases 1.0, 1.1 and 1.3 were judged at
 ``eba9421`` (R51), the grade at ``c8c5fa0`` (R53) and release 1.4 at ``df295d7`` (R55). The
-later commits change only the grade's and release 1.4's own settings, but the block is signed
-off only by one whole run at one commit, which is still to be made.
+grade's denser straps (``c8c5fa0``) also reach release 1.3, whose flow takes the grade's grid
+script, so R51 did not judge release 1.3's current layout either. R58 and R59
+(``runs/r56_signoff.rst``) judge it.

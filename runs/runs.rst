@@ -63,3 +63,8 @@ and before it at the slow corner with ideal clocks.
    R53, c8c5fa0, "grade built again from synthesis with the denser M5 straps, its own sign-off run and project checks: 29 checks pass and every project check; frozen could not run without release 1.1's final DEF in the build folder, and passes alone on the same build with R51's DEF", "+45.6", 0, "+13.4", "142 handed on, 0 after", 0, "20,701", r48_tap_reset.rst
    R54, df295d7 (working tree), "release 1.4 with its input ports buffered again after global placement, sign-off's electrical and structure checks alone: pass", "+64.8 (flow)", 0, "+16.8 (flow)", "120 handed on, 0 after", 0, "20,701", r48_tap_reset.rst
    R55, df295d7, "release 1.4 built again with its input ports buffered, its own sign-off run --record and project checks: SIGNOFF PASS, 30 checks, and every project check", "+74.9", 0, "+15.6", "120 handed on, 0 after", 0, "20,701", r48_tap_reset.rst
+   R56, 5990165, "make signoff from a clean checkout, stopped early in its build to take the stronger tap reset bench of 25e31aa", n/a, n/a, n/a, n/a, n/a, n/a, r56_signoff.rst
+   R57, 25e31aa, "make signoff from a clean checkout, stopped at its first sign-off run: release 1.3's layout differs from R51's, since it takes the grade's grid script, and runs/signoff.csv held R51's figures; the five layouts and views were built (about 24 min)", n/a, n/a, n/a, "96, 142, 203, 120 handed on, 0 after", n/a, "20,701 (23,575 for 1.3)", r56_signoff.rst
+   R58, 25e31aa, "release 1.3 on R57's build, sign-off run --record and project checks: SIGNOFF PASS, 29 checks, and every project check", "+41.5", 0, "+13.5", "203 handed on, 0 after", 0, "23,575", r56_signoff.rst
+   R59, 5fac4cb, "make signoff from a clean checkout, five configurations in 182 min (four threads, eight jobs): layouts as R57; SIGNOFF PASS for all five with the record check, every project check; SIGNED OFF", "+65.5, +65.5, +45.6, +41.5, +74.9", 0, "+13.0, +9.1, +13.4, +13.5, +15.6", "96, 142, 203, 120 handed on, 0 after", 0, "20,701 (23,575 for 1.3)", r56_signoff.rst
+   R60, 25e31aa, "figures for the integration notes on R57's layouts: clock reports, event ports, power script, sign-off's power and ir checks alone for 1.2 and 1.4 (116.82 and 76.54 mW, as R59)", n/a, n/a, n/a, n/a, n/a, n/a, r56_signoff.rst
