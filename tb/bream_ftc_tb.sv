@@ -357,7 +357,7 @@ module bream_ftc_tb;
       tap_reset_request = 0;
       if (check_mode == CHECK_IDS) begin
         for (int t = 0; t < 2; t++) begin
-          windows.push_back('{tap: t, first: accepted[t] - 2, last: accepted[t], limit: 1,
+          windows.push_back('{tap: t, first: accepted[t] - 2, last: accepted[t], limit: 0,
                               at: $realtime});
         end
       end
@@ -1050,7 +1050,7 @@ module bream_ftc_tb;
         end
       end
       if (outcome == OUTCOME_KEEP) begin
-        windows.push_back('{tap: t, first: record.tap_fall, last: record.tap_rise, limit: 1,
+        windows.push_back('{tap: t, first: record.tap_fall, last: record.tap_rise, limit: 0,
                             at: tap_fall_at});
       end else begin
         windows.push_back('{tap: t, first: record.first, last: record.last, limit: -1,
@@ -1076,12 +1076,11 @@ module bream_ftc_tb;
   // and checked as in check_ids. A clear loses what was still
   // in the FIFO or the head buffer at the decision, a run of beats that ends with the last one
   // accepted before ready fell. A core reset drops at most CORE_DROP_LIMIT beats that it finds
-  // in flight, and kept pointers lose at most the beat in the input register. A kept outcome
+  // in flight, and kept pointers lose nothing, since a tap reset keeps every beat taken. A kept outcome
   // has no run of its own.
   function automatic void check_handshakes(string when);
     int   run_first [$];
     int   core_lost [$];
-    int   tap_lost [$];
     logic covered [];
     logic in_run [];
     logic explained;
@@ -1096,11 +1095,9 @@ module bream_ftc_tb;
     for (int t = 0; t < 2; t++) begin
       run_first.delete();
       core_lost.delete();
-      tap_lost.delete();
       foreach (handshakes[h]) begin
         run_first.push_back(handshakes[h].tap_rise);
         core_lost.push_back(0);
-        tap_lost.push_back(0);
         if (handshakes[h].tap == t && handshakes[h].outcome != OUTCOME_KEEP) begin
           while (run_first[h] > handshakes[h].first && !id_seen[t][run_first[h] - 1]) begin
             run_first[h]--;
@@ -1134,7 +1131,7 @@ module bream_ftc_tb;
       end
 
       // Charged as in check_ids: to the core resets of the record that ends first with room
-      // left, else to its tap reset.
+      // left. A tap reset keeps every beat taken, so it takes no charge.
       for (int id = 0; id < id_seen[t].size(); id++) begin
         if (covered[id] && !in_run[id] && !id_seen[t][id]) begin
           explained = 1'b0;
@@ -1154,25 +1151,17 @@ module bream_ftc_tb;
             core_lost[pick]++;
             explained = 1'b1;
           end
-          pick = -1;
           foreach (handshakes[h]) begin
             if (!explained && handshakes[h].tap == t && id >= handshakes[h].tap_fall
                 && id < handshakes[h].tap_rise) begin
               held++;
-              if (tap_lost[h] < 1 && (pick < 0 || handshakes[h].tap_rise < handshakes[pick].tap_rise)) begin
-                pick = h;
-              end
             end
-          end
-          if (!explained && pick >= 0) begin
-            tap_lost[pick]++;
-            explained = 1'b1;
           end
           if (!explained && held == 0) begin
             fail($sformatf("%s: tap %0d beat %0d was lost, which neither a pointer clear nor the resets' drops explain",
                            when, t, id));
           end else if (!explained) begin
-            fail($sformatf("%s: tap %0d beat %0d was lost outside a pointer clear, beyond the limits of the reset records that hold it (%0d records, at most %0d for each core reset and 1 for a tap reset)",
+            fail($sformatf("%s: tap %0d beat %0d was lost outside a pointer clear, beyond the limits of the reset records that hold it (%0d records, at most %0d for each core reset and none for a tap reset)",
                            when, t, id, held, CORE_DROP_LIMIT));
           end
         end
@@ -2887,7 +2876,7 @@ module bream_ftc_tb;
       first = accepted;
       pulse_port(1, 0.0, reset_length(1));
       for (int t = 0; t < 2; t++) begin
-        windows.push_back('{tap: t, first: first[t], last: accepted[t], limit: 1,
+        windows.push_back('{tap: t, first: first[t], last: accepted[t], limit: 0,
                             at: tap_fall_at});
       end
       check_tap_ready($sformatf("tap reset %0.3f ns after a beat", 0.013 + 0.31 * k));
