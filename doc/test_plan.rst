@@ -42,8 +42,7 @@ from a random start.
 Bench runs
 ----------
 
-Figures are from the sign-off run of the bench, coverage and mutant checks on
-the working tree after commit 2719fd6 (listed under "Figures").
+Figures are from run R61, listed under "Figures".
 
 ==============================  ============================================================================
 Run                             Covers
@@ -137,10 +136,11 @@ The bench takes the outcome of every tap reset that meets a core reset from
 their port edges, by the clear and keep rules of the specification (Resets),
 and checks it where the rules fix it.
 
-The bench allows kept pointers to lose one beat per tap reset, which is looser
-than the design, so ``make tap-reset-bench`` checks that a tap reset loses
-none. Each core reset drops at most the 28 beats that it finds in flight. Cleared pointers
-give no event from a beat accepted before the tap reset once the handshake is
+A tap reset keeps every beat that the ports took, so the window of each
+random tap reset, of each tap reset with kept pointers and of the tap edge
+sweep allows no lost beat, and the handshake check charges no lost beat to a
+tap reset. Each core reset drops at most the 28 beats that it finds in
+flight. Cleared pointers give no event from a beat accepted before the tap reset once the handshake is
 over. Where either outcome is legal, both pointers of a FIFO must still agree.
 A clear loses what was in the FIFO and the head buffer at the decision, which
 is a run of beats ending with the last one accepted before ready fell, so
@@ -164,8 +164,8 @@ as reset. The record clear sweep places the fall of ``tap_rst_n``
 117.5, 119.6, 121.0 and on in steps of 1.4 to 133.6, then 135.2, 136.8 and
 140 ``clk_core`` cycles after the rise of a minimum core reset, so the second
 gap lands just within the 120-cycle clear and the thirteenth just beyond the
-135-cycle keep. In the run under "Figures" the lost beats show the pointers
-cleared at gaps up to 123.8 cycles and kept from 125.2, on both taps. The
+135-cycle keep. In a run of the bench at ``2719fd6`` the lost beats showed the
+pointers cleared at gaps up to 123.8 cycles and kept from 125.2, on both taps. The
 bench also checks that the tap resets of ``test=reset_tap`` are far enough
 from every core reset for its kept windows to hold.
 
@@ -283,8 +283,8 @@ the RTL. Each survivor has a case aimed at it, or the reason for none. Of
 two runs on the working tree after commit 2719fd6, the first drew the same
 30 and 20 mutants as the run before the RTL change (only line numbers in
 ``ftc_ingress`` moved) and left survivors 9 and 29, with 28 of 30 and 20 of
-20 caught. The second drew the other set described under "Figures" and left
-survivor 9 alone. Mutants 92, 93 and 108 are caught by the runs named below.
+20 caught. The second drew the set with the ``settle`` mutant described under
+"Figures" and left survivor 9 alone. R61 drew the first set. Mutants 92, 93 and 108 are caught by the runs named below.
 
 =========  ================================================  =====================================================================
 Mutant     Change                                            Case
@@ -336,42 +336,32 @@ The lines of ``ftc_stats`` that mark a flow read dropped by ``cfg_rst``
 Figures
 -------
 
-The figures below come from the second ``signoff run signoff/bream_ftc.toml
---only design,bench,coverage,mutants``, ``--only gatesim``, ``make
-reset-start`` and ``make sync-jitter-bench`` on the working tree after commit
-2719fd6.
+The figures below come from run R61, ``make signoff`` on a clean checkout of
+``2ce0812`` (release 1.0's configuration, ``signoff/bream_ftc.toml``, with its
+``sync-jitter-bench``), and from ``make reset-start`` at the same commit.
 
 =====================================  =====================================================
 Figure                                 Value
 =====================================  =====================================================
 bench runs passing                     12 of 12
-Verilator run time of all 12 runs      0.67 s (limit 40 s)
+Verilator run time of all 12 runs      3.07 s (40 s at most)
 line coverage                          100% (713 of 713)
 branch coverage                        100% (298 of 298)
-mutants caught, all                    29 of 30 (96.7%), survivor 9
+mutants caught, all                    28 of 30 (93.3%), survivors 9 and 29
 mutants caught, control                20 of 20 (100%)
 gate-level runs, synthesized netlist   12 of 12, each from three random starts and all ones
-gate-level runs, final netlist         11 of 12, ``test=reset_both`` fails
+gate-level runs, final netlist         12 of 12, each from three random starts and all ones
+faults caught                          6 of 6
 random-start runs passing              76 of 76
-jitter bench runs passing              36 of 36, 49,129 late pointer bits taken old
+jitter bench runs passing              36 of 36, 49,112 late pointer bits taken old
+beats lost in tap reset windows        0 in 152 windows (``test=reset_tap``)
 =====================================  =====================================================
 
-The final netlist comes from a layout made before commit b605d77, so it still
-decides the pointer clear on the core reset alone. It fails
-``test=reset_both`` at the first reset combination in which ``tap_rst_n``
-falls just after the release of ``core_rst_n``, as the RTL before that
-commit does. The layout must be rebuilt from the current RTL.
-
-Before commit b605d77 the RTL fails ``test=reset_both`` in the same place,
-with beats from before the tap reset leaving after the clear, and so does the
-current RTL changed to keep the head buffer through a clear.
-
-The draw is not the same in every run of one tree. The second run drew a
-mutant that the first does not (``ftc_ingress`` line 228, ``settle != 2'd3``
-stuck at 0 in tap A's ``clear_core``, caught by ``test=errors``) as number 0,
-and every other number moved up by one, so it did not draw mutant 29 above
-and caught 29 of 30. The first run caught 28 of 30, with survivors 9 and 29,
-and took 0.85 s for the 12 runs.
+Survivors 9 and 29 are described under "Mutants and coverage". The draw is not the same
+in every run of one tree, since it follows the build folder's path. A draw
+that holds a mutant of ``settle`` in tap A's ``clear_core`` (``ftc_ingress``
+line 228, caught by ``test=errors``) moves every later number up by one and
+leaves survivor 9 alone.
 
 Release 1.1
 -----------

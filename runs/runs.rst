@@ -68,3 +68,4 @@ and before it at the slow corner with ideal clocks.
    R58, 25e31aa, "release 1.3 on R57's build, sign-off run --record and project checks: SIGNOFF PASS, 29 checks, and every project check", "+41.5", 0, "+13.5", "203 handed on, 0 after", 0, "23,575", r56_signoff.rst
    R59, 5fac4cb, "make signoff from a clean checkout, five configurations in 182 min (four threads, eight jobs): layouts as R57; SIGNOFF PASS for all five with the record check, every project check; SIGNED OFF", "+65.5, +65.5, +45.6, +41.5, +74.9", 0, "+13.0, +9.1, +13.4, +13.5, +15.6", "96, 142, 203, 120 handed on, 0 after", 0, "20,701 (23,575 for 1.3)", r56_signoff.rst
    R60, 25e31aa, "figures for the integration notes on R57's layouts: clock reports, event ports, power script, sign-off's power and ir checks alone for 1.2 and 1.4 (116.82 and 76.54 mW, as R59)", n/a, n/a, n/a, n/a, n/a, n/a, r56_signoff.rst
+   R61, 2ce0812, "make signoff from a clean checkout with the locked testbench that allows no lost beat in a tap reset, five configurations in 202 min (four threads, eight jobs): layouts as R59; SIGNOFF PASS for all five with the record check, every project check; SIGNED OFF; test=reset_tap loses 0 beats in 152 windows on the RTL and every netlist", "+65.5, +65.5, +45.6, +41.5, +74.9", 0, "+13.0, +9.1, +13.4, +13.5, +15.6", "96, 142, 203, 120 handed on, 0 after", 0, "20,701 (23,575 for 1.3)", r61_signoff.rst
